@@ -1,0 +1,71 @@
+# Boolean processor cluster: top level with eight bpc_tile partitions and 24 instruction SRAMs
+kind = "block"
+kit = "asap7"
+
+# Planned size of the top level's own logic: 19,000 cells as placed; ceiling for synthesis settings
+cells = 38000
+
+# Static drop on VDD_AON, VDD_EV and VSS in the cluster grid, from the bumps to the
+# tile and macro pins. The requirement is 3% at 1.25 times the heaviest draw, which is
+# 2.4% at the workload, shared 0.3% tile and 2.1% cluster. VDD_AON has no lower level.
+[limits]
+ir_drop_pct = 2.1
+
+# Each instruction SRAM counts 4 mW
+[power]
+macro_mw.fakeram7_256x256 = 4.0
+
+# Cluster routes signals on M1 to M7; the bump meshes are on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Core clock at the slow corner with OCV, with both rails on and with VDD_EV off
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "ev_off"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Register-ring clock, asynchronous to the core
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "ev_off"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift clock, asynchronous to the core
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Link block: valid/ready on the core clock
+[[timing.port]]
+name = "link_*"
+modes = ["func", "ev_off"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Register ring on the ring clock
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "ev_off"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Every other port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Sustained workload: 8 tiles of 8 slots, one step a cycle
+[[goal]]
+figure = "bench_evals_per_cycle"
+min = 64.0
