@@ -1,0 +1,372 @@
+// Register ring node
+
+module bpc_ring_node
+  import bpc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [31:0]          ring_in_data,
+  input  logic                 ring_in_valid,
+  output logic [31:0]          ring_out_data,
+  output logic                 ring_out_valid,
+  input  logic                 core_in_reset,
+  output logic                 reg_req,
+  output logic                 reg_write,
+  output logic [7:0]           reg_index,
+  output logic [31:0]          reg_wdata,
+  input  logic                 reg_ack,
+  input  logic [3:0]           reg_status,
+  input  logic [31:0]          reg_rdata,
+  output logic                 prog_req,
+  output logic [TILES-1:0]     prog_mask,
+  output logic [1:0]           prog_slice,
+  output logic [STEP_BITS-1:0] prog_step,
+  output logic [SRAM_BITS-1:0] prog_data,
+  input  logic                 prog_ack,
+  input  logic [3:0]           prog_status
+);
+
+  localparam logic [31:0] NODE_INFO = {8'd1, 8'(SLOTS), 8'(TILES), 8'(BANK_DEPTH % 256)};
+  localparam int FLITS_PER_WORD = SRAM_BITS / 32;
+  localparam logic [2:0] LAST_FLIT = 3'(FLITS_PER_WORD - 1);
+
+  typedef enum logic [1:0] {
+    PACKET_IDLE,
+    PACKET_PASS,
+    PACKET_TAKE,
+    PACKET_DROP
+  } packet_t;
+
+  typedef enum logic [1:0] {
+    HANDLER_RECEIVE,
+    HANDLER_WAIT,
+    HANDLER_HEADER,
+    HANDLER_DATA
+  } handler_t;
+
+  logic                          core_reset_sync;
+  logic                          reg_ack_sync;
+  logic                          prog_ack_sync;
+
+  packet_t                       packet_q;
+  packet_t                       packet_next;
+  handler_t                      handler_q;
+  logic                          sending;
+  logic                          in_request;
+  logic                          in_for_node;
+  logic                          take_header;
+  logic                          take_data;
+  logic                          request_end;
+
+  logic                          write_q;
+  logic                          read_q;
+  logic                          program_q;
+  logic [7:0]                    request_index_q;
+  logic [TILES-1:0]              prog_mask_q;
+  logic [1:0]                    prog_slice_q;
+  logic [STEP_BITS-1:0]          prog_step_q;
+  logic [2:0]                    flit_count_q;
+  logic                          words_q;
+  logic                          framing_error;
+  logic                          ring_register;
+  logic                          clear_counts;
+
+  logic [32*(FLITS_PER_WORD-1)-1:0] collect_q;
+  logic [SRAM_BITS-1:0]          hold_q;
+  logic                          word_done;
+
+  logic                          core_pending_q;
+  logic                          transfer_idle;
+  logic                          issue;
+  logic                          reg_req_q;
+  logic                          prog_req_q;
+  logic                          reg_done;
+  logic                          prog_done;
+  logic                          core_stop;
+
+  logic [3:0]                    status_q;
+  logic [3:0]                    header_status;
+  logic [31:0]                   response_data_q;
+  logic [31:0]                   ring_read_value;
+  logic [7:0]                    framing_count_q;
+  logic [7:0]                    dropped_count_q;
+
+  logic [31:0]                   forward_data;
+  logic [31:0]                   ring_out_data_q;
+  logic                          ring_out_valid_q;
+
+  // Synchronize the core side levels
+  bpc_sync u_core_reset_sync (
+    .clk      (clk),
+    .async_in (core_in_reset),
+    .sync_out (core_reset_sync)
+  );
+
+  bpc_sync u_reg_ack_sync (
+    .clk      (clk),
+    .async_in (reg_ack),
+    .sync_out (reg_ack_sync)
+  );
+
+  bpc_sync u_prog_ack_sync (
+    .clk      (clk),
+    .async_in (prog_ack),
+    .sync_out (prog_ack_sync)
+  );
+
+  // Classify the incoming flit
+  assign in_request = ring_in_data[31:28] != OPCODE_RESPONSE;
+  assign in_for_node = in_request && (ring_in_data[27:22] == 6'd0);
+  assign sending = (handler_q == HANDLER_HEADER) || (handler_q == HANDLER_DATA);
+
+  // Track packet framing
+  always_comb begin
+    packet_next = packet_q;
+    if (!ring_in_valid)
+      packet_next = PACKET_IDLE;
+    else if (sending)
+      packet_next = PACKET_DROP;
+    else if (packet_q == PACKET_IDLE) begin
+      if (!in_for_node)
+        packet_next = PACKET_PASS;
+      else if (handler_q == HANDLER_RECEIVE)
+        packet_next = PACKET_TAKE;
+      else
+        packet_next = PACKET_DROP;
+    end
+  end
+
+  // Discard the rest of a packet cut by reset
+  always_ff @(posedge clk) begin
+    if (rst)
+      packet_q <= PACKET_DROP;
+    else
+      packet_q <= packet_next;
+  end
+
+  assign take_header = (packet_q == PACKET_IDLE) && (packet_next == PACKET_TAKE);
+  assign take_data = (packet_q == PACKET_TAKE) && ring_in_valid;
+  assign request_end = (packet_q == PACKET_TAKE) && !ring_in_valid;
+
+  // Capture the request header
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      write_q <= ring_in_data[31:28] == OPCODE_WRITE;
+      read_q <= ring_in_data[31:28] == OPCODE_READ;
+      program_q <= ring_in_data[31:28] == OPCODE_PROGRAM;
+      request_index_q <= ring_in_data[7:0];
+      prog_mask_q <= ring_in_data[17:10];
+      prog_slice_q <= ring_in_data[9:8];
+    end
+  end
+
+  // Count data flits
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      flit_count_q <= '0;
+      words_q <= 1'b0;
+    end else if (take_data) begin
+      flit_count_q <= flit_count_q + 3'd1;
+      words_q <= words_q || (flit_count_q == LAST_FLIT);
+    end
+  end
+
+  // Check the packet length
+  always_comb begin
+    framing_error = 1'b0;
+    if (write_q)
+      framing_error = words_q || (flit_count_q != 3'd1);
+    else if (read_q)
+      framing_error = words_q || (flit_count_q != 3'd0);
+    else if (program_q)
+      framing_error = !words_q || (flit_count_q != 3'd0);
+  end
+
+  assign ring_register = request_index_q[7:1] == 7'd0;
+  assign clear_counts = request_end && write_q && !framing_error && (request_index_q == REG_RING_STATUS);
+
+  // Shift in the first seven flits of a word
+  // Flits of a packet are back to back, so a free-running shift holds the word's first seven at its eighth.
+  always_ff @(posedge clk) begin
+    collect_q <= {ring_in_data, collect_q[32*(FLITS_PER_WORD-1)-1:32]};
+  end
+
+  assign word_done = take_data && program_q && (flit_count_q == LAST_FLIT);
+
+  // Load a whole word or a register value
+  // The hold register has no reset because the core may still be sampling it when a ring reset arrives.
+  always_ff @(posedge clk) begin
+    if (word_done || (take_data && write_q))
+      hold_q <= {ring_in_data, collect_q};
+  end
+
+  // Step through the words of a program write
+  always_ff @(posedge clk) begin
+    if (take_header)
+      prog_step_q <= ring_in_data[7:0];
+    else if (prog_done)
+      prog_step_q <= prog_step_q + 1'b1;
+  end
+
+  // Four-phase handshakes
+  // From req rising at ring edge r0 the core syncs, stages and raises ack within 4 ns, the node
+  // sees ack at r2 and drops req at r3, the core drops ack within 4 ns more, and the node sees ack
+  // low at r5. A core edge that goes metastable adds one ring cycle at most, so the next word's
+  // req at r8 always finds the handshake idle and the hold register free.
+  assign transfer_idle = !reg_req_q && !reg_ack_sync && !prog_req_q && !prog_ack_sync;
+  assign issue = (handler_q == HANDLER_WAIT) && transfer_idle && core_pending_q;
+  assign reg_done = reg_req_q && reg_ack_sync && !core_reset_sync;
+  assign prog_done = prog_req_q && prog_ack_sync && !core_reset_sync;
+  assign core_stop = core_reset_sync && (reg_req_q || prog_req_q || issue || word_done);
+
+  // Request a core register access
+  always_ff @(posedge clk) begin
+    if (rst)
+      reg_req_q <= 1'b0;
+    else if (issue && !core_reset_sync)
+      reg_req_q <= 1'b1;
+    else if (reg_ack_sync || core_reset_sync)
+      reg_req_q <= 1'b0;
+  end
+
+  // Request a program word write
+  always_ff @(posedge clk) begin
+    if (rst)
+      prog_req_q <= 1'b0;
+    else if (word_done && (status_q == STATUS_OK) && !core_reset_sync)
+      prog_req_q <= 1'b1;
+    else if (prog_ack_sync || core_reset_sync)
+      prog_req_q <= 1'b0;
+  end
+
+  // Hold a core access until the handshakes are idle
+  always_ff @(posedge clk) begin
+    if (rst)
+      core_pending_q <= 1'b0;
+    else if (request_end)
+      core_pending_q <= (write_q || read_q) && !framing_error && !ring_register;
+    else if (issue)
+      core_pending_q <= 1'b0;
+  end
+
+  // Sequence the request and its response
+  always_ff @(posedge clk) begin
+    if (rst)
+      handler_q <= HANDLER_RECEIVE;
+    else begin
+      case (handler_q)
+        HANDLER_RECEIVE: begin
+          if (request_end)
+            handler_q <= HANDLER_WAIT;
+        end
+        HANDLER_WAIT: begin
+          if (transfer_idle && !core_pending_q)
+            handler_q <= HANDLER_HEADER;
+        end
+        HANDLER_HEADER: begin
+          handler_q <= HANDLER_DATA;
+        end
+        default: begin
+          handler_q <= HANDLER_RECEIVE;
+        end
+      endcase
+    end
+  end
+
+  // Refuse unknown opcodes and slice 3
+  always_comb begin
+    header_status = STATUS_OK;
+    if (ring_in_data[31:28] == OPCODE_PROGRAM && ring_in_data[9:8] == 2'd3)
+      header_status = STATUS_BAD_REQUEST;
+    else if (ring_in_data[31:28] != OPCODE_WRITE && ring_in_data[31:28] != OPCODE_READ && ring_in_data[31:28] != OPCODE_PROGRAM)
+      header_status = STATUS_BAD_REQUEST;
+  end
+
+  // Keep the first outcome of a request
+  // A cut packet overrides it, because a word still in flight may report after the packet ends.
+  always_ff @(posedge clk) begin
+    if (take_header)
+      status_q <= header_status;
+    else if (request_end && framing_error)
+      status_q <= STATUS_FRAMING;
+    else if (status_q == STATUS_OK) begin
+      if (core_stop)
+        status_q <= STATUS_CORE_RESET;
+      else if (prog_done)
+        status_q <= prog_status;
+      else if (reg_done)
+        status_q <= reg_status;
+    end
+  end
+
+  // Read the ring registers
+  always_comb begin
+    ring_read_value = '0;
+    if (read_q && !framing_error && request_index_q == REG_NODE_INFO)
+      ring_read_value = NODE_INFO;
+    else if (read_q && !framing_error && request_index_q == REG_RING_STATUS)
+      ring_read_value = {8'd0, dropped_count_q, framing_count_q, 7'd0, !core_reset_sync};
+  end
+
+  // Capture the response value
+  always_ff @(posedge clk) begin
+    if (request_end)
+      response_data_q <= ring_read_value;
+    else if (reg_done)
+      response_data_q <= reg_rdata;
+  end
+
+  // Count framing errors and dropped flits
+  always_ff @(posedge clk) begin
+    if (rst || clear_counts)
+      framing_count_q <= '0;
+    else if (request_end && framing_error && framing_count_q != 8'hff)
+      framing_count_q <= framing_count_q + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counts)
+      dropped_count_q <= '0;
+    else if (sending && ring_in_valid && dropped_count_q != 8'hff)
+      dropped_count_q <= dropped_count_q + 8'd1;
+  end
+
+  // Decrement the hop count of a passing request
+  always_comb begin
+    forward_data = ring_in_data;
+    if (packet_q == PACKET_IDLE && in_request)
+      forward_data[27:22] = ring_in_data[27:22] - 6'd1;
+  end
+
+  // Drive the ring output
+  always_ff @(posedge clk) begin
+    if (rst)
+      ring_out_valid_q <= 1'b0;
+    else
+      ring_out_valid_q <= sending || (packet_next == PACKET_PASS);
+  end
+
+  always_ff @(posedge clk) begin
+    case (handler_q)
+      HANDLER_HEADER:
+        ring_out_data_q <= {OPCODE_RESPONSE, 6'd0, 10'd0, status_q, request_index_q};
+      HANDLER_DATA:
+        ring_out_data_q <= response_data_q;
+      default:
+        ring_out_data_q <= forward_data;
+    endcase
+  end
+
+  assign ring_out_data = ring_out_data_q;
+  assign ring_out_valid = ring_out_valid_q;
+  assign reg_req = reg_req_q;
+  assign reg_write = write_q;
+  assign reg_index = request_index_q;
+  assign reg_wdata = hold_q[SRAM_BITS-1 -: 32];
+  assign prog_req = prog_req_q;
+  assign prog_mask = prog_mask_q;
+  assign prog_slice = prog_slice_q;
+  assign prog_step = prog_step_q;
+  assign prog_data = hold_q;
+
+endmodule
