@@ -131,17 +131,13 @@ module bpc_exchange
   bpc_clamp u_clamp_scan14 (.tile_out(tile_scan_out[14]), .released(released), .clamped(scan_out[14]));
   bpc_clamp u_clamp_scan15 (.tile_out(tile_scan_out[15]), .released(released), .clamped(scan_out[15]));
 
-  // Step enable
-  //
-  // Step only while every word still to arrive has room. The step of this
-  // cycle (step_en_q) and the one being decided may each push a word, and
-  // in the worst case nothing is popped meanwhile, so a new step needs the
-  // occupancy plus step_en_q to be two or less. With ready high one word
-  // sits at the output, which leaves two for the words in flight and sets
-  // the depth at three. Each cycle adds at most one to occupancy plus
-  // step_en_q, and only while that sum is two or less, so it never passes
-  // three and a push never finds the buffer full. Ready reaches step_en_q
-  // only through the occupancy flops, never from the port.
+  // Allow a step only if every word that can still arrive has room. The
+  // step under way (step_en_q) and the one being decided can each push a
+  // word before a pop is seen, so occupancy plus step_en_q must be two or
+  // less. Streaming keeps one word at the output, which sets the depth at
+  // three. The sum grows by at most one a cycle and only from two or less,
+  // so it never passes three and a push never finds the buffer full.
+  // Ready reaches step_en_q only through the occupancy flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       step_en_q <= 1'b0;
@@ -152,7 +148,8 @@ module bpc_exchange
 
   assign step_en = step_en_q;
 
-  // Exchange register and stage valids, stepped with the tiles
+  // Exchange register and stage valids, stepped with the tiles. The gate
+  // also opens in reset, so the reset reaches them while stepping is stopped.
   bpc_clock_gate u_xchg_clk_gate (
     .clk        (clk),
     .enable     (step_en_q | rst),
@@ -225,7 +222,7 @@ module bpc_exchange
   assign link_out_data = link_data0_q;
   assign link_out_valid = link_full_q[0];
 
-  // Check the depth argument above
+  // Check the depth argument
   no_overflow: assert property (@(posedge clk) disable iff (rst) link_push |-> !link_full_q[2]);
 
 endmodule

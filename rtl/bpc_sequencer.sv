@@ -58,7 +58,7 @@ module bpc_sequencer
   assign pass_end = advance & (step_q == last_step_q);
   assign drain_end = draining_q & step_en & (drain_left_q == '0);
 
-  // Pass count check
+  // Check the pass count at a pass end
   assign passes_next = passes_done_q + {15'd0, ~&passes_done_q};
   assign limit_reached = (pass_limit_q != '0) & (passes_next >= pass_limit_q);
   assign run_end = pass_end & (stop_q | run_stop | limit_reached);
@@ -92,7 +92,7 @@ module bpc_sequencer
     end
   end
 
-  // Drain
+  // Drain with no-op words
   always_ff @(posedge clk) begin
     if (rst) begin
       draining_q <= 1'b0;
@@ -113,7 +113,8 @@ module bpc_sequencer
     end
   end
 
-  // Step and its successor
+  // Keep the successor of step_q in a register, so the address path
+  // is two multiplexers deep.
   assign last_step_d = reload ? last_step : last_step_q;
 
   always_ff @(posedge clk) begin
@@ -126,7 +127,7 @@ module bpc_sequencer
     end
   end
 
-  // Pass bounds and count
+  // Read the pass bounds at the start and at every pass end
   always_ff @(posedge clk) begin
     if (rst) begin
       last_step_q <= '0;
@@ -137,6 +138,7 @@ module bpc_sequencer
     end
   end
 
+  // Count passes
   always_ff @(posedge clk) begin
     if (rst) begin
       passes_done_q <= '0;
