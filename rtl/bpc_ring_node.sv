@@ -186,7 +186,7 @@ module bpc_ring_node
   assign clear_counts = request_end && write_q && !framing_error && (request_index_q == REG_RING_STATUS);
 
   // Shift in the first seven flits of a word
-  // Flits of a packet are back to back, so a free-running shift holds the word's first seven at its eighth.
+  // The shift runs every cycle, because the flits of a packet are back to back.
   always_ff @(posedge clk) begin
     collect_q <= {ring_in_data, collect_q[32*(FLITS_PER_WORD-1)-1:32]};
   end
@@ -194,7 +194,8 @@ module bpc_ring_node
   assign word_done = take_data && program_q && (flit_count_q == LAST_FLIT);
 
   // Load a whole word or a register value
-  // The hold register has no reset because the core may still be sampling it when a ring reset arrives.
+  // The hold register and the header fields have no reset, because the core may still be sampling them
+  // when a ring reset arrives.
   always_ff @(posedge clk) begin
     if (word_done || (take_data && write_q))
       hold_q <= {ring_in_data, collect_q};
@@ -208,11 +209,10 @@ module bpc_ring_node
       prog_step_q <= prog_step_q + 1'b1;
   end
 
-  // Four-phase handshakes
-  // From req rising at ring edge r0 the core syncs, stages and raises ack within 4 ns, the node
-  // sees ack at r2 and drops req at r3, the core drops ack within 4 ns more, and the node sees ack
-  // low at r5. A core edge that goes metastable adds one ring cycle at most, so the next word's
-  // req at r8 always finds the handshake idle and the hold register free.
+  // Track the handshakes
+  // A transfer must end within 7 ring cycles, so that the hold register is free for the next word.
+  // With req rising at ring edge r0, the core acks within 4 ns, the node drops req at r3 and sees ack
+  // low at r5, and metastability adds at most one cycle.
   assign transfer_idle = !reg_req_q && !reg_ack_sync && !prog_req_q && !prog_ack_sync;
   assign issue = (handler_q == HANDLER_WAIT) && transfer_idle && core_pending_q;
   assign reg_done = reg_req_q && reg_ack_sync && !core_reset_sync;
@@ -275,15 +275,18 @@ module bpc_ring_node
 
   // Refuse unknown opcodes and slice 3
   always_comb begin
-    header_status = STATUS_OK;
-    if (ring_in_data[31:28] == OPCODE_PROGRAM && ring_in_data[9:8] == 2'd3)
-      header_status = STATUS_BAD_REQUEST;
-    else if (ring_in_data[31:28] != OPCODE_WRITE && ring_in_data[31:28] != OPCODE_READ && ring_in_data[31:28] != OPCODE_PROGRAM)
-      header_status = STATUS_BAD_REQUEST;
+    case (ring_in_data[31:28])
+      OPCODE_WRITE, OPCODE_READ:
+        header_status = STATUS_OK;
+      OPCODE_PROGRAM:
+        header_status = (ring_in_data[9:8] == 2'd3) ? STATUS_BAD_REQUEST : STATUS_OK;
+      default:
+        header_status = STATUS_BAD_REQUEST;
+    endcase
   end
 
   // Keep the first outcome of a request
-  // A cut packet overrides it, because a word still in flight may report after the packet ends.
+  // A cut packet overrides it, because a word still in flight can report after the packet ends.
   always_ff @(posedge clk) begin
     if (take_header)
       status_q <= header_status;
