@@ -1,0 +1,144 @@
+# Boolean processor cluster implementation flow
+
+LEVEL ?= bpc_tile
+LEVELS := bpc_tile bpc_cluster
+NUM_THREADS ?= 4
+SEED ?= 1
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export LEVEL NUM_THREADS SEED
+export BUILD_DIR := build/$(LEVEL)
+export KIT_DIR := build/kit
+export FLOW_DIR := flow/$(LEVEL)
+export LOG_DIR := $(BUILD_DIR)/logs
+export REPORT_DIR := $(BUILD_DIR)/reports
+export VIEW_DIR := $(BUILD_DIR)/views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all kit synth floorplan place cts route final views picture ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
+
+all: final
+
+include tools/tools.mk
+-include flow/bpc_cluster/rules.mk
+
+# Kit copies
+KIT_LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+KIT_CORNERS := SS TT FF
+KIT_VTS := LVT SLVT
+KIT_STAMP := $(KIT_DIR)/kit.done
+
+$(KIT_STAMP): Makefile
+	@mkdir -p $(KIT_DIR)/lib
+	@for corner in $(KIT_CORNERS); do for vt in $(KIT_VTS); do for group in $(KIT_LIB_GROUPS); do \
+	  for source in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner}_nldm_*.lib*; do \
+	    target=$(KIT_DIR)/lib/$$(basename $${source} .gz); \
+	    if [[ $$source == *.gz ]]; then zcat $$source > $$target; else cp $$source $$target; fi; \
+	  done; done; done; done
+	@cp $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(KIT_DIR)/lib/
+	@touch $@
+
+kit: $(KIT_STAMP)
+
+# Content stamps: a stage's stamp is rewritten only when the hash of its inputs changes
+STAMP_DIR := $(BUILD_DIR)/stamps
+define stamp
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(LEVEL) $(NUM_THREADS) $(SEED) $(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(notdir $(basename $@)): inputs changed"; fi
+endef
+
+RTL_FILES = $(shell grep -v '^\#' $(FLOW_DIR)/rtl.f 2>/dev/null)
+SDC_FILES = $(wildcard constraints/$(LEVEL)_*.sdc) $(wildcard constraints/common_*.sdc)
+FLOW_LIB = $(wildcard flow/lib/*.tcl)
+LAYOUT_COMMON = $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(SDC_FILES) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+# Synthesis
+$(STAMP_DIR)/synth.sha: $(RTL_FILES) $(FLOW_DIR)/rtl.f $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP) FORCE
+	$(call stamp,$(SYNTH_EFFORT))
+
+$(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sha
+	@echo "$(LEVEL): synthesis"
+	$(call synth_run,$(LOG_DIR)/1_synth.log)
+	@grep -h -E '^(Cells|Area|Registers|WNS|TNS)' $(REPORT_DIR)/synth_results.txt || true
+
+synth: $(BUILD_DIR)/synth.v
+
+# Layout stages, each restarting from the database of the stage before
+define layout_stage
+$(STAMP_DIR)/$(1).sha: $(2) $(FLOW_DIR)/$(1).tcl $(3) $(LAYOUT_COMMON) FORCE
+	$$(call stamp,)
+
+$(BUILD_DIR)/$(4): $(STAMP_DIR)/$(1).sha
+	@echo "$(LEVEL): $(1)"
+	$$(call pnr_run,$(FLOW_DIR)/$(1).tcl,$(LOG_DIR)/$(basename $(4)).log)
+	@cat $(REPORT_DIR)/$(basename $(4)).summary 2>/dev/null || true
+
+$(1): $(BUILD_DIR)/$(4)
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(FLOW_DIR)/pdn.tcl,1_floorplan.odb))
+$(eval $(call layout_stage,place,$(BUILD_DIR)/1_floorplan.odb,,2_place.odb))
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/2_place.odb,,3_cts.odb))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/3_cts.odb,,4_route.odb))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/4_route.odb,flow/lib/merge_gds.py,5_final.odb))
+
+# Global placement alone, for CI
+$(BUILD_DIR)/2_1_gpl.odb: $(STAMP_DIR)/place.sha
+	@echo "$(LEVEL): global placement"
+	PLACE_STOP=gpl $(call pnr_run,$(FLOW_DIR)/place.tcl,$(LOG_DIR)/2_1_gpl.log)
+
+# Hand-off views, one session for each corner
+VIEW_CORNERS := slow fast typical
+
+$(STAMP_DIR)/views.sha: $(BUILD_DIR)/5_final.odb $(FLOW_DIR)/views.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,)
+
+$(VIEW_DIR)/$(LEVEL).lef: $(STAMP_DIR)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(LEVEL): views at $$corner"; \
+	  VIEW_CORNER=$$corner $(call pnr_run,$(FLOW_DIR)/views.tcl,$(LOG_DIR)/6_views_$$corner.log) || exit 1; \
+	done
+
+views: $(VIEW_DIR)/$(LEVEL).lef
+
+# Layout picture
+$(REPORT_DIR)/$(LEVEL).png: $(BUILD_DIR)/5_final.odb flow/lib/picture.tcl
+	$(call open_gui_run,flow/lib/picture.tcl,$(LOG_DIR)/picture.log)
+
+picture: $(REPORT_DIR)/$(LEVEL).png
+
+# CI: the tile through global placement, its proof against the RTL and its floorplan checks
+ci-flow:
+	$(MAKE) LEVEL=bpc_tile build/bpc_tile/2_1_gpl.odb
+	$(MAKE) LEVEL=bpc_tile equivalence
+	$(MAKE) LEVEL=bpc_tile check-floorplan
+
+EQUIV_DIR = $(abspath $(realpath build))/$(LEVEL)/equivalence
+
+equivalence: $(BUILD_DIR)/2_1_gpl.odb
+	@echo "$(LEVEL): equivalence of the placed netlist with the RTL"
+	$(EQUIV_PREPARE) $(EQUIV_DIR) $(BUILD_DIR)/2_1_gpl.v
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(abspath $(LOG_DIR))/equivalence.log 2>&1 \
+	  || { tail -20 $(abspath $(LOG_DIR))/equivalence.log; exit 1; }
+	@tail -3 $(LOG_DIR)/equivalence.log
+
+check-floorplan: $(BUILD_DIR)/2_1_gpl.odb
+	@echo "$(LEVEL): floorplan and scan checks"
+	CHECK_DEF=$(BUILD_DIR)/2_1_gpl.def $(call open_run,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) \
+	  || { grep -E 'FAIL|Error' $(LOG_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|check)' $(LOG_DIR)/check_floorplan.log
+
+# Every level from a clean checkout to GDS, then sign-off
+signoff:
+	$(MAKE) LEVEL=bpc_tile final views picture
+	$(MAKE) LEVEL=bpc_cluster final views picture
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	$(MAKE) LEVEL=bpc_tile scan-shift
+
+clean-level:
+	rm -rf $(BUILD_DIR)
