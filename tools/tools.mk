@@ -1,0 +1,30 @@
+# Tool names and options
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/gatesyn/synth.tcl
+SYNTH_EFFORT ?= high
+
+# Run synthesis for LEVEL into BUILD_DIR; the log goes to $(1)
+synth_run = EDA_NO_STAMP=1 SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Place and route
+PNR := laypnr
+export PNR_HOOKS := tools/laypnr
+
+# Run one layout stage script; the log goes to $(2)
+pnr_run = $(PNR) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1) > /dev/null 2>&1
+
+# Open tools for pictures, the GDS merge and the checks
+OPENROAD := openroad
+KLAYOUT := klayout
+open_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1) > /dev/null 2>&1
+open_gui_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1) > /dev/null 2>&1
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_JOB := tools/eqcheck/flow_job.yaml.in
+EQUIV_PREPARE := tools/eqcheck/prepare.sh
+
+# Simulation
+SIM := poppy
