@@ -62,7 +62,6 @@ module bpc_sequencer
   assign passes_next = passes_done_q + {15'd0, ~&passes_done_q};
   assign limit_reached = (pass_limit_q != '0) & (passes_next >= pass_limit_q);
   assign run_end = pass_end & (stop_q | run_stop | limit_reached);
-  assign reload = start | (pass_end & ~run_end);
 
   // Hold the pipeline for one cycle after a program write, while the SRAM
   // output is the written word and the held step is read again.
@@ -115,6 +114,7 @@ module bpc_sequencer
 
   // Keep the successor of step_q in a register, so the address path
   // is two multiplexers deep.
+  assign reload = start | pass_end;
   assign last_step_d = reload ? last_step : last_step_q;
 
   always_ff @(posedge clk) begin
