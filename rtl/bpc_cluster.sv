@@ -75,6 +75,7 @@ module bpc_cluster
   logic [EXCHANGE_BITS-1:0]              ex_in;
   logic [EXCHANGE_BITS-1:0]              tile_ex_out;
   logic [15:0]                           tile_scan_out;
+  logic                                  tile_clk_on;
   logic [TILES-1:0]                      tile_clk;
   logic [TILES-1:0]                      tile_rst_q;
 
@@ -227,15 +228,18 @@ module bpc_cluster
     .link_out_ready(link_out_ready)
   );
 
-  // Gate tile clocks
-  bpc_clock_gate u_tile_clk_gate0 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[0]));
-  bpc_clock_gate u_tile_clk_gate1 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[1]));
-  bpc_clock_gate u_tile_clk_gate2 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[2]));
-  bpc_clock_gate u_tile_clk_gate3 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[3]));
-  bpc_clock_gate u_tile_clk_gate4 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[4]));
-  bpc_clock_gate u_tile_clk_gate5 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[5]));
-  bpc_clock_gate u_tile_clk_gate6 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[6]));
-  bpc_clock_gate u_tile_clk_gate7 (.clk(core_clk), .enable(tile_clk_en), .test_enable(scan_en), .gated_clk(tile_clk[7]));
+  // Gate tile clocks. They also run during a core reset, because TILE_CTRL
+  // then has them off and the held tile reset would otherwise reach nothing.
+  assign tile_clk_on = tile_clk_en | core_rst;
+
+  bpc_clock_gate u_tile_clk_gate0 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[0]));
+  bpc_clock_gate u_tile_clk_gate1 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[1]));
+  bpc_clock_gate u_tile_clk_gate2 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[2]));
+  bpc_clock_gate u_tile_clk_gate3 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[3]));
+  bpc_clock_gate u_tile_clk_gate4 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[4]));
+  bpc_clock_gate u_tile_clk_gate5 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[5]));
+  bpc_clock_gate u_tile_clk_gate6 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[6]));
+  bpc_clock_gate u_tile_clk_gate7 (.clk(core_clk), .enable(tile_clk_on), .test_enable(scan_en), .gated_clk(tile_clk[7]));
 
   // Drive each tile reset from its own register
   always_ff @(posedge core_clk) begin
