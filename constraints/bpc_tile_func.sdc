@@ -1,0 +1,36 @@
+# Tile, functional mode
+
+# Core clock on the tile clock port
+create_clock -name clk_core -period 1000 [get_ports clk]
+
+source constraints/common_margins.sdc
+source constraints/common_ports.sdc
+
+# Scan enable off
+set_case_analysis 0 [get_ports scan_en]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Instruction bus from the SRAM outputs
+set_input_delay {*}$outside -max 350 [get_ports {instr[*] instr_valid}]
+set_input_delay {*}$outside -min 100 [get_ports {instr[*] instr_valid}]
+
+# Step enable and reset from cluster registers, into the clock gate enables
+set_input_delay {*}$outside -max 450 [get_ports {step_en rst}]
+set_input_delay {*}$outside -min 20 [get_ports {step_en rst}]
+
+# Exchange word in from the exchange register
+set_input_delay {*}$outside -max 500 [get_ports {ex_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {ex_in[*]}]
+
+# Slot results out through the clamps to the exchange register
+set_output_delay {*}$outside -max 500 [get_ports {ex_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {ex_out[*]}]
+
+# Scan ports, timed as data while scan is off
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
