@@ -96,3 +96,29 @@ proc report_stage {name} {
   puts $out $line
   close $out
 }
+
+# Copy an SDC file without its set_driving_cell lines, with the project files that it sources
+# written in place. Timing models count a port's driving cell into every arc, so views are
+# written from such a copy.
+proc write_sdc_without_drivers {source target} {
+  set lines {}
+  set in [open $source]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+      set copy [file tempfile path]
+      close $copy
+      write_sdc_without_drivers $inner $path
+      set nested [open $path]
+      lappend lines [string trimright [read $nested] \n]
+      close $nested
+      file delete $path
+      continue
+    }
+    lappend lines $line
+  }
+  close $in
+  set out [open $target w]
+  puts $out [join $lines \n]
+  close $out
+}

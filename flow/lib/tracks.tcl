@@ -27,3 +27,31 @@ proc make_block_tracks {{m6_reserved_every 0}} {
 proc m6_track_y {index} {
   expr {0.016 + 0.064 * $index}
 }
+
+# Rewrite the obstruction of one horizontal layer in an abstract as whole-width bars over
+# the block's own tracks, leaving the reserved tracks open; tracks that carry supply pins
+# stay out of the bars. Centres as from m6_track_y, width and die size in um.
+proc open_reserved_tracks {lef layer reserved_every wire_width die_width die_height pin_centres} {
+  set bars {}
+  for {set track 0} {[m6_track_y $track] + $wire_width / 2 <= $die_height} {incr track} {
+    set y [m6_track_y $track]
+    if {$track % $reserved_every == $reserved_every - 1} continue
+    if {[lsearch -real $pin_centres $y] >= 0} continue
+    lappend bars [format "      RECT 0 %.3f %.3f %.3f ;" [expr {$y - $wire_width / 2}] $die_width [expr {$y + $wire_width / 2}]]
+  }
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} { error "no obstructions in $lef" }
+  set head [string range $text 0 $start]
+  set tail [string range $text [expr {$start + 1}] end]
+  set section [format {(\n\s*LAYER %s ;\n)(?:\s*RECT[^\n]*\n)+} $layer]
+  set replacement "\\1[join $bars \n]\n"
+  if {![regsub $section $tail $replacement tail]} { error "no $layer obstruction in $lef" }
+  set text $head$tail
+  set out [open $lef w]
+  puts -nonewline $out $text
+  close $out
+  puts "abstract: $layer obstruction as [llength $bars] bars, one track in $reserved_every open"
+}
