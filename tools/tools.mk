@@ -17,9 +17,8 @@ pnr_run = $(PNR) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1
 
 # Open tools for pictures, the GDS merge and the checks
 OPENROAD := openroad
-KLAYOUT := klayout
+export KLAYOUT := klayout
 open_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1) > /dev/null 2>&1
-open_gui_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads $(NUM_THREADS) -log $(2) $(1) > /dev/null 2>&1
 
 # Equivalence
 EQUIV := eqcheck
