@@ -108,7 +108,7 @@ views: $(VIEW_DIR)/$(LEVEL).lef
 
 # Layout picture
 $(REPORT_DIR)/$(LEVEL).png: $(BUILD_DIR)/5_final.odb flow/lib/picture.tcl
-	$(call open_gui_run,flow/lib/picture.tcl,$(LOG_DIR)/picture.log)
+	$(call open_run,flow/lib/picture.tcl,$(LOG_DIR)/picture.log)
 
 picture: $(REPORT_DIR)/$(LEVEL).png
 
