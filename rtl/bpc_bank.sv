@@ -19,12 +19,10 @@ module bpc_bank
 
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = (BANK_DEPTH + GROUP_SIZE - 1) / GROUP_SIZE;
-  localparam int ADDRESS_RANGE = 2 ** ENTRY_BITS;
 
   logic [BANK_DEPTH-1:0]    result_hit;
   logic [BANK_DEPTH-1:0]    import_hit;
   logic [BANK_DEPTH-1:0]    stored;
-  logic [ADDRESS_RANGE-1:0] readable;
 
   // Decode the write entries
   always_comb begin
@@ -68,16 +66,13 @@ module bpc_bank
     assign stored[FIRST +: SIZE] = entries_q;
   end
 
-  // Read entries past the depth as 0
-  always_comb begin
-    readable = '0;
-    readable[BANK_DEPTH-1:0] = stored;
-  end
-
-  // Read ports
+  // Decode each read address to one entry line, so an address past the depth reads 0
   always_comb begin
     for (int k = 0; k < OPERANDS; k++) begin
-      read_data[k] = readable[read_address[k]];
+      read_data[k] = 1'b0;
+      for (int entry = 0; entry < BANK_DEPTH; entry++) begin
+        read_data[k] = read_data[k] | (stored[entry] & (read_address[k] == entry[ENTRY_BITS-1:0]));
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module bpc_import
   logic                     ex_in_clk;
   logic [EXCHANGE_BITS-1:0] ex_in_q;
 
+  // Register the exchange word
   bpc_clock_gate u_ex_in_gate (
     .clk        (clk),
     .enable     (step_en | rst),
@@ -22,7 +23,6 @@ module bpc_import
     .gated_clk  (ex_in_clk)
   );
 
-  // Register the exchange word
   always_ff @(posedge ex_in_clk) begin
     if (rst) begin
       ex_in_q <= '0;

@@ -5,7 +5,7 @@ module bpc_slot
 (
   input  logic [SLOTS-1:0][OPERANDS-1:0]            operands,
   input  logic [OPERANDS-1:0][$clog2(SLOTS)-1:0]    op_bank,
-  input  logic [15:0]                               truth_table,
+  input  logic [2**OPERANDS-1:0]                    truth_table,
   output logic                                      result
 );
 
