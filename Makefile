@@ -127,11 +127,16 @@ equivalence: $(BUILD_DIR)/2_1_gpl.odb
 	  || { tail -20 $(abspath $(LOG_DIR))/equivalence.log; exit 1; }
 	@tail -3 $(LOG_DIR)/equivalence.log
 
-check-floorplan: $(BUILD_DIR)/2_1_gpl.odb
-	@echo "$(LEVEL): floorplan and scan checks"
-	CHECK_DEF=$(BUILD_DIR)/2_1_gpl.def $(call open_run,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) \
-	  || { grep -E 'FAIL|Error' $(LOG_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(PASS|FAIL|check)' $(LOG_DIR)/check_floorplan.log
+CHECK_STAGE ?= 2_1_gpl
+
+check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	@for mode in func shift; do \
+	  echo "$(LEVEL): floorplan, scan and $$mode constraint checks on $(CHECK_STAGE)"; \
+	  CHECK_MODE=$$mode CHECK_DEF=$(BUILD_DIR)/$(CHECK_STAGE).def \
+	    $(call open_run,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_$$mode.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|check|Error)' $(LOG_DIR)/check_floorplan_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff:
