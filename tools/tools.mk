@@ -25,5 +25,6 @@ EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck/flow_job.yaml.in
 EQUIV_PREPARE := tools/eqcheck/prepare.sh
 
-# Simulation
+# Simulation: $(1) files, $(2) top, $(3) log, $(4) plusargs
 SIM := poppy
+sim_run = $(SIM) sim $(1) --top $(2) -nospecify --seed $(SEED) $(4) > $(3) 2>&1
