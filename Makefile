@@ -138,6 +138,21 @@ check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Scan shift simulation of every chain of the final netlist, with the kit's cell models in both
+# flavours, made from the RVT models at run time
+SIM_CELLS := $(KIT_DIR)/cells_sim.v
+
+$(SIM_CELLS): $(KIT_STAMP)
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PLATFORM_DIR)/verilog/stdcell/*.v > $@
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(PLATFORM_DIR)/verilog/stdcell/*.v \
+	  | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' >> $@
+
+scan-shift: $(BUILD_DIR)/5_final.odb $(SIM_CELLS) scripts/scan_shift_sim.sv
+	@echo "$(LEVEL): scan shift simulation of every chain"
+	$(call sim_run,scripts/scan_shift_sim.sv $(BUILD_DIR)/5_final.v $(SIM_CELLS),scan_shift_tb,$(LOG_DIR)/scan_shift.log,\
+	  $(shell for chain in 0 1; do printf '+length%s=%s ' $$chain $$(grep -c "^$$chain " $(REPORT_DIR)/scan_chains.txt); done))
+	@grep -E '^scan:|rror' $(LOG_DIR)/scan_shift.log
+
 # Every level from a clean checkout to GDS, then sign-off
 signoff:
 	$(MAKE) LEVEL=bpc_tile final views picture
