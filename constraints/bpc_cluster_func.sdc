@@ -1,0 +1,21 @@
+# Cluster, functional mode
+
+# Core and ring clocks
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_ring -period 8000 [get_ports clk_ring]
+
+# Select the functional clocks, shift off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/common_margins.sdc
+source constraints/common_ports.sdc
+source constraints/cluster_memories.sdc
+source constraints/cluster_resets.sdc
+source constraints/cluster_crossings.sdc
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+source constraints/cluster_link.sdc
+source constraints/cluster_ring.sdc
+source constraints/cluster_scan_ports.sdc
