@@ -1,0 +1,39 @@
+# Cluster clock tree
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clock.tcl
+load_cluster_stage 2_place {slow fast}
+run_hook cts
+
+# Take the SRAMs off the tree, so that it balances the registers alone
+set sram_clocks [detach_sram_clocks]
+
+# Build the tree, with clock wires estimated on M5
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
+repair_clock_nets
+
+# Hang the SRAMs on the register tree, each on double-width wires of its own
+create_ndr -name sram_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+attach_sram_clocks $sram_clocks BUFx12f_ASAP7_75t_L sram_clock
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $::reports/3_cts.skew.rpt
+report_stage 3_1_tree
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_cts
+save_stage 3_cts

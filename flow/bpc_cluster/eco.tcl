@@ -1,0 +1,52 @@
+# Cluster ECO round on the final database
+
+source $::env(FLOW_DIR)/setup.tcl
+load_cluster_stage 5_final {slow fast} 1
+run_hook eco
+
+# Time on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+report_stage 6_0_before
+
+# Keep every placed cell where it is, so that only new and resized cells move
+remove_fillers
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Repair what is left on the routed design
+set pins_before {}
+foreach net [[ord::get_db_block] getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Route again every net whose pins changed
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::reports/6_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill again and report
+filler_placement $::filler_cells
+global_connect
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+report_stage 6_eco
+save_stage 6_eco

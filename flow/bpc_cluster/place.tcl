@@ -1,0 +1,36 @@
+# Cluster placement
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+load_cluster_stage 1_floorplan {slow fast}
+run_hook place
+
+# Place globally, timing driven
+global_placement -timing_driven -routability_driven -density $::place_density
+
+# Stitch the chains by location
+stitch_cluster_chains $::scan_chains SDFH* $::scan_band
+save_stage 2_1_gpl
+write_verilog $::build/2_1_gpl.v
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {
+  report_stage 2_1_gpl
+  exit
+}
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+# Repair setup with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 2_place
+save_stage 2_place

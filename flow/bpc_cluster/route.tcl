@@ -1,0 +1,24 @@
+# Cluster routing
+
+source $::env(FLOW_DIR)/setup.tcl
+load_cluster_stage 3_cts {slow fast} 1
+run_hook route
+
+# Route globally, keeping a share of every layer for the detailed router
+set_global_routing_layer_adjustment M2-M7 $::route_adjustment
+global_route -congestion_report_file $::reports/4_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 4_1_groute
+
+# Repair on global routes, then reroute what moved
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::reports/4_route.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 4_2_repaired
+
+# Route in detail
+detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+save_stage 4_route

@@ -1,0 +1,36 @@
+# Cluster targets
+
+ifeq ($(LEVEL),bpc_cluster)
+
+TILE_VIEWS := build/bpc_tile/views
+TILE_LIB := $(wildcard $(TILE_VIEWS)/bpc_tile_slow.lib)
+CLUSTER_SDC := $(wildcard constraints/cluster_*.sdc)
+
+# Synthesize the tile as a box, timed by its own view once the tile is placed
+export SYNTH_BLACKBOXES := bpc_tile
+export SYNTH_EXTRA_LIBS := $(KIT_DIR)/lib/fakeram7_256x256.lib $(TILE_LIB)
+$(BUILD_DIR)/stamps/synth.sha: $(CLUSTER_SDC) $(TILE_LIB)
+
+# Every layout stage reads the tile's abstract, the bump map and the cluster's own constraints
+CLUSTER_LAYOUT := $(CLUSTER_SDC) $(FLOW_DIR)/bumps.tcl $(TILE_VIEWS)/bpc_tile.lef $(wildcard $(TILE_VIEWS)/bpc_tile_*.lib)
+$(foreach stage,floorplan place cts route final,$(eval $(BUILD_DIR)/stamps/$(stage).sha: $(CLUSTER_LAYOUT)))
+$(BUILD_DIR)/stamps/place.sha $(BUILD_DIR)/stamps/cts.sha: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock.tcl
+
+endif
+
+.PHONY: power-sources check-cluster-floorplan
+
+# Feed points of the cluster's drop analysis, from the bump map and the built grid
+power-sources: build/bpc_cluster/1_floorplan.odb
+	$(MAKE) LEVEL=bpc_cluster power-sources-run
+
+power-sources-run:
+	$(call pnr_run,$(FLOW_DIR)/power_sources.tcl,$(LOG_DIR)/power_sources.log)
+	@grep '^power sources' $(LOG_DIR)/power_sources.log
+
+# Floorplan rules of the placed cluster
+check-cluster-floorplan:
+	$(MAKE) LEVEL=bpc_cluster build/bpc_cluster/2_place.odb
+	CHECK_DEF=build/bpc_cluster/2_place.def $(call open_run,scripts/check_cluster_floorplan.tcl,build/bpc_cluster/logs/check_cluster_floorplan.log) \
+	  || { grep -E 'FAIL|Error' build/bpc_cluster/logs/check_cluster_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|check)' build/bpc_cluster/logs/check_cluster_floorplan.log

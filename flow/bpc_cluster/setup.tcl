@@ -1,0 +1,125 @@
+# Cluster setup
+
+source flow/lib/common.tcl
+source flow/lib/tracks.tcl
+source flow/lib/scan.tcl
+source $::env(FLOW_DIR)/bumps.tcl
+
+# Macro views
+set ::tile_views build/bpc_tile/views
+if {[info exists ::env(TILE_VIEW_DIR)]} { set ::tile_views $::env(TILE_VIEW_DIR) }
+set ::tile_lef $::tile_views/bpc_tile.lef
+set ::sram_master fakeram7_256x256
+set ::sram_lef $::platform/lef/$::sram_master.lef
+set ::sram_lib $::kit/lib/$::sram_master.lib
+
+# The SRAM has a typical view only, so every corner reads it
+proc macro_libraries {corner} {
+  set libs [list $::sram_lib]
+  set tile_lib $::tile_views/bpc_tile_${corner}.lib
+  if {[file exists $tile_lib]} {
+    lappend libs $tile_lib
+  } else {
+    puts "setup: no tile view for the $corner corner, paths through the tiles are not timed"
+  }
+  return $libs
+}
+
+# Read Liberty for a database that already holds the LEF views
+proc read_cluster_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [kit_libraries $corner] [macro_libraries $corner]] { read_liberty -corner $corner $lib }
+    }
+  } else {
+    foreach lib [concat [kit_libraries $corners] [macro_libraries $corners]] { read_liberty $lib }
+  }
+  source $::platform/liberty_suppressions.tcl
+}
+
+# Routing: M7 is the top signal layer, M8 and M9 carry the bump meshes
+set ::signal_layers M2-M7
+set ::clock_layers M4-M7
+
+# Cells that no step may add
+set ::barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Scan twins of the flops, and the sixteen chains
+set ::scan_twins {{^DFFHQN(x[123])_ASAP7_75t_(L|SL)$} {SDFH\1_ASAP7_75t_\2}}
+set ::scan_chains 16
+set ::scan_band 5.4
+
+# Placement, clock tree and repair
+set ::place_density 0.55
+set ::tap_distance 25
+set ::clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::hold_margin 10
+set ::route_adjustment 0.25
+set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Open a stage's database with the given corners and the flow constraints. Behind the tree,
+# port budgets count from the built tree.
+proc load_cluster_stage {database corners {tree 0}} {
+  load_stage $database
+  read_cluster_libraries $corners
+  set ::clock_tree_built $tree
+  read_flow_constraints
+  if {$tree} { set_propagated_clock [all_clocks] }
+  set_kit_rc
+  set_dont_use $::barred_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Instances by master
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return [lsort -command compare_by_name $found]
+}
+
+proc compare_by_name {a b} {
+  string compare -nocase [$a getName] [$b getName]
+}
+
+proc tiles {} { instances_of bpc_tile }
+proc srams {} { instances_of $::sram_master }
+
+# Tile index of a tile or SRAM instance, from its name
+proc tile_index {inst} {
+  if {![regexp {u_(?:tile|imem_t)([0-9]+)} [$inst getName] -> index]} {
+    error "no tile index in [$inst getName]"
+  }
+  return $index
+}
+
+proc slice_index {inst} {
+  if {![regexp {u_imem_t[0-9]+_s([0-9]+)} [$inst getName] -> index]} {
+    error "no slice index in [$inst getName]"
+  }
+  return $index
+}
+
+proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Manhattan distance between two points
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Output pin and net of a cell
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  if {$iterm eq "NULL"} { return NULL }
+  $iterm getNet
+}
