@@ -20,6 +20,7 @@ proc save_picture {} {
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Layers/*" visible true
-  save_image -resolution 0.05 [file normalize $::env(REPORT_DIR)/$::env(LEVEL).png]
+  set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+  save_image -resolution $resolution [file normalize $::env(REPORT_DIR)/$::env(LEVEL).png]
 }
 gui::show save_picture false
