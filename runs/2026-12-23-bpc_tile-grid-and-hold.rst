@@ -44,4 +44,5 @@ timing at the cluster.
      - 2,415.7
 
 The drop figures are estimates: the activity is assumed, not simulated.
-About 800 of the new cells are hold buffers on scan paths.
+Of the 1,199 hold buffers in the final tile, 1,038 drive scan inputs of the
+flop next on the chain.
