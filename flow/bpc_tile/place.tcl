@@ -4,8 +4,9 @@ source flow/bpc_tile/setup.tcl
 open_stage 1_floorplan
 run_hook place
 
-# Place globally, timing driven
-global_placement -timing_driven -routability_driven -density $place_density
+# Place globally, timing driven, with the options that the tool's hook adds
+set options [expr {[info exists ::global_placement_options] ? $::global_placement_options : {}}]
+global_placement -timing_driven -routability_driven -density $place_density {*}$options
 
 # Stitch the chains by location
 stitch_scan_chains $scan_chains SDFH* $scan_band

@@ -20,5 +20,5 @@ estimate_parasitics -global_routing
 report_stage 4_2_repaired
 
 # Route in detail
-detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -or_seed $::seed -verbose 1
 save_stage 4_route
