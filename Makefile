@@ -154,11 +154,14 @@ scan-shift: $(BUILD_DIR)/5_final.odb $(SIM_CELLS) scripts/scan_shift_sim.sv
 	@grep -E '^scan:|rror' $(LOG_DIR)/scan_shift.log
 
 # Every level from a clean checkout to GDS, then sign-off
+# One sign-off run at a time, the tile first since the cluster is timed by its views
 signoff:
 	$(MAKE) LEVEL=bpc_tile final views picture
 	$(MAKE) LEVEL=bpc_cluster final views picture
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
-	$(MAKE) LEVEL=bpc_tile scan-shift
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) LEVEL=bpc_tile scan-shift check-floorplan || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD_DIR)
