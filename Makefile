@@ -18,7 +18,7 @@ export VIEW_DIR := $(BUILD_DIR)/views
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts route final views picture ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
+.PHONY: all kit synth floorplan place cts route final eco views picture ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
 
 all: final
 
@@ -85,6 +85,7 @@ $(eval $(call layout_stage,place,$(BUILD_DIR)/1_floorplan.odb,,2_place.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/2_place.odb,,3_cts.odb))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/3_cts.odb,,4_route.odb))
 $(eval $(call layout_stage,final,$(BUILD_DIR)/4_route.odb,flow/lib/merge_gds.py,5_final.odb))
+$(eval $(call layout_stage,eco,$(BUILD_DIR)/5_final.odb,,6_eco.odb))
 
 # Global placement alone, for CI
 $(BUILD_DIR)/2_1_gpl.odb: $(STAMP_DIR)/place.sha

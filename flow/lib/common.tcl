@@ -122,3 +122,33 @@ proc write_sdc_without_drivers {source target} {
   puts $out [join $lines \n]
   close $out
 }
+
+# Pins and places of every signal net, to find the nets that an edit of a routed design touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Remove the wires of nets that are new or whose pins changed or moved since the signatures were taken
+proc destroy_changed_wires {before} {
+  set destroyed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets removed for rerouting"
+  return $destroyed
+}
