@@ -6,7 +6,7 @@ create_clock -name clk_core -period 1000 [get_ports clk]
 source constraints/common_margins.sdc
 source constraints/common_ports.sdc
 
-# Scan enable off
+# Hold the scan enable low, since the functional mode never shifts
 set_case_analysis 0 [get_ports scan_en]
 
 # Budgets from the mean clock arrival

@@ -6,7 +6,7 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 source constraints/common_margins.sdc
 source constraints/common_ports.sdc
 
-# Shift on every edge
+# Hold the scan enable high, since every scan clock edge shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # Budgets from the mean clock arrival

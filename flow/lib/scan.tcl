@@ -71,19 +71,33 @@ proc net_of_port {name} {
   return $net
 }
 
-# Drive an output port from the given net, removing a tie cell that held only this port
+# Remove a net that drives nothing, with the tie cells, buffers and inverters behind it that then
+# drive nothing either
+proc remove_dangling {net} {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} return
+  if {$driver ne "" && [regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dangling $input }
+  }
+  if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+# Drive an output port from the given net, removing the constant that held it
 proc drive_port {name net} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    set iterms [$old getITerms]
-    if {[llength [$old getBTerms]] == 0 && [llength $iterms] == 1} {
-      set tie [[lindex $iterms 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    remove_dangling $old
   }
   $bterm connect $net
 }
