@@ -18,13 +18,13 @@ Parameters
      - Value
      - Meaning
    * - ``BANK_DEPTH``
-     - 128 (96 to 160 allowed)
+     - 160 (96 to 160 allowed)
      - entries in each net bank
    * - ``A``
-     - ceil(log2(``BANK_DEPTH``)), 7 at 128
+     - ceil(log2(``BANK_DEPTH``)), 8 at 160
      - width of an entry address
    * - ``SLOT_BITS``
-     - 36 + 6A, 78 at 128
+     - 36 + 6A, 84 at 160
      - used bits of one slot
    * - tiles, slots, banks
      - 8, 8 per tile, 8 per tile
@@ -192,7 +192,7 @@ written as zero. They do not reach the tile.
    :header-rows: 1
 
    * - Field
-     - Bits (A = 7)
+     - Bits
      - Width
      - Meaning
    * - ``op_bank[k]``, k = 0..3
@@ -267,8 +267,9 @@ testbench checks each one.
        and every one of those slots reads that entry
    * - ``result_we`` and ``import_we`` both 1 with equal entries
      - the result is written, the import is lost
-   * - An entry at or above ``BANK_DEPTH`` (only if it is not a power of two)
-     - a read returns 0 and a write changes nothing
+   * - An entry at or above ``BANK_DEPTH`` (160 to 255 at the chosen depth)
+     - a read returns 0 and a write changes nothing. Where two slots' entries
+       are ORed on one read port, the rule applies to the ORed entry
    * - A step reads an entry written by the step before it
      - it reads the value from before that write
 

@@ -3,7 +3,7 @@
 package bpc_pkg;
 
   // Sizing
-  localparam int BANK_DEPTH = 128;
+  localparam int BANK_DEPTH = 160;
   localparam int ENTRY_BITS = $clog2(BANK_DEPTH);
   localparam int TILES = 8;
   localparam int SLOTS = 8;

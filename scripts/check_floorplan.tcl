@@ -137,7 +137,7 @@ check pin_sides [expr {![llength $wrong]}] "[llength $wrong] misplaced pins [lra
 
 # Instruction pins in SRAM bit order, each slice rising left to right under its macro
 set slot_pitch 96
-set slot_bits 78
+set slot_bits [expr {[llength [get_ports {instr[*]}]] / 8}]
 set sram_bits 256
 set disorder 0
 set previous {}

@@ -29,7 +29,7 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 # Order the instruction pins by SRAM bit, each slice under its own macro
 set slot_pitch 96
-set slot_bits 78
+set slot_bits [expr {[llength [get_ports {instr[*]}]] / 8}]
 set sram_bits 256
 set slices {}
 for {set bit 0} {$bit < 8 * $slot_bits} {incr bit} {

@@ -2,10 +2,11 @@
 
 foreach library {common tracks pins power scan} { source flow/lib/$library.tcl }
 
-# Outline from the first synthesis: 2,206 um2 of cells with scan flops, 52% of the core
+# Outline from the synthesis at BANK_DEPTH 160: 2,572 um2 of cells with scan flops,
+# 52% of an 85.8 um wide core, so 214 rows and a 1.47:1 tile
 set die_width 88.0
 set core_margin 1.08
-set core_rows 186
+set core_rows 214
 set die_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
 
 # Routing: M6 is the top layer, and one M6 track in three belongs to the cluster
