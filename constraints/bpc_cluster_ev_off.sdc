@@ -8,6 +8,9 @@ create_clock -name clk_ring -period 8000 [get_ports clk_ring]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock is held low outside scan mode; the muxes keep it off every register anyway
+set_case_analysis 0 [get_ports clk_scan]
+
 # Every tile output is unknown with its rail off, and the ring sets clamp_en before the rail
 # drops, so the release input of every clamp gate is held at 0. This removes the paths that
 # start in the unpowered tiles.

@@ -8,6 +8,9 @@ create_clock -name clk_ring -period 8000 [get_ports clk_ring]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock is held low outside scan mode; the muxes keep it off every register anyway
+set_case_analysis 0 [get_ports clk_scan]
+
 source constraints/common_margins.sdc
 source constraints/common_ports.sdc
 source constraints/cluster_memories.sdc

@@ -7,6 +7,10 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The core and ring clocks are held low while the chains shift; the muxes keep them off every
+# register anyway
+set_case_analysis 0 [get_ports {clk_core clk_ring}]
+
 source constraints/common_margins.sdc
 source constraints/common_ports.sdc
 source constraints/cluster_memories.sdc
