@@ -6,7 +6,7 @@ run_hook eco
 
 # Time on extracted wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 report_stage 6_0_before
 
 # Keep every placed cell where it is, so that only new and resized cells move
@@ -23,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set pins_before {}
 foreach net [[ord::get_db_block] getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_vt_swap
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 foreach inst $held {
@@ -47,6 +47,6 @@ detailed_route -output_drc $::reports/6_eco.drc.rpt -bottom_routing_layer M2 -to
 # Fill again and report
 filler_placement $::filler_cells
 global_connect
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 report_stage 6_eco
 save_stage 6_eco

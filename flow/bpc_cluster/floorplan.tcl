@@ -94,6 +94,9 @@ proc sram_orientation {pins_right rd_out_up} {
 
 set pin_channel 5.0
 set back_gap 2.0
+# Keep a strip of rows between each macro row and the die edge for the buffers that drive
+# the SRAM clock pins, which lie at the far end of each macro
+set edge_strip 5.4
 set pair_width [expr {2 * $sram_width + $pin_channel + $back_gap}]
 set row_width [expr {6 * $pair_width - $back_gap}]
 set row_start [expr {($die_width - $row_width) / 2}]
@@ -107,10 +110,10 @@ foreach sram [srams] {
   set x [snap $x 0.144]
   # Keep the M4 pins on the M4 tracks (0.012 + k * 0.048)
   if {$tile < 4} {
-    set y [snap [expr {$core_top - $sram_height}] 0.048 0.0 floor]
+    set y [snap [expr {$core_top - $edge_strip - $sram_height}] 0.048 0.0 floor]
     set orientation [sram_orientation [expr {!$right_member}] 0]
   } else {
-    set y [snap $core_bottom 0.048 0.024 ceil]
+    set y [snap [expr {$core_bottom + $edge_strip}] 0.048 0.024 ceil]
     set orientation [sram_orientation [expr {!$right_member}] 1]
   }
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation -exact

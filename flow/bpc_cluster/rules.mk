@@ -15,10 +15,16 @@ $(BUILD_DIR)/stamps/synth.sha: $(CLUSTER_SDC) $(TILE_LIB)
 CLUSTER_LAYOUT := $(CLUSTER_SDC) $(FLOW_DIR)/bumps.tcl $(TILE_VIEWS)/bpc_tile.lef $(wildcard $(TILE_VIEWS)/bpc_tile_*.lib)
 $(foreach stage,floorplan place cts route final,$(eval $(BUILD_DIR)/stamps/$(stage).sha: $(CLUSTER_LAYOUT)))
 $(BUILD_DIR)/stamps/place.sha $(BUILD_DIR)/stamps/cts.sha: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock.tcl
+$(BUILD_DIR)/stamps/floorplan.sha: upf/bpc_cluster.upf $(FLOW_DIR)/pdn.tcl
+$(BUILD_DIR)/stamps/final.sha: $(FLOW_DIR)/abstract_gds.py
+
+# Draw the macros in the picture, 0.4 um to a pixel
+export PICTURE_LEFS := $(TILE_VIEWS)/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export PICTURE_RESOLUTION ?= 0.4
 
 endif
 
-.PHONY: power-sources check-cluster-floorplan
+.PHONY: power-sources power-sources-run check-cluster-floorplan ir cluster-picture
 
 # Feed points of the cluster's drop analysis, from the bump map and the built grid
 power-sources: build/bpc_cluster/1_floorplan.odb
@@ -34,3 +40,17 @@ check-cluster-floorplan:
 	CHECK_DEF=build/bpc_cluster/2_place.def $(call open_run,scripts/check_cluster_floorplan.tcl,build/bpc_cluster/logs/check_cluster_floorplan.log) \
 	  || { grep -E 'FAIL|Error' build/bpc_cluster/logs/check_cluster_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL|check)' build/bpc_cluster/logs/check_cluster_floorplan.log
+
+# Static drop of the cluster grid with the bump feed points (TILE_MW gives each tile's power)
+ir: build/bpc_cluster/5_final.odb
+	$(MAKE) LEVEL=bpc_cluster ir-run
+
+ir-run:
+	$(call pnr_run,$(FLOW_DIR)/ir.tcl,$(LOG_DIR)/ir.log)
+	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(LOG_DIR)/ir.log
+
+# Picture of the routed cluster for the documents
+cluster-picture: build/bpc_cluster/5_final.odb
+	PICTURE_FILE=doc/images/bpc_cluster.png PICTURE_LEFS="build/bpc_tile/views/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	  PICTURE_RESOLUTION=0.4 BUILD_DIR=build/bpc_cluster LEVEL=bpc_cluster \
+	  $(call open_run,flow/bpc_cluster/picture.tcl,build/bpc_cluster/logs/cluster_picture.log)

@@ -23,11 +23,13 @@ proc clock_root {inst} {
   }
 }
 
-# Put a lockup latch behind a flop, clocked by the same clock, and return the latch output net
-proc add_lockup {flop name} {
+# Put a lockup latch behind a flop, clocked by the same clock, and return the latch output net.
+# The latch sits at the given place, by default on the flop.
+proc add_lockup {flop name {place {}}} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
-  lassign [inst_centre $flop] x y
+  if {$place eq ""} { set place [inst_centre $flop] }
+  lassign $place x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect [flop_output_net $flop QN]
@@ -139,7 +141,11 @@ proc stitch_cluster_chains {chains pattern band} {
       set net [flop_output_net $flop QN]
       set previous $flop
     }
-    set net [add_lockup $previous "scan_lockup_${chain}_[incr lockups]"]
+
+    # Put the last latch at the tile's pin, because its half-cycle path ends there
+    set box [$tile_input getBBox]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [add_lockup $previous "scan_lockup_${chain}_[incr lockups]" $pin]
     $tile_input connect $net
     puts $report "$chain [[$tile_input getInst] getName]/[[$tile_input getMTerm] getName]"
     puts "scan: chain $chain has [expr {$last - $first + 1}] cluster flops, then [[$tile_input getInst] getName]"

@@ -54,9 +54,9 @@ set ::scan_band 5.4
 set ::place_density 0.55
 set ::tap_distance 25
 set ::clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set ::hold_margin 10
+set ::hold_margin 5
 set ::route_adjustment 0.25
-set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Open a stage's database with the given corners and the flow constraints. Behind the tree,
 # port budgets count from the built tree.
@@ -65,6 +65,11 @@ proc load_cluster_stage {database corners {tree 0}} {
   read_cluster_libraries $corners
   set ::clock_tree_built $tree
   read_flow_constraints
+  # With the scan enable free, a path from a scan input (budgeted on the core clock) to the
+  # first flop of a chain segment in the ring domain becomes a clock crossing. In shift mode
+  # that path is on the scan clock alone, and in the functional modes the scan enable blocks
+  # it, so the flow leaves it out rather than repair it.
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]
   if {$tree} { set_propagated_clock [all_clocks] }
   set_kit_rc
   set_dont_use $::barred_cells

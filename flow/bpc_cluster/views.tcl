@@ -1,0 +1,32 @@
+# Cluster hand-off views of one corner
+
+source $::env(FLOW_DIR)/setup.tcl
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+load_stage 5_final
+read_cluster_libraries [list $corner]
+set ::clock_tree_built 1
+
+# Read the constraints without driving cells
+write_sdc_without_drivers constraints/${::level}_func.sdc $::build/views_func.sdc
+read_sdc $::build/views_func.sdc
+set_propagated_clock [all_clocks]
+set_kit_rc
+run_hook views
+
+# Extract and write the corner's parasitics and timing model
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+write_spef $views/${::level}_$corner.spef
+write_timing_model -library_name ${::level}_$corner $views/${::level}_$corner.lib
+report_checks -path_delay min_max > $::reports/views_$corner.rpt
+
+# Write the abstract, netlist, constraints and GDS once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::level.lef
+  write_verilog -remove_cells $::filler_cells $views/$::level.v
+  write_sdc $views/$::level.sdc
+  file copy -force $::build/5_final.gds $views/$::level.gds
+}
