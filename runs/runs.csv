@@ -2,3 +2,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-23,bpc_tile,final,208.9,0.0,1.5,0,0,2306.8,17062,e3ea962
 2026-12-23,bpc_tile,final,198.9,0.0,2.4,0,0,2353.5,17674,98254cb
 2026-12-23,bpc_tile,final,182.9,0.0,6.0,0,0,2415.7,18496,d173b69
+2026-12-23,bpc_tile,place,159.6,0.0,15.2,,,2676.1,19724,e362d41
