@@ -123,6 +123,7 @@ package bpc_model_pkg;
 
     word_t program_word [TILES][STEPS];
     bit bank [TILES][SLOTS][BANK_DEPTH];
+    bit saved_bank [TILES][SLOTS][BANK_DEPTH];
     exchange_t words [$];
 
     // Register state
@@ -138,6 +139,7 @@ package bpc_model_pkg;
     function new();
       clear_program();
       clear_banks();
+      saved_bank = bank;
       words.delete();
       ring_reset();
       core_reset();
@@ -154,6 +156,15 @@ package bpc_model_pkg;
         for (int s = 0; s < SLOTS; s++)
           for (int e = 0; e < BANK_DEPTH; e++)
             bank[t][s][e] = 1'b0;
+    endfunction
+
+    // Bank state kept aside for a run whose length is known only at its end
+    function void save_banks();
+      saved_bank = bank;
+    endfunction
+
+    function void restore_banks();
+      bank = saved_bank;
     endfunction
 
     function void ring_reset();
@@ -338,6 +349,10 @@ package bpc_model_pkg;
             response.status = STATUS_BUSY;
           else
             tile_ctrl = value[2:0];
+
+          // Tile reset with the tile clock on clears the banks
+          if (!running && value[1] && value[2])
+            clear_banks();
         end
         default: ;
       endcase
