@@ -1,0 +1,1838 @@
+// Cluster testbench environment
+
+package bpc_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bpc_pkg::*;
+  import bpc_model_pkg::*;
+
+  localparam real RING_PERIOD_NS = 8.0;
+  localparam real RING_PHASE_NS = 3.3;
+  localparam real RESET_NS = 40.0;
+  localparam real LONG_RESET_NS = 600.0;
+  localparam int WATCHDOG_NS = 2_000_000;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_AFTER_VALID = 3;
+  localparam int READY_STRETCH = 4;
+  localparam int READY_CREDIT = 5;
+
+  localparam int PLAN_WORKLOAD = 0;
+  localparam int PLAN_MIXED = 1;
+  localparam int PLAN_COLLIDE = 2;
+
+  localparam int SHARE_NONE = 0;
+  localparam int SHARE_UPPER = 1;
+  localparam int SHARE_ALL = 2;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Words a stalled cluster can hold ahead of the link, with margin
+  localparam int STEP_SLACK = 12;
+
+  typedef bit [31:0] flit_queue_t [$];
+  typedef slice_t slice_queue_t [$];
+
+  typedef struct packed {
+    int cycle;
+    bit [31:0] data;
+  } flit_t;
+
+  typedef struct packed {
+    bit answered;
+    bit [31:0] header;
+    bit [31:0] data;
+    int latency;
+  } reply_t;
+
+  class bpc_tb_env;
+
+    // Last answer seen by the register tasks
+    reply_t last_reply;
+
+    // Results
+    virtual bpc_tb_if bus;
+    bpc_model model;
+    string test_name;
+    int checks;
+    int errors;
+
+    function automatic void fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0.3f ns in %s: %s", $realtime, test_name, message);
+      $error("%s", message);
+    endfunction
+
+    // Small values are also given in decimal, because most of them are counts
+    function automatic void check(string what, logic [63:0] actual, logic [63:0] expected);
+      checks++;
+      if (actual === expected)
+        return;
+      if (actual[63:16] === '0 && expected[63:16] === '0)
+        fail($sformatf("%s: expected %0h (%0d), actual %0h (%0d)", what, expected, expected, actual, actual));
+      else
+        fail($sformatf("%s: expected %0h, actual %0h", what, expected, actual));
+    endfunction
+
+    function automatic void check_true(string what, bit condition);
+      checks++;
+      if (!condition)
+        fail(what);
+    endfunction
+
+    function automatic void note(string message);
+      $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+    endfunction
+
+    // Link block
+    int ready_mode;
+    int ready_percent;
+    int ready_hold;
+    int ready_wait;
+    int ready_stretch;
+    int ready_grant;
+    int ready_taken;
+
+    task automatic link_block();
+      forever begin
+        @(posedge bus.clk_core);
+        case (ready_mode)
+          READY_HIGH:
+            bus.link_out_ready <= 1'b1;
+          READY_RANDOM:
+            bus.link_out_ready <= ($urandom_range(99) < ready_percent);
+
+          // Raise ready only after valid has been seen, and drop it after each transfer
+          READY_AFTER_VALID: begin
+            if (bus.link_out_ready && bus.link_out_valid === 1'b1) begin
+              bus.link_out_ready <= 1'b0;
+              ready_wait = $urandom_range(3);
+            end else if (bus.link_out_valid === 1'b1) begin
+              if (ready_wait == 0)
+                bus.link_out_ready <= 1'b1;
+              else
+                ready_wait--;
+            end
+          end
+
+          READY_STRETCH: begin
+            if (ready_hold == 0) begin
+              bus.link_out_ready <= !bus.link_out_ready;
+              ready_hold = $urandom_range(ready_stretch);
+            end else begin
+              ready_hold--;
+            end
+          end
+
+          // Take exactly the granted number of words
+          READY_CREDIT: begin
+            if (bus.link_out_ready && bus.link_out_valid === 1'b1)
+              ready_taken++;
+            bus.link_out_ready <= (ready_taken < ready_grant);
+          end
+
+          default:
+            bus.link_out_ready <= 1'b0;
+        endcase
+      end
+    endtask
+
+    // Link monitor
+    exchange_t link_expected [$];
+    exchange_t link_captured [$];
+    bit link_check_on;
+    bit link_capture_on;
+    int link_count;
+    int link_first_cycle;
+    int link_last_cycle;
+
+    task automatic link_monitor();
+      bit pending;
+      logic [63:0] pending_data;
+      int reset_age;
+      pending = 0;
+      pending_data = '0;
+      reset_age = 0;
+      forever begin
+        @(posedge bus.clk_core);
+        if (link_check_on) begin
+          if (bus.link_out_valid !== 1'b0 && bus.link_out_valid !== 1'b1) begin
+            fail("link_out_valid is unknown");
+          end else begin
+            if (reset_age >= 4) begin
+              checks++;
+              if (bus.link_out_valid)
+                fail("link_out_valid is 1 while the core is in reset");
+            end
+
+            // Once valid, the word stays until it is taken
+            if (pending && bus.rst_core_n === 1'b1) begin
+              checks++;
+              if (bus.link_out_valid !== 1'b1 || bus.link_out_data !== pending_data)
+                fail($sformatf("link word %0h withdrawn or changed to %0h (valid %b) before it was taken",
+                               pending_data, bus.link_out_data, bus.link_out_valid));
+            end
+
+            if (bus.link_out_valid && bus.link_out_ready) begin
+              link_count++;
+              if (link_first_cycle < 0)
+                link_first_cycle = bus.core_cycle;
+              link_last_cycle = bus.core_cycle;
+              if (link_capture_on) begin
+                link_captured.push_back(bus.link_out_data);
+              end else if (link_expected.size() == 0) begin
+                fail($sformatf("link word %0h added after the last expected word", bus.link_out_data));
+              end else begin
+                exchange_t expected;
+                expected = link_expected.pop_front();
+                check($sformatf("link word %0d", link_count), bus.link_out_data, expected);
+              end
+            end
+          end
+        end
+        pending = link_check_on && bus.rst_core_n === 1'b1 && bus.link_out_valid === 1'b1
+                  && bus.link_out_ready !== 1'b1;
+        pending_data = bus.link_out_data;
+        reset_age = (bus.rst_core_n !== 1'b1) ? reset_age + 1 : 0;
+      end
+    endtask
+
+    // Ring monitor
+    flit_t ring_log [$];
+    bit ring_check_on;
+
+    task automatic ring_monitor();
+      int reset_age;
+      int release_age;
+      reset_age = 0;
+      release_age = 0;
+      forever begin
+        @(posedge bus.clk_ring);
+        if (ring_check_on) begin
+          if (bus.ring_out_valid !== 1'b0 && bus.ring_out_valid !== 1'b1) begin
+            fail("ring_out_valid is unknown");
+          end else if (bus.ring_out_valid) begin
+            flit_t flit;
+            if (reset_age >= 3 || bus.rst_ring_n === 1'b1 && release_age < 3)
+              fail($sformatf("ring_out_valid is 1 while the node is in reset (flit %h)", bus.ring_out_data));
+            flit.cycle = bus.ring_cycle - 1;
+            flit.data = bus.ring_out_data;
+            ring_log.push_back(flit);
+          end
+        end
+        if (bus.rst_ring_n !== 1'b1) begin
+          reset_age++;
+          release_age = 0;
+        end else begin
+          reset_age = 0;
+          release_age++;
+        end
+      end
+    endtask
+
+    // Names
+    function automatic string register_name(bit [7:0] index);
+      case (index)
+        REG_NODE_INFO: return "NODE_INFO";
+        REG_RING_STATUS: return "RING_STATUS";
+        REG_RUN_CTRL: return "RUN_CTRL";
+        REG_LAST_STEP: return "LAST_STEP";
+        REG_PASS_COUNT: return "PASS_COUNT";
+        REG_RUN_STATUS: return "RUN_STATUS";
+        REG_TILE_CTRL: return "TILE_CTRL";
+        default: return $sformatf("register %02h", index);
+      endcase
+    endfunction
+
+    function automatic string status_name(bit [3:0] status);
+      case (status)
+        STATUS_OK: return "OK";
+        STATUS_CORE_RESET: return "CORE_RESET";
+        STATUS_BUSY: return "BUSY";
+        STATUS_FRAMING: return "FRAMING";
+        STATUS_BAD_REQUEST: return "BAD_REQUEST";
+        default: return $sformatf("status %0d", status);
+      endcase
+    endfunction
+
+    // Ring host
+    task automatic ring_drive(bit valid, bit [31:0] data);
+      @(posedge bus.clk_ring);
+      bus.ring_in_valid <= valid;
+      bus.ring_in_data <= data;
+    endtask
+
+    task automatic ring_idle(int cycles);
+      repeat (cycles)
+        ring_drive(1'b0, 32'($urandom));
+    endtask
+
+    // Flits of a packet and its closing idle cycle, whose cycle number is returned
+    task automatic ring_send(flit_queue_t flits, output int idle_cycle);
+      foreach (flits[i])
+        ring_drive(1'b1, flits[i]);
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+    endtask
+
+    function automatic void expect_ring_quiet(string where);
+      checks++;
+      while (ring_log.size() != 0) begin
+        flit_t flit;
+        flit = ring_log.pop_front();
+        fail($sformatf("%s: unexpected ring flit %h in cycle %0d", where, flit.data, flit.cycle));
+      end
+    endfunction
+
+    // Take a response packet from the ring output seen so far
+    function automatic void ring_parse(int idle_cycle, output reply_t reply, input bit cut_allowed = 0);
+      flit_t first;
+      reply = '0;
+      if (ring_log.size() == 0)
+        return;
+      first = ring_log.pop_front();
+      reply.answered = 1;
+      reply.header = first.data;
+      reply.latency = first.cycle - idle_cycle;
+      if (ring_log.size() != 0 && ring_log[0].cycle == first.cycle + 1) begin
+        flit_t second;
+        second = ring_log.pop_front();
+        reply.data = second.data;
+      end else if (cut_allowed) begin
+        note($sformatf("response %h cut by the ring reset", first.data));
+      end else begin
+        fail($sformatf("response %h has no data flit", first.data));
+      end
+      expect_ring_quiet("after a response");
+    endfunction
+
+    // Wait for a response packet, or for the host timeout
+    task automatic ring_reply(int idle_cycle, output reply_t reply);
+      while (ring_log.size() == 0 && bus.ring_cycle <= idle_cycle + HOST_TIMEOUT_CYCLES + 1)
+        @(posedge bus.clk_ring);
+      if (ring_log.size() != 0)
+        repeat (3)
+          @(posedge bus.clk_ring);
+      ring_parse(idle_cycle, reply);
+    endtask
+
+    task automatic ring_request(flit_queue_t flits, output reply_t reply);
+      int idle_cycle;
+      expect_ring_quiet("before a request");
+      ring_send(flits, idle_cycle);
+      ring_reply(idle_cycle, reply);
+    endtask
+
+    function automatic void check_reply(string what, reply_t reply, response_t expected, int max_latency);
+      checks++;
+      if (!reply.answered) begin
+        if (expected.answered)
+          fail($sformatf("%s: no response within %0d ring cycles", what, HOST_TIMEOUT_CYCLES));
+        return;
+      end
+      if (!expected.answered) begin
+        fail($sformatf("%s: unexpected response %h %h", what, reply.header, reply.data));
+        return;
+      end
+      check({what, ": response opcode"}, reply.header[31:28], OPCODE_RESPONSE);
+      checks++;
+      if (reply.header[11:8] != expected.status)
+        fail($sformatf("%s: expected status %s, actual %s", what, status_name(expected.status),
+                       status_name(reply.header[11:8])));
+      check({what, ": response index"}, reply.header[7:0], expected.index);
+      check({what, ": response data"}, reply.data, expected.data);
+      checks++;
+      if (reply.latency > max_latency || reply.latency < 1)
+        fail($sformatf("%s: response %0d ring cycles after the end of the request, limit %0d", what,
+                       reply.latency, max_latency));
+    endfunction
+
+    function automatic flit_queue_t flits_of(bit [31:0] first, int count = 1, bit [31:0] second = 0,
+                                              bit [31:0] third = 0);
+      flit_queue_t flits;
+      flits.push_back(first);
+      if (count > 1)
+        flits.push_back(second);
+      if (count > 2)
+        flits.push_back(third);
+      return flits;
+    endfunction
+
+    // Register access against the model's answer
+    task automatic write_register(bit [7:0] index, bit [31:0] value);
+      response_t expected;
+      reply_t reply;
+      expected = model.register_access(OPCODE_WRITE, index, 1, value);
+      ring_request(flits_of(register_header(OPCODE_WRITE, index), 2, value), reply);
+      last_reply = reply;
+      check_reply($sformatf("write %s = %0h", register_name(index), value), reply, expected,
+                  RING_RESPONSE_CYCLES);
+    endtask
+
+    task automatic read_register(bit [7:0] index, output bit [31:0] value);
+      response_t expected;
+      reply_t reply;
+      expected = model.register_access(OPCODE_READ, index, 0, 0);
+      ring_request(flits_of(register_header(OPCODE_READ, index)), reply);
+      last_reply = reply;
+      check_reply($sformatf("read %s", register_name(index)), reply, expected, RING_RESPONSE_CYCLES);
+      value = reply.data;
+    endtask
+
+    // Read whose value the caller judges
+    task automatic read_value(bit [7:0] index, output bit [31:0] value);
+      response_t expected;
+      reply_t reply;
+      expected = model.register_access(OPCODE_READ, index, 0, 0);
+      ring_request(flits_of(register_header(OPCODE_READ, index)), reply);
+      expected.data = reply.data;
+      check_reply($sformatf("read %s", register_name(index)), reply, expected, RING_RESPONSE_CYCLES);
+      value = reply.data;
+    endtask
+
+    task automatic expect_register(bit [7:0] index);
+      bit [31:0] value;
+      read_register(index, value);
+    endtask
+
+    // RUN_STATUS while a run may be in progress; the caller judges the value
+    task automatic read_run_status(output bit [31:0] value);
+      reply_t reply;
+      response_t expected;
+      expected = '0;
+      expected.answered = 1;
+      expected.status = STATUS_OK;
+      expected.index = REG_RUN_STATUS;
+      ring_request(flits_of(register_header(OPCODE_READ, REG_RUN_STATUS)), reply);
+      value = reply.data;
+      expected.data = reply.data;
+      check_reply("read RUN_STATUS", reply, expected, RING_RESPONSE_CYCLES);
+      checks++;
+      if (value[1] && !value[0])
+        fail($sformatf("RUN_STATUS %h shows draining without running", value));
+    endtask
+
+    // Programs
+    word_t plan [TILES][STEPS];
+
+    function automatic void shuffle_banks(ref int order [SLOTS]);
+      for (int i = 0; i < SLOTS; i++)
+        order[i] = i;
+      for (int i = SLOTS - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = $urandom_range(i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    endfunction
+
+    function automatic entry_t random_entry(int span);
+      return entry_t'($urandom_range(span - 1));
+    endfunction
+
+    function automatic word_t random_word(int style, int span);
+      slot_t slots [SLOTS];
+      int order [OPERANDS][SLOTS];
+      for (int k = 0; k < OPERANDS; k++)
+        shuffle_banks(order[k]);
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_t slot;
+        slot = '0;
+        for (int k = 0; k < OPERANDS; k++) begin
+          if (style == PLAN_COLLIDE)
+            slot.op_bank[k] = ($urandom_range(1) == 1) ? 3'($urandom_range(1)) : 3'($urandom_range(7));
+          else
+            slot.op_bank[k] = 3'(order[k][s]);
+          slot.op_entry[k] = random_entry(span);
+        end
+        slot.truth_table = 16'($urandom);
+        slot.result_entry = random_entry(span);
+        slot.import_src = 6'($urandom_range(63));
+        slot.import_entry = random_entry(span);
+        case (style)
+          PLAN_WORKLOAD: begin
+            slot.result_we = 1;
+            slot.import_we = 1;
+            while (slot.import_entry == slot.result_entry)
+              slot.import_entry = random_entry(span);
+          end
+          PLAN_MIXED: begin
+            slot.result_we = ($urandom_range(3) != 0);
+            slot.import_we = ($urandom_range(3) != 0);
+            while (slot.import_entry == slot.result_entry)
+              slot.import_entry = random_entry(span);
+          end
+          default: begin
+            slot.result_we = ($urandom_range(4) != 0);
+            slot.import_we = ($urandom_range(4) != 0);
+            if ($urandom_range(1) == 1)
+              slot.import_entry = slot.result_entry;
+          end
+        endcase
+        slots[s] = slot;
+      end
+      return encode_word(slots);
+    endfunction
+
+    // Fill the plan; shared slices are equal in every tile so that one packet loads them
+    function automatic void plan_program(int first, int count, int style, int span, int sharing);
+      for (int j = 0; j < count; j++) begin
+        int n;
+        n = (first + j) % STEPS;
+        for (int t = 0; t < TILES; t++) begin
+          plan[t][n] = random_word(style, span);
+          if (t > 0 && sharing == SHARE_ALL)
+            plan[t][n] = plan[0][n];
+          if (t > 0 && sharing == SHARE_UPPER)
+            plan[t][n][WORD_BITS-1:SRAM_BITS] = plan[0][n][WORD_BITS-1:SRAM_BITS];
+        end
+      end
+    endfunction
+
+    function automatic slice_queue_t plan_slices(int t, int slice, int first, int count);
+      slice_queue_t data;
+      for (int j = 0; j < count; j++)
+        data.push_back(plan[t][(first + j) % STEPS][slice * SRAM_BITS +: SRAM_BITS]);
+      return data;
+    endfunction
+
+    function automatic flit_queue_t program_flits(bit [7:0] mask, int slice, int first, slice_queue_t data,
+                                                   bit [5:0] hops = 0);
+      flit_queue_t flits;
+      flits.push_back(program_header(mask, 2'(slice), 8'(first), hops));
+      foreach (data[j])
+        for (int f = 0; f < SRAM_BITS / 32; f++)
+          flits.push_back(data[j][32 * f +: 32]);
+      return flits;
+    endfunction
+
+    task automatic send_program(bit [7:0] mask, int slice, int first, slice_queue_t data);
+      response_t expected;
+      reply_t reply;
+      expected = model.program_access(mask, slice, first, data, 8 * data.size());
+      ring_request(program_flits(mask, slice, first, data), reply);
+      last_reply = reply;
+      check_reply($sformatf("program write of %0d words at step %0d, slice %0d, tiles %02h", data.size(),
+                            first, slice, mask), reply, expected, RING_RESPONSE_CYCLES);
+    endtask
+
+    // Tiles whose words of one slice equal those of a given tile
+    function automatic bit [7:0] equal_tiles(int t, int slice, int first, int count);
+      bit [7:0] mask;
+      mask = 8'(1 << t);
+      for (int other = t + 1; other < TILES; other++) begin
+        bit same;
+        same = 1;
+        for (int j = 0; j < count; j++)
+          if (plan[other][(first + j) % STEPS][slice * SRAM_BITS +: SRAM_BITS]
+              != plan[t][(first + j) % STEPS][slice * SRAM_BITS +: SRAM_BITS])
+            same = 0;
+        mask[other] = same;
+      end
+      return mask;
+    endfunction
+
+    // Load plan steps, one packet for every group of tiles with equal words
+    task automatic load_slice(int slice, int first, int count, output int packets);
+      bit [7:0] loaded;
+      packets = 0;
+      loaded = '0;
+      for (int t = 0; t < TILES; t++)
+        if (!loaded[t]) begin
+          bit [7:0] mask;
+          mask = equal_tiles(t, slice, first, count);
+          loaded |= mask;
+          send_program(mask, slice, first, plan_slices(t, slice, first, count));
+          packets++;
+        end
+    endtask
+
+    task automatic load_plan(int first, int count);
+      int packets [SLICES];
+      for (int slice = 0; slice < SLICES; slice++)
+        load_slice(slice, first, count, packets[slice]);
+      note($sformatf("loaded steps %0d to %0d in %0d packets", first, first + count - 1, packets.sum()));
+    endtask
+
+    task automatic wait_core_cycles(int cycles);
+      repeat (cycles)
+        @(posedge bus.clk_core);
+    endtask
+
+    // Run control
+    task automatic power_up();
+      write_register(REG_TILE_CTRL, 32'h7);
+      write_register(REG_TILE_CTRL, 32'h5);
+      write_register(REG_TILE_CTRL, 32'h4);
+    endtask
+
+    task automatic configure_run(int last, int passes);
+      write_register(REG_LAST_STEP, 32'(last));
+      write_register(REG_PASS_COUNT, 32'(passes));
+    endtask
+
+    function automatic void queue_words();
+      foreach (model.words[i])
+        link_expected.push_back(model.words[i]);
+    endfunction
+
+    task automatic wait_run_end(output bit [31:0] status);
+      int polls;
+      polls = 0;
+      do begin
+        read_run_status(status);
+        polls++;
+      end while (status[0] && polls < 400);
+      check_true("run ends", !status[0]);
+    endtask
+
+    task automatic wait_words(int count, int limit_cycles);
+      int start;
+      start = bus.core_cycle;
+      while (link_count < count && bus.core_cycle - start < limit_cycles)
+        @(posedge bus.clk_core);
+    endtask
+
+    // A run of a known number of passes, checked word by word
+    task automatic run_program(int last, int passes);
+      bit [31:0] status;
+      int base;
+      base = link_count;
+      configure_run(last, passes);
+      model.run(last, passes);
+      queue_words();
+      write_register(REG_RUN_CTRL, 32'h1);
+      wait_run_end(status);
+      wait_words(base + passes * (last + 1), 20000);
+      repeat (20)
+        @(posedge bus.clk_core);
+      check($sformatf("words of a run of %0d passes of %0d steps", passes, last + 1), link_count - base,
+            passes * (last + 1));
+      check("RUN_STATUS after the run", status, run_status_value(0, 0, 0, 16'(passes)));
+      model.run_finished(passes);
+      link_expected.delete();
+    endtask
+
+    // A run until stopped; the model is settled once the number of passes is known
+    int open_base;
+    int open_last;
+
+    task automatic start_open_run(int last, int most_passes);
+      configure_run(last, 0);
+      model.save_banks();
+      model.run(last, most_passes);
+      queue_words();
+      open_base = link_count;
+      open_last = last;
+      write_register(REG_RUN_CTRL, 32'h1);
+    endtask
+
+    task automatic stop_open_run(output int passes);
+      bit [31:0] status;
+      int pass_steps;
+      int at_stop;
+      pass_steps = open_last + 1;
+      write_register(REG_RUN_CTRL, 32'h2);
+      at_stop = link_count - open_base;
+      wait_run_end(status);
+      passes = int'(status[31:16]);
+      wait_words(open_base + passes * pass_steps, 20000);
+      repeat (200)
+        @(posedge bus.clk_core);
+      check("words of a stopped run", link_count - open_base, passes * pass_steps);
+      check_true($sformatf("stopped run ends in a pass after %0d words (%0d passes of %0d)", at_stop, passes,
+                           pass_steps),
+                 passes >= 1 && passes * pass_steps <= ((at_stop + STEP_SLACK) / pass_steps + 1) * pass_steps);
+      check("RUN_STATUS after a stop", status, run_status_value(0, 0, 0, 16'(passes)));
+      link_expected.delete();
+      model.restore_banks();
+      model.run(open_last, passes);
+      model.run_finished(passes);
+      note($sformatf("run stopped after %0d passes", passes));
+    endtask
+
+    // Resets
+    task automatic reset_pulse(int kind, real length_ns);
+      if (kind != RESET_RING)
+        bus.rst_core_n = 1'b0;
+      if (kind != RESET_CORE)
+        bus.rst_ring_n = 1'b0;
+      #(length_ns);
+      if (kind != RESET_RING)
+        bus.rst_core_n = 1'b1;
+      if (kind != RESET_CORE)
+        bus.rst_ring_n = 1'b1;
+    endtask
+
+    task automatic wait_core_up();
+      bit [31:0] value;
+      int polls;
+      polls = 0;
+      model.core_out_of_reset = 1;
+      do begin
+        reply_t reply;
+        ring_request(flits_of(register_header(OPCODE_READ, REG_RING_STATUS)), reply);
+        value = reply.data;
+        polls++;
+      end while (!value[0] && polls < 10);
+      check_true("RING_STATUS shows the core out of reset", value[0]);
+    endtask
+
+    // Both resets from the start, as at power-on
+    task automatic bring_up();
+      bit [31:0] value;
+      bus.rst_core_n = 1'b0;
+      bus.rst_ring_n = 1'b0;
+      #(RESET_NS);
+      bus.rst_core_n = 1'b1;
+      bus.rst_ring_n = 1'b1;
+      ring_idle(5);
+      ring_check_on = 1;
+      link_check_on = 1;
+      model.core_out_of_reset = 1;
+      read_register(REG_RING_STATUS, value);
+    endtask
+
+    // Run with the words captured instead of compared, for outcomes that may take either of two forms
+    task automatic capture_run(int last, int passes);
+      bit [31:0] status;
+      int base;
+      base = link_count;
+      link_captured.delete();
+      link_capture_on = 1;
+      configure_run(last, passes);
+      write_register(REG_RUN_CTRL, 32'h1);
+      wait_run_end(status);
+      wait_words(base + passes * (last + 1), 20000);
+      repeat (20)
+        @(posedge bus.clk_core);
+      link_capture_on = 0;
+      check("words of a captured run", link_count - base, passes * (last + 1));
+      model.run_finished(passes);
+    endtask
+
+    function automatic bit model_matches_capture(int last, int passes);
+      bit same;
+      model.save_banks();
+      model.run(last, passes);
+      same = (model.words.size() == link_captured.size());
+      foreach (model.words[i])
+        if (same && model.words[i] != link_captured[i])
+          same = 0;
+      model.restore_banks();
+      return same;
+    endfunction
+
+    // Count the collision cases that a program reaches
+    function automatic void count_cases(int last, output int shared, output int same_entry,
+                                        output int back_to_back, output int beyond);
+      shared = 0;
+      same_entry = 0;
+      back_to_back = 0;
+      beyond = 0;
+      for (int n = 0; n <= last; n++) begin
+        int previous;
+        previous = (n == 0) ? last : n - 1;
+        for (int t = 0; t < TILES; t++) begin
+          slot_t slots [SLOTS];
+          for (int s = 0; s < SLOTS; s++)
+            slots[s] = word_slot(plan[t][n], s);
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slots[s].result_we && slots[s].import_we && slots[s].result_entry == slots[s].import_entry)
+              same_entry++;
+            if (slots[s].result_we && int'(slots[s].result_entry) >= BANK_DEPTH)
+              beyond++;
+            for (int k = 0; k < OPERANDS; k++) begin
+              int b;
+              int entry;
+              slot_t writer;
+              b = int'(slots[s].op_bank[k]);
+              entry = 0;
+              for (int other = 0; other < SLOTS; other++)
+                if (slots[other].op_bank[k] == slots[s].op_bank[k]) begin
+                  entry |= int'(slots[other].op_entry[k]);
+                  if (other != s && slots[other].op_entry[k] != slots[s].op_entry[k])
+                    shared++;
+                end
+              if (entry >= BANK_DEPTH)
+                beyond++;
+              writer = word_slot(plan[t][previous], b);
+              if (writer.result_we && int'(writer.result_entry) == entry
+                  || writer.import_we && int'(writer.import_entry) == entry)
+                back_to_back++;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Workload: every slot busy, link always ready
+    task automatic test_workload();
+      int base;
+      real evals;
+      plan_program(0, 16, PLAN_WORKLOAD, 32, SHARE_NONE);
+      load_plan(0, 16);
+      power_up();
+      ready_mode = READY_HIGH;
+      base = link_count;
+      link_first_cycle = -1;
+      run_program(15, 16);
+      evals = 64.0 * real'(link_count - base) / real'(link_last_cycle - link_first_cycle + 1);
+      $display("FIGURE evals_per_cycle %0.2f", evals);
+      check_true($sformatf("one word a cycle with the link ready (%0.2f evaluations a cycle)", evals),
+                 link_last_cycle - link_first_cycle + 1 == link_count - base);
+
+      // Continue from the banks of the first run
+      run_program(15, 4);
+    endtask
+
+    // Random programs under link backpressure
+    task automatic test_backpressure();
+      bit [31:0] first;
+      bit [31:0] second;
+      bit [31:0] status;
+      int base;
+      int passes;
+      plan_program(0, 16, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 16);
+      power_up();
+
+      note("ready random at 50% and 15%");
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      run_program(11, 3);
+      ready_percent = 15;
+      run_program(15, 2);
+
+      note("ready raised only after valid is seen");
+      ready_mode = READY_AFTER_VALID;
+      run_program(7, 4);
+
+      note("ready low for long stretches");
+      ready_mode = READY_STRETCH;
+      ready_stretch = 300;
+      run_program(15, 3);
+
+      note("ready held low from the start of a run");
+      ready_mode = READY_LOW;
+      base = link_count;
+      configure_run(15, 2);
+      model.run(15, 2);
+      queue_words();
+      write_register(REG_RUN_CTRL, 32'h1);
+      repeat (600)
+        @(posedge bus.clk_core);
+      read_run_status(first);
+      read_run_status(second);
+      check_true($sformatf("RUN_STATUS %h of a stalled run shows running, not draining, within %0d steps", first,
+                           STEP_SLACK), first[1:0] == 2'b01 && first[15:8] <= STEP_SLACK);
+      check("RUN_STATUS of a stalled run holds", second, first);
+      check("no word taken while ready is low", link_count - base, 0);
+      ready_mode = READY_HIGH;
+      wait_run_end(status);
+      wait_words(base + 32, 20000);
+      repeat (20)
+        @(posedge bus.clk_core);
+      check("words of the stalled run", link_count - base, 32);
+      check("RUN_STATUS after the stalled run", status, run_status_value(0, 0, 0, 2));
+      model.run_finished(2);
+
+      note("stop while ready is random");
+      plan_program(0, 12, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 12);
+      ready_mode = READY_RANDOM;
+      ready_percent = 30;
+      start_open_run(11, 64);
+      repeat (300)
+        @(posedge bus.clk_core);
+      stop_open_run(passes);
+      run_program(11, 1);
+    endtask
+
+    // Program reload after a stop
+    task automatic test_reload();
+      bit [31:0] status;
+      int passes;
+      plan_program(0, 24, PLAN_MIXED, 32, SHARE_UPPER);
+      load_plan(0, 24);
+      power_up();
+
+      note("stop while the run is stalled in its first pass");
+      ready_mode = READY_LOW;
+      start_open_run(23, 4);
+      repeat (300)
+        @(posedge bus.clk_core);
+      read_run_status(status);
+      check_true($sformatf("RUN_STATUS %h shows a run stalled in its first pass", status),
+                 status[0] && status[31:16] == 0);
+      write_register(REG_RUN_CTRL, 32'h2);
+      ready_mode = READY_HIGH;
+      wait_run_end(status);
+      wait_words(open_base + 24, 20000);
+      repeat (50)
+        @(posedge bus.clk_core);
+      check("words drained after a stop in the first pass", link_count - open_base, 24);
+      check("RUN_STATUS after a stop in the first pass", status, run_status_value(0, 0, 0, 1));
+      link_expected.delete();
+      model.restore_banks();
+      model.run(23, 1);
+      model.run_finished(1);
+
+      note("new program over the banks of the old one");
+      plan_program(0, 16, PLAN_MIXED, 32, SHARE_UPPER);
+      load_plan(0, 16);
+      run_program(15, 3);
+
+      note("stop while words flow, then reload part of the program");
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      start_open_run(15, 64);
+      repeat (200)
+        @(posedge bus.clk_core);
+      stop_open_run(passes);
+      plan_program(0, 4, PLAN_MIXED, 32, SHARE_ALL);
+      load_plan(0, 4);
+      run_program(9, 2);
+
+      note("stop and start again with no program write");
+      start_open_run(9, 64);
+      repeat (150)
+        @(posedge bus.clk_core);
+      stop_open_run(passes);
+      run_program(9, 2);
+    endtask
+
+    // Run control: passes, last step, stop, start and RUN_STATUS
+    task automatic test_run_control();
+      bit [31:0] status;
+      bit [31:0] earlier;
+      int base;
+      int passes;
+      int last_steps [$];
+      bit saw_draining;
+      plan_program(0, 8, PLAN_MIXED, 16, SHARE_UPPER);
+      load_plan(0, 8);
+      power_up();
+      ready_mode = READY_HIGH;
+
+      note("pass counts and last steps");
+      run_program(7, 1);
+      run_program(7, 3);
+      run_program(0, 5);
+      run_program(2, 4);
+      run_program(4, 3);
+
+      note("stop while idle is ignored");
+      read_run_status(earlier);
+      write_register(REG_RUN_CTRL, 32'h2);
+      read_run_status(status);
+      check("RUN_STATUS after a stop while idle", status, earlier);
+
+      note("start while running is ignored, stop ends the pass");
+      start_open_run(7, 64);
+      repeat (60)
+        @(posedge bus.clk_core);
+      write_register(REG_RUN_CTRL, 32'h1);
+      read_run_status(status);
+      check_true($sformatf("RUN_STATUS %h shows running", status), status[0]);
+      stop_open_run(passes);
+
+      note("start right after a program write");
+      configure_run(5, 2);
+      plan_program(0, 6, PLAN_MIXED, 16, SHARE_ALL);
+      load_plan(0, 6);
+      base = link_count;
+      model.run(5, 2);
+      queue_words();
+      write_register(REG_RUN_CTRL, 32'h1);
+      wait_run_end(status);
+      wait_words(base + 12, 20000);
+      repeat (20)
+        @(posedge bus.clk_core);
+      check("words of a run started right after a program write", link_count - base, 12);
+      check("RUN_STATUS after it", status, run_status_value(0, 0, 0, 2));
+      model.run_finished(2);
+
+      note("RUN_STATUS of a stalled run, and new PASS_COUNT and LAST_STEP taken at the pass boundary");
+      plan_program(0, 16, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 16);
+      ready_mode = READY_LOW;
+      configure_run(15, 3);
+      base = link_count;
+      last_steps.push_back(15);
+      last_steps.push_back(5);
+      model.run_passes(last_steps);
+      queue_words();
+      write_register(REG_RUN_CTRL, 32'h1);
+      repeat (200)
+        @(posedge bus.clk_core);
+      read_run_status(status);
+      check_true($sformatf("RUN_STATUS %h of a stalled first pass", status),
+                 status[1:0] == 2'b01 && status[15:8] <= STEP_SLACK && status[31:16] == 0);
+      write_register(REG_LAST_STEP, 32'd5);
+      write_register(REG_PASS_COUNT, 32'd2);
+
+      // Take one word at a time until the run ends
+      saw_draining = 0;
+      ready_grant = ready_taken;
+      ready_mode = READY_CREDIT;
+      status = 32'h1;
+      for (int i = 0; i < 40 && status[0]; i++) begin
+        ready_grant = ready_grant + 1;
+        wait_words(link_count + 1, 2000);
+        wait_core_cycles(30);
+        read_run_status(status);
+        if (status[1])
+          saw_draining = 1;
+        check_true($sformatf("RUN_STATUS %h during the run: passes at most 2, next step in range", status),
+                   status[31:16] <= 2 && status[15:8] <= 15);
+      end
+      check_true("RUN_STATUS shows draining while the last words wait for the link", saw_draining);
+      ready_mode = READY_HIGH;
+      wait_run_end(status);
+      wait_words(base + 22, 20000);
+      repeat (20)
+        @(posedge bus.clk_core);
+      check("words of passes of 16 and 6 steps", link_count - base, 22);
+      check("RUN_STATUS after them", status, run_status_value(0, 0, 0, 2));
+      model.run_finished(2);
+    endtask
+
+    // Collisions of the operand ports and of the writes
+    task automatic test_collisions();
+      int shared;
+      int same_entry;
+      int back_to_back;
+      int beyond;
+      int span;
+      ready_mode = READY_HIGH;
+      power_up();
+
+      for (int round = 0; round < 3; round++) begin
+        span = (round == 0) ? 8 : (round == 1) ? 4 : 1 << ENTRY_BITS;
+        plan_program(0, 12, PLAN_COLLIDE, span, SHARE_UPPER);
+        count_cases(11, shared, same_entry, back_to_back, beyond);
+        note($sformatf("entries below %0d: %0d shared ports, %0d result and import on one entry, %0d reads of the step before, %0d beyond the bank",
+                       span, shared, same_entry, back_to_back, beyond));
+        check_true("program shares a read port between slots", shared > 0);
+        check_true("program writes result and import to one entry", same_entry > 0);
+        check_true("program reads an entry written by the step before", back_to_back > 0);
+        if (BANK_DEPTH < (1 << ENTRY_BITS) && round == 2)
+          check_true("program reaches entries beyond the bank", beyond > 0);
+        load_plan(0, 12);
+        run_program(11, 3);
+      end
+      if (BANK_DEPTH == (1 << ENTRY_BITS))
+        note($sformatf("no entry lies beyond a bank of %0d", BANK_DEPTH));
+    endtask
+
+    // Power-down and power-up with the clamps
+    task automatic start_refused(bit [2:0] tile_ctrl);
+      int base;
+      base = link_count;
+      write_register(REG_TILE_CTRL, 32'(tile_ctrl));
+      write_register(REG_RUN_CTRL, 32'h1);
+      repeat (50)
+        @(posedge bus.clk_core);
+      check($sformatf("words after a start refused with TILE_CTRL %0h", tile_ctrl), link_count - base, 0);
+      expect_register(REG_RUN_STATUS);
+    endtask
+
+    task automatic test_power();
+      int passes;
+      plan_program(0, 12, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 12);
+      power_up();
+      ready_mode = READY_HIGH;
+
+      note("run and stop");
+      start_open_run(11, 64);
+      repeat (150)
+        @(posedge bus.clk_core);
+      stop_open_run(passes);
+
+      note("clamps on, clocks off, then the power-up sequence");
+      start_refused(3'h1);
+      expect_register(REG_TILE_CTRL);
+      start_refused(3'h7);
+      start_refused(3'h5);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(11, 2);
+
+      note("tile reset while stopped");
+      start_refused(3'h6);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(11, 1);
+
+      note("clamps or clocks changed without a tile reset keep the banks");
+      start_refused(3'h0);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(11, 1);
+      start_refused(3'h5);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(11, 1);
+
+      note("tile reset with the clocks off, then the power-up sequence");
+      start_refused(3'h2);
+      start_refused(3'h3);
+      power_up();
+      run_program(11, 2);
+
+      note("TILE_CTRL write while running");
+      start_open_run(11, 64);
+      write_register(REG_TILE_CTRL, 32'h1);
+      expect_register(REG_TILE_CTRL);
+      stop_open_run(passes);
+      run_program(11, 1);
+    endtask
+
+    // Packets for other nodes pass with the hop count of request headers decremented
+    task automatic test_forwarding();
+      bit [32:0] stream [$];
+      flit_t expected [$];
+      int first;
+      bit in_packet;
+
+      // Register write, read and program write for nodes further on
+      stream.push_back({1'b1, register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd1)});
+      stream.push_back({1'b1, register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd0)});
+      stream.push_back(33'h0);
+      stream.push_back({1'b1, register_header(OPCODE_READ, REG_NODE_INFO, 6'd63)});
+      stream.push_back(33'h0);
+      stream.push_back(33'h0);
+      stream.push_back({1'b1, program_header(8'hff, 2'd1, 8'd4, 6'd2)});
+      for (int f = 0; f < 8; f++)
+        stream.push_back({1'b1, (f % 2 == 0) ? register_header(OPCODE_READ, REG_RUN_STATUS) : 32'($urandom)});
+      stream.push_back(33'h0);
+
+      // Responses of other nodes pass unchanged, whatever their hop count
+      stream.push_back({1'b1, header(OPCODE_RESPONSE, 6'd0, {10'd0, STATUS_OK, REG_TILE_CTRL})});
+      stream.push_back({1'b1, 32'h0000_0004});
+      stream.push_back(33'h0);
+      stream.push_back({1'b1, header(OPCODE_RESPONSE, 6'd37, {10'd0, STATUS_BUSY, 8'h20})});
+      stream.push_back({1'b1, 32'($urandom)});
+      stream.push_back(33'h0);
+
+      // A long packet with a length that would be a framing fault here
+      stream.push_back({1'b1, program_header(8'h0f, 2'd2, 8'd0, 6'd5)});
+      for (int f = 0; f < 13; f++)
+        stream.push_back({1'b1, 32'($urandom)});
+      stream.push_back(33'h0);
+
+      expect_ring_quiet("before forwarding");
+      in_packet = 0;
+      foreach (stream[i]) begin
+        ring_drive(stream[i][32], stream[i][31:0]);
+        if (stream[i][32]) begin
+          flit_t flit;
+          flit.cycle = bus.ring_cycle + 1;
+          flit.data = in_packet ? stream[i][31:0] : forwarded_header(stream[i][31:0]);
+          expected.push_back(flit);
+        end
+        in_packet = stream[i][32];
+      end
+      ring_idle(6);
+
+      check("forwarded flits", ring_log.size(), expected.size());
+      for (int i = 0; i < expected.size() && i < ring_log.size(); i++) begin
+        check($sformatf("forwarded flit %0d", i), ring_log[i].data, expected[i].data);
+        check($sformatf("cycle of forwarded flit %0d", i), ring_log[i].cycle, expected[i].cycle);
+      end
+      ring_log.delete();
+      expect_register(REG_RING_STATUS);
+    endtask
+
+    // Flits that arrive while the node sends a response are dropped and counted
+    task automatic test_drop();
+      flit_t expected [$];
+      flit_t response [$];
+      int idle_cycle;
+      int forwarded;
+      int dropped;
+      bit [31:0] value;
+
+      write_register(REG_RING_STATUS, 0);
+      expect_ring_quiet("before the drop test");
+      ring_drive(1'b1, register_header(OPCODE_READ, REG_RUN_STATUS));
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+
+      // Packet for a node further on, sent straight after the request
+      for (int f = 0; f < 65; f++) begin
+        flit_t flit;
+        bit [31:0] data;
+        data = (f == 0) ? program_header(8'hff, 2'd0, 8'd0, 6'd1)
+                        : header(OPCODE_WRITE, 6'(1 + $urandom_range(60)), 22'($urandom));
+        ring_drive(1'b1, data);
+        flit.cycle = bus.ring_cycle + 1;
+        flit.data = (f == 0) ? forwarded_header(data) : data;
+        expected.push_back(flit);
+      end
+      ring_idle(8);
+
+      // Sort the output into forwarded flits and the response
+      forwarded = 0;
+      while (ring_log.size() != 0) begin
+        flit_t flit;
+        bit matched;
+        flit = ring_log.pop_front();
+        matched = 0;
+        while (expected.size() != 0 && expected[0].cycle < flit.cycle)
+          void'(expected.pop_front());
+        if (expected.size() != 0 && expected[0].cycle == flit.cycle && expected[0].data == flit.data) begin
+          void'(expected.pop_front());
+          forwarded++;
+          matched = 1;
+        end
+        if (!matched)
+          response.push_back(flit);
+      end
+      dropped = 65 - forwarded;
+
+      check("flits of the response sent during the packet", response.size(), 2);
+      if (response.size() == 2) begin
+        check("response opcode", response[0].data[31:28], OPCODE_RESPONSE);
+        check("response status", response[0].data[11:8], STATUS_OK);
+        check("response index", response[0].data[7:0], REG_RUN_STATUS);
+        check("response data flit follows its header", response[1].cycle, response[0].cycle + 1);
+        check_true($sformatf("response after %0d ring cycles", response[0].cycle - idle_cycle),
+                   response[0].cycle - idle_cycle <= RING_RESPONSE_CYCLES);
+      end
+      check_true($sformatf("%0d flits dropped while the response went out", dropped), dropped >= 1 && dropped <= 3);
+      if (response.size() == 2) begin
+        response_t idle_status;
+        idle_status = model.register_access(OPCODE_READ, REG_RUN_STATUS, 0, 0);
+        check("RUN_STATUS in the response sent during the packet", response[1].data, idle_status.data);
+      end
+      model.dropped_count = 8'(dropped);
+      read_register(REG_RING_STATUS, value);
+    endtask
+
+    task automatic test_ring();
+      bit [7:0] unknown [$];
+      reply_t reply;
+      response_t expected;
+      slice_queue_t kept;
+      int passes;
+
+      note("reset values");
+      expect_register(REG_NODE_INFO);
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_RUN_CTRL);
+      expect_register(REG_LAST_STEP);
+      expect_register(REG_PASS_COUNT);
+      expect_register(REG_RUN_STATUS);
+      expect_register(REG_TILE_CTRL);
+
+      note("read and write of every register");
+      write_register(REG_LAST_STEP, 32'hffff_ff5a);
+      expect_register(REG_LAST_STEP);
+      write_register(REG_LAST_STEP, 32'h0000_00a5);
+      expect_register(REG_LAST_STEP);
+      write_register(REG_PASS_COUNT, 32'hffff_a5c3);
+      expect_register(REG_PASS_COUNT);
+      write_register(REG_PASS_COUNT, 32'h0000_5a3c);
+      expect_register(REG_PASS_COUNT);
+      write_register(REG_TILE_CTRL, 32'hffff_fffa);
+      expect_register(REG_TILE_CTRL);
+      write_register(REG_TILE_CTRL, 32'h0000_0005);
+      expect_register(REG_TILE_CTRL);
+      write_register(REG_TILE_CTRL, 32'h3);
+      write_register(REG_NODE_INFO, 32'h0);
+      expect_register(REG_NODE_INFO);
+      write_register(REG_RUN_STATUS, 32'hffff_ffff);
+      expect_register(REG_RUN_STATUS);
+      write_register(REG_RUN_CTRL, 32'h0);
+      expect_register(REG_RUN_CTRL);
+
+      note("unknown registers and opcodes");
+      unknown.push_back(8'h02);
+      unknown.push_back(8'h0f);
+      unknown.push_back(8'h15);
+      unknown.push_back(8'h80);
+      unknown.push_back(8'hff);
+      foreach (unknown[i]) begin
+        expect_register(unknown[i]);
+        write_register(unknown[i], 32'h1);
+      end
+      foreach (unknown[i]) begin
+        bit [3:0] opcode;
+        opcode = (i == 0) ? 4'h0 : (i == 1) ? 4'h4 : (i == 2) ? 4'h7 : (i == 3) ? 4'h9 : 4'hf;
+        expected = model.register_access(opcode, 8'(17 * i), i % 3, 0);
+        ring_request(flits_of(header(opcode, 6'd0, 22'(17 * i)), 1 + i % 3, 32'h1, 32'h2), reply);
+        check_reply($sformatf("opcode %0h", opcode), reply, expected, HOST_TIMEOUT_CYCLES);
+      end
+
+      note("framing faults");
+      expected = model.register_access(OPCODE_WRITE, REG_LAST_STEP, 0, 0);
+      ring_request(flits_of(register_header(OPCODE_WRITE, REG_LAST_STEP)), reply);
+      check_reply("write with no data flit", reply, expected, RING_RESPONSE_CYCLES);
+      expected = model.register_access(OPCODE_WRITE, REG_LAST_STEP, 2, 0);
+      ring_request(flits_of(register_header(OPCODE_WRITE, REG_LAST_STEP), 3, 32'h11, 32'h22), reply);
+      check_reply("write with two data flits", reply, expected, RING_RESPONSE_CYCLES);
+      expect_register(REG_LAST_STEP);
+      expected = model.register_access(OPCODE_READ, REG_PASS_COUNT, 1, 0);
+      ring_request(flits_of(register_header(OPCODE_READ, REG_PASS_COUNT), 2, 32'h0), reply);
+      check_reply("read with a data flit", reply, expected, RING_RESPONSE_CYCLES);
+
+      plan_program(0, 8, PLAN_MIXED, 16, SHARE_ALL);
+      load_plan(0, 8);
+      plan_program(2, 1, PLAN_MIXED, 16, SHARE_ALL);
+      kept = plan_slices(0, 0, 2, 1);
+      begin
+        flit_queue_t flits;
+        slice_queue_t none;
+        flits = program_flits(8'hff, 0, 2, kept);
+        flits.push_back(32'h1234_5678);
+        expected = model.program_access(8'hff, 0, 2, kept, 9);
+        ring_request(flits, reply);
+        check_reply("program write of nine flits", reply, expected, RING_RESPONSE_CYCLES);
+        flits = program_flits(8'hff, 1, 5, plan_slices(0, 1, 3, 1));
+        void'(flits.pop_back());
+        expected = model.program_access(8'hff, 1, 5, none, 7);
+        ring_request(flits, reply);
+        check_reply("program write of seven flits", reply, expected, RING_RESPONSE_CYCLES);
+        flits = program_flits(8'hff, 2, 6, none);
+        expected = model.program_access(8'hff, 2, 6, none, 0);
+        ring_request(flits, reply);
+        check_reply("program write with no data flit", reply, expected, RING_RESPONSE_CYCLES);
+      end
+      expect_register(REG_RING_STATUS);
+
+      note("framing count saturates");
+      for (int i = 0; i < 256; i++) begin
+        expected = model.register_access(OPCODE_READ, REG_NODE_INFO, 1, 0);
+        ring_request(flits_of(register_header(OPCODE_READ, REG_NODE_INFO), 2, 32'(i)), reply);
+        check_reply("read with a data flit", reply, expected, RING_RESPONSE_CYCLES);
+      end
+      expect_register(REG_RING_STATUS);
+      write_register(REG_RING_STATUS, 32'hffff_ffff);
+      expect_register(REG_RING_STATUS);
+
+      note("forwarding");
+      test_forwarding();
+
+      note("flits dropped while a response goes out");
+      test_drop();
+      write_register(REG_RING_STATUS, 32'h0);
+
+      note("core register access during a long core reset");
+      fork
+        reset_pulse(RESET_CORE, LONG_RESET_NS);
+      join_none
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      ring_idle(3);
+      expect_register(REG_RING_STATUS);
+      write_register(REG_PASS_COUNT, 32'h7);
+      expect_register(REG_LAST_STEP);
+      expect_register(REG_NODE_INFO);
+      wait (bus.rst_core_n === 1'b1);
+      ring_idle(3);
+      model.core_out_of_reset = 1;
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_PASS_COUNT);
+
+      note("requests that the state refuses");
+      power_up();
+      ready_mode = READY_HIGH;
+      start_open_run(7, 200);
+      send_program(8'hff, 0, 0, plan_slices(0, 0, 4, 1));
+      write_register(REG_TILE_CTRL, 32'h1);
+      write_register(REG_RUN_CTRL, 32'h1);
+      stop_open_run(passes);
+      run_program(7, 2);
+    endtask
+
+    // Core reset alone
+    task automatic test_reset_core();
+      reply_t reply;
+      response_t expected;
+      slice_queue_t data;
+      word_t old_words [TILES][4];
+      flit_queue_t flits;
+      int idle_cycle;
+      bit found;
+      int passes;
+
+      note("counts in the ring domain to see them kept");
+      for (int i = 0; i < 2; i++) begin
+        expected = model.register_access(OPCODE_READ, REG_LAST_STEP, 1, 0);
+        ring_request(flits_of(register_header(OPCODE_READ, REG_LAST_STEP), 2, 32'h0), reply);
+        check_reply("read with a data flit", reply, expected, RING_RESPONSE_CYCLES);
+      end
+
+      note("long core reset while idle");
+      fork
+        reset_pulse(RESET_CORE, LONG_RESET_NS);
+      join_none
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      ring_idle(3);
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_NODE_INFO);
+      write_register(REG_PASS_COUNT, 32'h9);
+      expect_register(REG_LAST_STEP);
+      write_register(REG_RUN_CTRL, 32'h1);
+      send_program(8'hff, 0, 0, plan_slices(0, 0, 0, 1));
+      wait (bus.rst_core_n === 1'b1);
+      ring_idle(3);
+      model.core_out_of_reset = 1;
+      expect_register(REG_RING_STATUS);
+
+      note("core reset of minimum length during a run");
+      plan_program(0, 12, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 12);
+      power_up();
+      ready_mode = READY_HIGH;
+      start_open_run(11, 400);
+      repeat (150)
+        @(posedge bus.clk_core);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      link_expected.delete();
+      wait_core_up();
+      expect_register(REG_LAST_STEP);
+      expect_register(REG_PASS_COUNT);
+      expect_register(REG_RUN_STATUS);
+      expect_register(REG_TILE_CTRL);
+      expect_register(REG_RING_STATUS);
+
+      note("the program survives the core reset");
+      power_up();
+      run_program(11, 2);
+
+      note("core reset while the link holds a word");
+      ready_mode = READY_LOW;
+      start_open_run(11, 8);
+      repeat (200)
+        @(posedge bus.clk_core);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      link_expected.delete();
+      ready_mode = READY_HIGH;
+      repeat (300)
+        @(posedge bus.clk_core);
+      wait_core_up();
+      expect_register(REG_RUN_STATUS);
+      power_up();
+      run_program(11, 1);
+
+      note("core reset during a program write packet");
+      for (int t = 0; t < TILES; t++)
+        for (int n = 0; n < 4; n++)
+          old_words[t][n] = model.program_word[t][n];
+      plan_program(0, 4, PLAN_MIXED, 24, SHARE_ALL);
+      for (int n = 0; n < 4; n++)
+        data.push_back(plan[0][n][SRAM_BITS-1:0]);
+      flits = program_flits(8'hff, 0, 0, data);
+      expect_ring_quiet("before the cut packet");
+      foreach (flits[i]) begin
+        ring_drive(1'b1, flits[i]);
+        if (i == 1 + 8 * 2 + 6) begin
+          fork
+            reset_pulse(RESET_CORE, RESET_NS);
+          join_none
+        end
+      end
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+      ring_reply(idle_cycle, reply);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      check_true("program write cut by a core reset is answered", reply.answered);
+      check_true($sformatf("it is answered OK or CORE_RESET (%s)", status_name(reply.header[11:8])),
+                 reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+      wait_core_up();
+      power_up();
+      capture_run(3, 1);
+      found = 0;
+      for (int combination = (reply.header[11:8] == STATUS_OK) ? 15 : 0; combination < 16 && !found;
+           combination++) begin
+        for (int n = 0; n < 4; n++)
+          for (int t = 0; t < TILES; t++) begin
+            model.program_word[t][n] = old_words[t][n];
+            if (combination[n])
+              model.program_word[t][n][SRAM_BITS-1:0] = data[n];
+          end
+        if (model_matches_capture(3, 1)) begin
+          found = 1;
+          note($sformatf("words written before the cut: %04b", combination[3:0]));
+        end
+      end
+      check_true("every word of the cut packet is either written whole or not at all", found);
+      model.run(3, 1);
+
+      note("register write in the first ring cycle after a core reset");
+      first_access_case(RESET_CORE);
+
+      note("program write in the first ring cycle after a core reset");
+      for (int t = 0; t < TILES; t++)
+        old_words[t][0] = model.program_word[t][0];
+      plan_program(0, 1, PLAN_MIXED, 24, SHARE_ALL);
+      data.delete();
+      data.push_back(plan[0][0][SRAM_BITS-1:0]);
+      @(posedge bus.clk_ring);
+      #1.3;
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      ring_request(program_flits(8'hff, 0, 0, data), reply);
+      check_true("program write after a core reset is answered OK or CORE_RESET",
+                 reply.answered && reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+      if (reply.header[11:8] == STATUS_OK)
+        model.write_program(8'hff, 0, 0, data);
+      note($sformatf("answered %s", status_name(reply.header[11:8])));
+      wait_core_up();
+      power_up();
+      run_program(3, 2);
+    endtask
+
+    // Ring reset alone
+    task automatic test_reset_ring();
+      reply_t reply;
+      response_t expected;
+      flit_queue_t flits;
+      slice_queue_t data;
+      bit [31:0] status;
+      bit [31:0] value;
+      flit_t forward [$];
+      int idle_cycle;
+      int fall_cycle;
+      int passes;
+
+      plan_program(0, 16, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 16);
+      power_up();
+
+      note("ring reset during a run");
+      for (int i = 0; i < 2; i++) begin
+        expected = model.register_access(OPCODE_READ, REG_LAST_STEP, 1, 0);
+        ring_request(flits_of(register_header(OPCODE_READ, REG_LAST_STEP), 2, 32'h0), reply);
+        check_reply("read with a data flit", reply, expected, RING_RESPONSE_CYCLES);
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      start_open_run(15, 400);
+      repeat (100)
+        @(posedge bus.clk_core);
+      model.ring_reset();
+      reset_pulse(RESET_RING, RESET_NS);
+      ring_idle(5);
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_LAST_STEP);
+      read_run_status(status);
+      check_true($sformatf("RUN_STATUS %h shows the run still going after a ring reset", status), status[0]);
+      stop_open_run(passes);
+
+      note("ring reset in the middle of a program write packet");
+      write_register(REG_LAST_STEP, 32'd7);
+      plan_program(0, 6, PLAN_MIXED, 24, SHARE_ALL);
+      for (int n = 0; n < 6; n++)
+        data.push_back(plan[0][n][SRAM_BITS-1:0]);
+      flits = program_flits(8'hff, 0, 0, data);
+      expect_ring_quiet("before the cut packet");
+      for (int i = 0; i <= 1 + 8 * 2 + 1; i++)
+        ring_drive(1'b1, flits[i]);
+      fork
+        reset_pulse(RESET_RING, RESET_NS);
+      join_none
+      model.ring_reset();
+      data = data[0:1];
+      model.write_program(8'hff, 0, 0, data);
+
+      // Keep the packet going through the reset, then flits that would act if taken as headers
+      for (int i = 1 + 8 * 2 + 2; i < 1 + 8 * 4; i++)
+        ring_drive(1'b1, flits[i]);
+      wait (bus.rst_ring_n === 1'b1);
+      for (int i = 0; i < 3; i++) begin
+        ring_drive(1'b1, register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd1));
+        ring_drive(1'b1, register_header(OPCODE_WRITE, REG_LAST_STEP));
+        ring_drive(1'b1, register_header(OPCODE_WRITE, REG_LAST_STEP));
+      end
+      ring_drive(1'b1, 32'h3);
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+      ring_reply(idle_cycle, reply);
+      check_true("no response and no flit out for a packet cut by a ring reset", !reply.answered);
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_LAST_STEP);
+      run_program(5, 2);
+
+      note("access in the first ring cycle after a ring reset");
+      first_access_case(RESET_RING);
+
+      note("ring reset while a packet passes to another node");
+      flits = program_flits(8'h01, 1, 0, data, 6'd3);
+      forward.delete();
+      expect_ring_quiet("before the passing packet");
+      foreach (flits[i]) begin
+        flit_t flit;
+        ring_drive(1'b1, flits[i]);
+        flit.cycle = bus.ring_cycle + 1;
+        flit.data = (i == 0) ? forwarded_header(flits[i]) : flits[i];
+        forward.push_back(flit);
+        if (i == 7) begin
+          fall_cycle = bus.ring_cycle;
+          fork
+            reset_pulse(RESET_RING, RESET_NS);
+          join_none
+        end
+      end
+      ring_idle(8);
+      model.ring_reset();
+      check_true($sformatf("%0d flits forwarded before the node reset acts", ring_log.size()),
+                 ring_log.size() >= 7 && ring_log.size() <= 11);
+      foreach (ring_log[i])
+        if (i < forward.size()) begin
+          check($sformatf("flit %0d forwarded before the reset", i), ring_log[i].data, forward[i].data);
+          check($sformatf("cycle of flit %0d", i), ring_log[i].cycle, forward[i].cycle);
+        end
+      ring_log.delete();
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_PASS_COUNT);
+    endtask
+
+    // Resets in each ring cycle of a ring-to-core transfer
+    function automatic string reset_name(int kind);
+      return (kind == RESET_CORE) ? "core" : (kind == RESET_RING) ? "ring" : "core and ring";
+    endfunction
+
+    // Reset started a given number of ring cycles after the idle cycle that ends a request
+    task automatic reset_into_request(int kind, int offset, flit_queue_t flits, output reply_t reply);
+      int idle_cycle;
+      expect_ring_quiet("before the transfer");
+      ring_send(flits, idle_cycle);
+      while (bus.ring_cycle < idle_cycle + offset)
+        @(posedge bus.clk_ring);
+      #1.7;
+      fork
+        reset_pulse(kind, RESET_NS);
+      join_none
+
+      // A node in reset sends nothing, so only a response that went out before it can arrive
+      if (kind == RESET_CORE) begin
+        ring_reply(idle_cycle, reply);
+        wait (bus.rst_core_n === 1'b1);
+      end else begin
+        #(RESET_NS);
+        ring_idle(6);
+        ring_parse(idle_cycle, reply, 1);
+        if (reply.answered)
+          check_true($sformatf("response of a request before the %s reset goes out before it", reset_name(kind)),
+                     reply.latency <= offset + 3);
+      end
+      if (kind != RESET_RING) begin
+        model.core_reset();
+        model.core_out_of_reset = 0;
+      end
+      if (kind != RESET_CORE)
+        model.ring_reset();
+    endtask
+
+    task automatic transfer_case(int kind, int offset);
+      reply_t reply;
+      bit [31:0] value;
+      string name;
+      name = $sformatf("%s reset %0d ring cycles into a write of PASS_COUNT", reset_name(kind), offset);
+
+      write_register(REG_PASS_COUNT, 32'h5555);
+      reset_into_request(kind, offset, flits_of(register_header(OPCODE_WRITE, REG_PASS_COUNT), 2, 32'haaaa), reply);
+      if (kind == RESET_CORE)
+        check_true({name, ": answered"}, reply.answered);
+      if (reply.answered && kind == RESET_RING)
+        check({name, ": status"}, reply.header[11:8], STATUS_OK);
+      if (reply.answered && kind != RESET_RING)
+        check_true($sformatf("%s: status %s is OK or CORE_RESET", name, status_name(reply.header[11:8])),
+                   reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+      if (kind != RESET_RING)
+        wait_core_up();
+      read_value(REG_PASS_COUNT, value);
+
+      // Whole outcomes only; a core reset clears the register in any case
+      if (kind == RESET_RING) begin
+        checks++;
+        if (!(value == 32'h5555 && !reply.answered || value == 32'haaaa))
+          fail($sformatf("%s: PASS_COUNT %h after a write of aaaa over 5555 (%s)", name, value,
+                         reply.answered ? "answered" : "not answered"));
+      end else begin
+        check({name, ": PASS_COUNT"}, value, 0);
+      end
+      model.pass_count = value[15:0];
+    endtask
+
+    // Access in the first ring cycle after a reset ends; the node's own reset ends three cycles after the release
+    task automatic first_access_case(int kind);
+      reply_t reply;
+      bit [31:0] value;
+      bit [31:0] earlier;
+      string name;
+      name = $sformatf("write in the first ring cycle after a %s reset", reset_name(kind));
+
+      earlier = (kind == RESET_RING) ? 32'(model.pass_count) : 32'h0;
+      @(posedge bus.clk_ring);
+      #1.3;
+      if (kind != RESET_RING) begin
+        model.core_reset();
+        model.core_out_of_reset = 0;
+      end
+      if (kind != RESET_CORE)
+        model.ring_reset();
+      reset_pulse(kind, RESET_NS);
+      if (kind != RESET_CORE)
+        ring_idle(2);
+      ring_request(flits_of(register_header(OPCODE_WRITE, REG_PASS_COUNT), 2, 32'h0f0f), reply);
+      if (kind == RESET_CORE)
+        check_true({name, ": answered"}, reply.answered);
+      if (reply.answered)
+        check_true($sformatf("%s: status %s is OK or CORE_RESET", name, status_name(reply.header[11:8])),
+                   reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+      if (kind != RESET_RING)
+        wait_core_up();
+      ring_idle(2);
+      read_value(REG_PASS_COUNT, value);
+      if (reply.answered && reply.header[11:8] == STATUS_OK)
+        check({name, ": PASS_COUNT after OK"}, value, 32'h0f0f);
+      else
+        check({name, ": PASS_COUNT after no write"}, value, earlier);
+      note($sformatf("%s: %s", name, !reply.answered ? "discarded" : status_name(reply.header[11:8])));
+      model.pass_count = value[15:0];
+    endtask
+
+    task automatic program_transfer_case(int kind, int offset);
+      reply_t reply;
+      slice_queue_t data;
+      slice_queue_t old;
+      bit written;
+      bit unwritten;
+      string name;
+      name = $sformatf("%s reset %0d ring cycles into a program write", reset_name(kind), offset);
+      old.push_back(model.program_slice(0, 1, 0));
+      data.push_back(slice_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}));
+
+      reset_into_request(kind, offset, program_flits(8'hff, 0, 1, data), reply);
+      if (kind == RESET_CORE)
+        check_true($sformatf("%s: answered OK or CORE_RESET", name),
+                   reply.answered && reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+      else if (reply.answered)
+        check({name, ": status"}, reply.header[11:8], STATUS_OK);
+      if (kind == RESET_CORE)
+        wait_core_up();
+
+      // A complete word is kept by a ring reset; a core reset keeps it or drops it whole
+      power_up();
+      capture_run(3, 1);
+      model.write_program(8'hff, 0, 1, data);
+      written = model_matches_capture(3, 1);
+      model.write_program(8'hff, 0, 1, old);
+      unwritten = model_matches_capture(3, 1);
+      if (kind == RESET_CORE && !(reply.answered && reply.header[11:8] == STATUS_OK))
+        check_true({name, ": word written whole or not at all"}, written || unwritten);
+      else
+        check_true({name, ": word written"}, written);
+      if (written)
+        model.write_program(8'hff, 0, 1, data);
+    endtask
+
+    task automatic sweep_transfer(int kind, int latency);
+      for (int offset = 0; offset <= latency + 1; offset++)
+        transfer_case(kind, offset);
+    endtask
+
+    task automatic sweep_program_transfer(int kind, int latency);
+      for (int offset = 0; offset <= latency + 1; offset++)
+        program_transfer_case(kind, offset);
+    endtask
+
+    task automatic test_reset_transfer();
+      int latency;
+
+      write_register(REG_PASS_COUNT, 32'h1);
+      latency = last_reply.latency;
+      note($sformatf("register write answered after %0d ring cycles", latency));
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+        sweep_transfer(kind, latency);
+        first_access_case(kind);
+      end
+
+      plan_program(0, 4, PLAN_MIXED, 24, SHARE_ALL);
+      load_plan(0, 4);
+      power_up();
+      ready_mode = READY_HIGH;
+      send_program(8'hff, 0, 1, plan_slices(0, 0, 1, 1));
+      latency = last_reply.latency;
+      note($sformatf("program write answered after %0d ring cycles", latency));
+      for (int kind = RESET_CORE; kind <= RESET_RING; kind++)
+        sweep_program_transfer(kind, latency);
+    endtask
+
+    function new(virtual bpc_tb_if bus);
+      this.bus = bus;
+      model = new();
+      test_name = "";
+      checks = 0;
+      errors = 0;
+      last_reply = '0;
+      ready_mode = READY_LOW;
+      ready_percent = 50;
+      ready_hold = 0;
+      ready_wait = 0;
+      ready_stretch = 200;
+      ready_grant = 0;
+      ready_taken = 0;
+      link_check_on = 0;
+      link_capture_on = 0;
+      link_count = 0;
+      link_first_cycle = -1;
+      link_last_cycle = -1;
+      ring_check_on = 0;
+      open_base = 0;
+      open_last = 0;
+    endfunction
+
+    task automatic run(string name);
+      test_name = name;
+      fork
+        link_block();
+        link_monitor();
+        ring_monitor();
+      join_none
+
+      bring_up();
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "reload": test_reload();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_transfer": test_reset_transfer();
+        "power": test_power();
+        "collisions": test_collisions();
+        "ring": test_ring();
+        "run_control": test_run_control();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      ring_idle(4);
+      expect_ring_quiet("at the end");
+      check("words still expected at the end", link_expected.size(), 0);
+      $display("%s: %0d checks, %0d failed", test_name, checks, errors);
+      if (errors == 0 && checks > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s: %0d of %0d checks failed", test_name, errors, checks);
+    endtask
+
+  endclass
+
+endpackage
