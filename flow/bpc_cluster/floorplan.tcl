@@ -22,6 +22,7 @@ run_hook floorplan
 # Swap the flops to scan flops
 swap_scan_flops $::scan_twins scan_en
 
+# Find the core edges
 set core [[ord::get_db_block] getCoreArea]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
@@ -94,9 +95,11 @@ proc sram_orientation {pins_right rd_out_up} {
 
 set pin_channel 5.0
 set back_gap 2.0
+
 # Keep a strip of rows between each macro row and the die edge for the buffers that drive
 # the SRAM clock pins, which lie at the far end of each macro
 set edge_strip 5.4
+
 set pair_width [expr {2 * $sram_width + $pin_channel + $back_gap}]
 set row_width [expr {6 * $pair_width - $back_gap}]
 set row_start [expr {($die_width - $row_width) / 2}]

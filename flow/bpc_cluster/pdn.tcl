@@ -25,7 +25,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.066 -pitch 8.0 -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts 78 nm apart; the via array's own 34 nm breaks the cut spacing rule
+# Space the V6 cuts 78 nm apart, because the via array's own 34 nm breaks the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts 114 nm apart for the same reason

@@ -24,7 +24,7 @@ export PICTURE_RESOLUTION ?= 0.4
 
 endif
 
-.PHONY: power-sources power-sources-run check-cluster-floorplan ir cluster-picture
+.PHONY: power-sources power-sources-run check-cluster-floorplan ir ir-run cluster-picture cluster-eco cluster-eco-run
 
 # Feed points of the cluster's drop analysis, from the bump map and the built grid
 power-sources: build/bpc_cluster/1_floorplan.odb
@@ -54,3 +54,11 @@ cluster-picture: build/bpc_cluster/5_final.odb
 	PICTURE_FILE=doc/images/bpc_cluster.png PICTURE_LEFS="build/bpc_tile/views/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
 	  PICTURE_RESOLUTION=0.4 BUILD_DIR=build/bpc_cluster LEVEL=bpc_cluster \
 	  $(call open_run,flow/bpc_cluster/picture.tcl,build/bpc_cluster/logs/cluster_picture.log)
+
+# One repair round on the final database, written as 6_eco
+cluster-eco: build/bpc_cluster/5_final.odb
+	$(MAKE) LEVEL=bpc_cluster cluster-eco-run
+
+cluster-eco-run:
+	$(call pnr_run,$(FLOW_DIR)/eco.tcl,$(LOG_DIR)/6_eco.log)
+	@grep -h '^bpc_cluster 6_' $(LOG_DIR)/6_eco.log
