@@ -261,6 +261,14 @@ package bpc_tb_pkg;
       endcase
     endfunction
 
+    function automatic string answer_name(reply_t reply);
+      string name;
+      name = "no response";
+      if (reply.answered)
+        name = status_name(reply.header[11:8]);
+      return name;
+    endfunction
+
     // Ring host
     task automatic ring_drive(bit valid, bit [31:0] data);
       @(posedge bus.clk_ring);
@@ -1605,7 +1613,13 @@ package bpc_tb_pkg;
 
     // Resets in each ring cycle of a ring-to-core transfer
     function automatic string reset_name(int kind);
-      return (kind == RESET_CORE) ? "core" : (kind == RESET_RING) ? "ring" : "core and ring";
+      string name;
+      name = "core and ring";
+      if (kind == RESET_CORE)
+        name = "core";
+      if (kind == RESET_RING)
+        name = "ring";
+      return name;
     endfunction
 
     // Reset started a given number of ring cycles after the idle cycle that ends a request
@@ -1649,7 +1663,8 @@ package bpc_tb_pkg;
       write_register(REG_PASS_COUNT, 32'h5555);
       reset_into_request(kind, offset, flits_of(register_header(OPCODE_WRITE, REG_PASS_COUNT), 2, 32'haaaa), reply);
       if (kind == RESET_CORE)
-        check_true({name, ": answered"}, reply.answered);
+        check_true($sformatf("%s: answered within %0d ring cycles", name, RING_RESPONSE_CYCLES),
+                   reply.answered && reply.latency <= RING_RESPONSE_CYCLES);
       if (reply.answered && kind == RESET_RING)
         check({name, ": status"}, reply.header[11:8], STATUS_OK);
       if (reply.answered && kind != RESET_RING)
@@ -1664,10 +1679,11 @@ package bpc_tb_pkg;
         checks++;
         if (!(value == 32'h5555 && !reply.answered || value == 32'haaaa))
           fail($sformatf("%s: PASS_COUNT %h after a write of aaaa over 5555 (%s)", name, value,
-                         reply.answered ? "answered" : "not answered"));
+                         answer_name(reply)));
       end else begin
         check({name, ": PASS_COUNT"}, value, 0);
       end
+      note($sformatf("%s: %s, PASS_COUNT %h", name, answer_name(reply), value));
       model.pass_count = value[15:0];
     endtask
 
@@ -1705,7 +1721,7 @@ package bpc_tb_pkg;
         check({name, ": PASS_COUNT after OK"}, value, 32'h0f0f);
       else
         check({name, ": PASS_COUNT after no write"}, value, earlier);
-      note($sformatf("%s: %s", name, !reply.answered ? "discarded" : status_name(reply.header[11:8])));
+      note($sformatf("%s: %s", name, answer_name(reply)));
       model.pass_count = value[15:0];
     endtask
 
@@ -1722,8 +1738,9 @@ package bpc_tb_pkg;
 
       reset_into_request(kind, offset, program_flits(8'hff, 0, 1, data), reply);
       if (kind == RESET_CORE)
-        check_true($sformatf("%s: answered OK or CORE_RESET", name),
-                   reply.answered && reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET});
+        check_true($sformatf("%s: answered OK or CORE_RESET within %0d ring cycles", name, RING_RESPONSE_CYCLES),
+                   reply.answered && reply.header[11:8] inside {STATUS_OK, STATUS_CORE_RESET}
+                   && reply.latency <= RING_RESPONSE_CYCLES);
       else if (reply.answered)
         check({name, ": status"}, reply.header[11:8], STATUS_OK);
       if (kind == RESET_CORE)
@@ -1742,6 +1759,7 @@ package bpc_tb_pkg;
         check_true({name, ": word written"}, written);
       if (written)
         model.write_program(8'hff, 0, 1, data);
+      note($sformatf("%s: %s, word %0s", name, answer_name(reply), written ? "written" : "not written"));
     endtask
 
     task automatic sweep_transfer(int kind, int latency);
