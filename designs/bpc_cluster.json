@@ -59,7 +59,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_transfer",
+      "+test=power",
+      "+test=collisions",
+      "+test=ring",
+      "+test=run_control"
     ]
   },
   "spec": "doc/interface.rst",

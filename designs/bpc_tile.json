@@ -44,7 +44,16 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_transfer",
+      "+test=power",
+      "+test=collisions",
+      "+test=ring",
+      "+test=run_control"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,3 +36,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the cluster segments are stitched after global placement"
+
+# Scan ports outside shift: scan_en and scan_mode are held by case analysis, so
+# scan_in reaches no register, and scan_out carries the last flop of each chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "ev_off"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.3]
+
+# Every port in scan shift, on the 10 ns scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -25,3 +25,66 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# Port budgets of the tile, from the budgets at the tile boundary in the plan.
+# The instruction bus leaves the SRAM 240 ps after the clock and crosses about 100 ps of wire.
+[[timing.port]]
+name = "instr*"
+modes = ["func"]
+input_ns = [0.1, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Step enable and reset come from cluster registers in the spine
+[[timing.port]]
+name = "step_en"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Exchange word from xchg_q, and slot results out through the clamps to xchg_q
+[[timing.port]]
+name = "ex_in*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ex_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan ports while scan is off
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Every port in scan shift, from the cluster's scan segments on the 10 ns clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Clock port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
