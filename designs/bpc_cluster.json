@@ -53,6 +53,8 @@
     "top": "bpc_cluster_tb",
     "files": [
       "tb/bpc_model_pkg.sv",
+      "tb/bpc_tb_if.sv",
+      "tb/bpc_tb_pkg.sv",
       "tb/bpc_cluster_tb.sv"
     ],
     "inc": [],

@@ -37,6 +37,8 @@
       "rtl/bpc_ring_node.sv",
       "rtl/bpc_cluster.sv",
       "tb/bpc_model_pkg.sv",
+      "tb/bpc_tb_if.sv",
+      "tb/bpc_tb_pkg.sv",
       "tb/bpc_cluster_tb.sv"
     ],
     "inc": [],
