@@ -1224,6 +1224,25 @@ package bpc_tb_pkg;
       read_register(REG_RING_STATUS, value);
     endtask
 
+    // Short packet for another node sent straight after a request, so that its response cuts the packet
+    task automatic drop_event(output int missing);
+      int idle_cycle;
+      expect_ring_quiet("before a drop");
+      ring_drive(1'b1, register_header(OPCODE_READ, REG_RUN_STATUS));
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+      ring_drive(1'b1, program_header(8'hff, 2'd0, 8'd0, 6'd1));
+      for (int f = 1; f < 12; f++)
+        ring_drive(1'b1, header(OPCODE_WRITE, 6'(1 + $urandom_range(60)), 22'($urandom)));
+      ring_idle(8);
+      missing = 12 + 2 - ring_log.size();
+      checks++;
+      if (ring_log.size() < 2 || missing < 1)
+        fail($sformatf("a response and %0d forwarded flits after a request followed by 12 flits",
+                       ring_log.size() - 2));
+      ring_log.delete();
+    endtask
+
     task automatic test_ring();
       bit [7:0] unknown [$];
       reply_t reply;
@@ -1331,6 +1350,20 @@ package bpc_tb_pkg;
       note("flits dropped while a response goes out");
       test_drop();
       write_register(REG_RING_STATUS, 32'h0);
+
+      note("drop count saturates");
+      begin
+        int missing;
+        int total;
+        total = 0;
+        for (int i = 0; i < 140; i++) begin
+          drop_event(missing);
+          total += missing;
+        end
+        model.dropped_count = 8'(total > 255 ? 255 : total);
+        expect_register(REG_RING_STATUS);
+        write_register(REG_RING_STATUS, 32'h0);
+      end
 
       note("core register access during a long core reset");
       fork
