@@ -32,4 +32,14 @@ interface bpc_tb_if;
   always @(posedge clk_ring)
     ring_cycle <= ring_cycle + 1;
 
+  // Times of the last clock edges
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_ring)
+    ring_edge_time = $realtime;
+
 endinterface

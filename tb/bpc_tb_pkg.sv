@@ -105,8 +105,11 @@ package bpc_tb_pkg;
         case (ready_mode)
           READY_HIGH:
             bus.link_out_ready <= 1'b1;
-          READY_RANDOM:
-            bus.link_out_ready <= ($urandom_range(99) < ready_percent);
+          // Change ready 0.3 ns after the edge, as a link block with its input delay would
+          READY_RANDOM: begin
+            #(0.3);
+            bus.link_out_ready = ($urandom_range(99) < ready_percent);
+          end
 
           // Raise ready only after valid has been seen, and drop it after each transfer
           READY_AFTER_VALID: begin
@@ -200,6 +203,25 @@ package bpc_tb_pkg;
                   && bus.link_out_ready !== 1'b1;
         pending_data = bus.link_out_data;
         reset_age = (bus.rst_core_n !== 1'b1) ? reset_age + 1 : 0;
+      end
+    endtask
+
+    // Outputs come from flip-flops, so they change only at an edge of their own clock
+    task automatic link_change_monitor();
+      forever begin
+        @(bus.link_out_valid or bus.link_out_data);
+        if (link_check_on && $realtime != bus.core_edge_time)
+          fail($sformatf("link output changed %0.3f ns after the core clock edge",
+                         $realtime - bus.core_edge_time));
+      end
+    endtask
+
+    task automatic ring_change_monitor();
+      forever begin
+        @(bus.ring_out_valid or bus.ring_out_data);
+        if (ring_check_on && $realtime != bus.ring_edge_time)
+          fail($sformatf("ring output changed %0.3f ns after the ring clock edge",
+                         $realtime - bus.ring_edge_time));
       end
     endtask
 
@@ -918,6 +940,19 @@ package bpc_tb_pkg;
       run_program(9, 2);
     endtask
 
+    // Requests refused while the drain waits for the link
+    task automatic refused_while_draining();
+      bit [31:0] status;
+      slice_queue_t data;
+      data.push_back(slice_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}));
+      note("requests while draining");
+      send_program(8'hff, 0, 3, data);
+      write_register(REG_TILE_CTRL, 32'h1);
+      write_register(REG_RUN_CTRL, 32'h1);
+      read_run_status(status);
+      check_true($sformatf("RUN_STATUS %h still shows draining", status), status[1:0] == 2'b11);
+    endtask
+
     // Run control: passes, last step, stop, start and RUN_STATUS
     task automatic test_run_control();
       bit [31:0] status;
@@ -952,6 +987,11 @@ package bpc_tb_pkg;
       read_run_status(status);
       check_true($sformatf("RUN_STATUS %h shows running", status), status[0]);
       stop_open_run(passes);
+
+      note("program write across step 255");
+      plan_program(254, 4, PLAN_MIXED, 16, SHARE_ALL);
+      send_program(8'hff, 0, 254, plan_slices(0, 0, 254, 4));
+      run_program(1, 3);
 
       note("start right after a program write");
       configure_run(5, 2);
@@ -998,6 +1038,8 @@ package bpc_tb_pkg;
         wait_words(link_count + 1, 2000);
         wait_core_cycles(30);
         read_run_status(status);
+        if (status[1] && !saw_draining)
+          refused_while_draining();
         if (status[1])
           saw_draining = 1;
         check_true($sformatf("RUN_STATUS %h during the run: passes at most 2, next step in range", status),
@@ -1012,6 +1054,7 @@ package bpc_tb_pkg;
       check("words of passes of 16 and 6 steps", link_count - base, 22);
       check("RUN_STATUS after them", status, run_status_value(0, 0, 0, 2));
       model.run_finished(2);
+      run_program(15, 1);
     endtask
 
     // Collisions of the operand ports and of the writes
@@ -1385,6 +1428,7 @@ package bpc_tb_pkg;
       note("requests that the state refuses");
       power_up();
       ready_mode = READY_HIGH;
+      send_program(8'h00, 0, 0, plan_slices(0, 0, 4, 1));
       start_open_run(7, 200);
       send_program(8'hff, 0, 0, plan_slices(0, 0, 4, 1));
       write_register(REG_TILE_CTRL, 32'h1);
@@ -1857,6 +1901,8 @@ package bpc_tb_pkg;
         link_block();
         link_monitor();
         ring_monitor();
+        link_change_monitor();
+        ring_change_monitor();
       join_none
 
       bring_up();
