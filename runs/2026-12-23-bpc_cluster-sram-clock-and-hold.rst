@@ -71,3 +71,10 @@ flow's analysis fed at the 25 um bump pads with 4 mW per SRAM, 10.5 mW per tile
 timing, drop, DRC and LVS were not run on this layout, and the workload
 activity was not simulated. The tile views used here were those of
 ``BANK_DEPTH`` = 128.
+
+The same flow on the tile views of ``BANK_DEPTH`` = 160 (88 x 59.94 um)
+ended at 146.6 ps of setup slack and 10.2 ps of hold slack, with 9,850
+standard cells (1,234 um2), 659 hold buffers (37 on the SRAM address and
+controls), SRAM clock pin slew of at most 31 ps at typical, the SRAMs 4 to 61 ps
+ahead of the register mean at the slow corner, no router violation, and a drop
+of 0.66%, 0.89% and 0.81% on VDD_AON, VDD_EV and VSS.

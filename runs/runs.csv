@@ -6,3 +6,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-23,bpc_cluster,route,59.3,0.0,12.2,155,0,1538.8,13516,2d15d57
 2026-12-23,bpc_cluster,final,80.3,0.0,8.7,0,0,1274.4,9444,9f391df
 2026-12-23,bpc_tile,final,190.8,0.0,9.7,0,0,2410.3,18418,28b6907
+2026-12-23,bpc_cluster,final,146.6,0.0,10.2,0,0,1233.7,9850,efcaa24
