@@ -90,6 +90,7 @@ module bpc_ring_node
   logic [31:0]                   ring_read_value;
   logic [7:0]                    framing_count_q;
   logic [7:0]                    dropped_count_q;
+  logic                          reset_discard_q;
 
   logic [31:0]                   forward_data;
   logic [31:0]                   ring_out_data_q;
@@ -327,10 +328,19 @@ module bpc_ring_node
       framing_count_q <= framing_count_q + 8'd1;
   end
 
+  // Flits discarded after a reset until the first idle cycle are not counted
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_discard_q <= 1'b1;
+    else if (!ring_in_valid)
+      reset_discard_q <= 1'b0;
+  end
+
+  // Count every flit a response cuts off, up to the end of its packet
   always_ff @(posedge clk) begin
     if (rst || clear_counts)
       dropped_count_q <= '0;
-    else if (sending && ring_in_valid && dropped_count_q != 8'hff)
+    else if (ring_in_valid && packet_next == PACKET_DROP && !reset_discard_q && dropped_count_q != 8'hff)
       dropped_count_q <= dropped_count_q + 8'd1;
   end
 
