@@ -348,7 +348,9 @@ Response status:
      - the request was carried out
    * - 1
      - ``CORE_RESET``
-     - a core register or program write while the core is in reset; nothing changed
+     - a core register access or program write while the core is in reset, or cut
+       by a core reset. Nothing changed, except that a transfer already taken by
+       the core before its reset may have completed whole
    * - 2
      - ``BUSY``
      - a program write, a ``TILE_CTRL`` write or a start that the state does not
@@ -370,8 +372,12 @@ end of its last word.
 
 The host keeps one request outstanding on the ring at a time: it sends the next
 request only after the response, or after 64 ``clk_ring`` cycles without one. A
-flit that reaches a node while it sends a response is dropped and counted in
-``RING_STATUS``.
+node sends its response as soon as it is ready. If a packet for another node is
+passing at that moment, or arrives while the response goes out, the flits of that
+packet from then on are dropped, never forwarded in part, and each one is counted
+in ``RING_STATUS``. The packet's destination then sees a cut packet and answers
+``FRAMING``. The same holds for a request that reaches the node while it still
+handles an earlier one. Flits discarded after a reset are not counted.
 
 Framing and reset:
 
@@ -413,7 +419,7 @@ in the core domain and are reached through a request and acknowledge crossing.
      - read, write clears the counts
      - 0
      - ``[0]`` core out of reset, ``[15:8]`` packets answered with ``FRAMING``,
-       ``[23:16]`` flits dropped while sending a response (both saturate at 255)
+       ``[23:16]`` flits dropped by a response (both saturate at 255)
    * - 0x10
      - ``RUN_CTRL``
      - core
