@@ -154,6 +154,8 @@ package bpc_tb_pkg;
     int link_count;
     int link_first_cycle;
     int link_last_cycle;
+    realtime link_first_ns;
+    realtime link_last_ns;
 
     task automatic link_monitor();
       bit pending;
@@ -184,9 +186,12 @@ package bpc_tb_pkg;
 
             if (bus.link_out_valid && bus.link_out_ready) begin
               link_count++;
-              if (link_first_cycle < 0)
+              if (link_first_cycle < 0) begin
                 link_first_cycle = bus.core_cycle;
+                link_first_ns = $realtime;
+              end
               link_last_cycle = bus.core_cycle;
+              link_last_ns = $realtime;
               if (link_capture_on) begin
                 link_captured.push_back(bus.link_out_data);
               end else if (link_expected.size() == 0) begin
@@ -817,6 +822,8 @@ package bpc_tb_pkg;
       run_program(15, 16);
       evals = 64.0 * real'(link_count - base) / real'(link_last_cycle - link_first_cycle + 1);
       $display("FIGURE evals_per_cycle %0.2f", evals);
+      $display("FIGURE workload_start_ns %0.1f", link_first_ns);
+      $display("FIGURE workload_end_ns %0.1f", link_last_ns);
       check_true($sformatf("one word a cycle with the link ready (%0.2f evaluations a cycle)", evals),
                  link_last_cycle - link_first_cycle + 1 == link_count - base);
 
@@ -1201,12 +1208,13 @@ package bpc_tb_pkg;
       expect_register(REG_RING_STATUS);
     endtask
 
-    // Flits that arrive while the node sends a response are dropped and counted
+    // A response cuts a passing packet: its remaining flits are dropped and counted
     task automatic test_drop();
       flit_t expected [$];
       flit_t response [$];
       int idle_cycle;
       int forwarded;
+      int last_forwarded;
       int dropped;
       bit [31:0] value;
 
@@ -1241,6 +1249,7 @@ package bpc_tb_pkg;
         if (expected.size() != 0 && expected[0].cycle == flit.cycle && expected[0].data == flit.data) begin
           void'(expected.pop_front());
           forwarded++;
+          last_forwarded = flit.cycle;
           matched = 1;
         end
         if (!matched)
@@ -1257,7 +1266,11 @@ package bpc_tb_pkg;
         check_true($sformatf("response after %0d ring cycles", response[0].cycle - idle_cycle),
                    response[0].cycle - idle_cycle <= RING_RESPONSE_CYCLES);
       end
-      check_true($sformatf("%0d flits dropped while the response went out", dropped), dropped >= 1 && dropped <= 3);
+      check_true($sformatf("%0d flits dropped from the response on", dropped), dropped >= 1);
+      if (response.size() == 2)
+        check("flits forwarded before the response", forwarded, 65 - dropped);
+      if (response.size() == 2 && forwarded != 0)
+        check_true("every forwarded flit left before the response", last_forwarded < response[0].cycle);
       if (response.size() == 2) begin
         response_t idle_status;
         idle_status = model.register_access(OPCODE_READ, REG_RUN_STATUS, 0, 0);
