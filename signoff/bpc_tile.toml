@@ -88,3 +88,9 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Power over the steady-state window of the workload run, every slot and SRAM busy
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
