@@ -18,7 +18,7 @@ export VIEW_DIR := $(BUILD_DIR)/views
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts route final eco views picture ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
+.PHONY: all kit synth floorplan place cts route final eco views picture ci ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
 
 all: final
 
@@ -113,6 +113,11 @@ $(REPORT_DIR)/$(LEVEL).png: $(BUILD_DIR)/5_final.odb flow/lib/picture.tcl
 
 picture: $(REPORT_DIR)/$(LEVEL).png
 
+# CI: the function checks of both levels, the tile's flow through global placement and the
+# early sign-off of each level
+ci:
+	bash scripts/ci.sh
+
 # CI: the tile through global placement, its proof against the RTL and its floorplan checks
 ci-flow:
 	$(MAKE) LEVEL=bpc_tile build/bpc_tile/2_1_gpl.odb
@@ -154,6 +159,119 @@ scan-shift: $(BUILD_DIR)/5_final.odb $(SIM_CELLS) scripts/scan_shift_sim.sv
 	  $(shell for chain in 0 1; do printf '+length%s=%s ' $$chain $$(grep -c "^$$chain " $(REPORT_DIR)/scan_chains.txt); done))
 	@grep -E '^scan:|rror' $(LOG_DIR)/scan_shift.log
 
+# Own checks of what sign-off does not measure, on the final netlists and databases of both levels
+CHECK_DIR := build/checks
+TILE_NETLIST ?= build/bpc_tile/5_final.v
+CLUSTER_NETLIST ?= build/bpc_cluster/5_final.v
+CLUSTER_RTL ?= $(shell grep -v '^\#' flow/bpc_cluster/rtl.f) sim/asap7_cells.sv
+CLUSTER_SDC ?= constraints/bpc_cluster_func.sdc
+BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv
+SRAM_MODEL := sim/fakeram7_256x256.sv
+CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift
+
+.PHONY: checks $(CHECKS)
+
+# Run every check, then fail if any did
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS, $(words $(CHECKS)) checks"
+
+# Parasitics of level $(1) at corner $(3): the sign-off extraction ($(2).spef) where it is newer
+# than the layout, else the layout's own view
+level_spef = $$(spef=build/signoff/$(1)/parasitics/$(2).spef; \
+  if [ $$spef -nt build/$(1)/5_final.def ]; then echo $$spef; else echo build/$(1)/views/$(1)_$(3).spef; fi)
+
+# Off-state simulation. The tile netlist is renamed so that the rail model in the testbench
+# can take the tile's name.
+OFF_STATE_DIR := $(CHECK_DIR)/off_state
+
+off-state: $(SIM_CELLS)
+	@echo "bpc_cluster: off-state simulation of the final netlists"
+	@mkdir -p $(OFF_STATE_DIR)
+	@sed -e 's/^module bpc_tile (/module bpc_tile_netlist (/' $(TILE_NETLIST) > $(OFF_STATE_DIR)/bpc_tile_netlist.v
+	@$(call sim_run,$(BENCH_PACKAGES) scripts/off_state_sim.sv $(CLUSTER_NETLIST) $(OFF_STATE_DIR)/bpc_tile_netlist.v \
+	  $(SIM_CELLS) $(SRAM_MODEL),off_state_tb,/dev/stdout,+seed=$(SEED)) \
+	  | tee $(OFF_STATE_DIR)/off_state.log | grep --line-buffered -E '^\[|^off-state|^BENCH FAIL|ERROR'
+	@grep -q '^off-state: PASS' $(OFF_STATE_DIR)/off_state.log
+
+# Four-state reset check of the RTL and of the final netlists, on the registers behind the
+# control outputs
+RESET_DIR := $(CHECK_DIR)/reset
+
+reset-check: $(SIM_CELLS)
+	@echo "bpc_cluster: registers behind the control outputs"
+	@mkdir -p $(RESET_DIR)
+	@RESET_CLUSTER_NETLIST=$(CLUSTER_NETLIST) RESET_TILE_NETLIST=$(TILE_NETLIST) RESET_DIR=$(RESET_DIR) \
+	  $(call open_run,scripts/reset_check.tcl,$(RESET_DIR)/registers.log); \
+	  status=$$?; grep -E '^reset|ERROR|rror' $(RESET_DIR)/registers.log; exit $$status
+	@status=0; \
+	for flavour in rtl netlist; do \
+	  echo "bpc_cluster: four-state reset check of the $$flavour"; \
+	  if [ $$flavour = rtl ]; then files="$(CLUSTER_RTL)"; else files="$(CLUSTER_NETLIST) $(TILE_NETLIST) $(SIM_CELLS)"; fi; \
+	  $(call sim_run,-I $(RESET_DIR)/$$flavour $$files $(SRAM_MODEL) scripts/reset_check.sv,reset_check_tb,/dev/stdout,+seed=$(SEED)) \
+	    | tee $(RESET_DIR)/$$flavour.log | grep --line-buffered -E '^reset|ERROR'; \
+	  grep -q '^reset: PASS' $(RESET_DIR)/$$flavour.log || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing of the cluster with the eight tile netlists, one corner a session
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  tag=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  echo "bpc_cluster: flat timing with the tile netlists at the $$corner corner"; \
+	  FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_SDC=$(CLUSTER_SDC) \
+	  FLAT_CLUSTER_NETLIST=$(CLUSTER_NETLIST) FLAT_TILE_NETLIST=$(TILE_NETLIST) \
+	  FLAT_CLUSTER_SPEF=$(call level_spef,bpc_cluster,$${tag},$${corner}) \
+	  FLAT_TILE_SPEF=$(call level_spef,bpc_tile,$${tag},$${corner}) \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$$corner.log) || status=1; \
+	  grep -E '^flat|ERROR|rror' $(FLAT_DIR)/$$corner.log; \
+	done; \
+	exit $$status
+
+# SLVT share of each level and of the whole cluster
+slvt-share:
+	@echo "bpc_cluster: SLVT share of the final netlists"
+	@python3 scripts/slvt_share.py --tile $(TILE_NETLIST) --cluster $(CLUSTER_NETLIST)
+
+# Clock insertion delay and skew of each level at the slow corner
+CLOCK_DIR := $(CHECK_DIR)/clock
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "$$level: clock insertion delay and skew at the slow corner"; \
+	  macros=$$(if [ $$level = bpc_cluster ]; then echo "$(KIT_DIR)/lib/fakeram7_256x256.lib build/bpc_tile/views/bpc_tile_slow.lib"; fi); \
+	  CLOCK_LEVEL=$$level CLOCK_DATABASE=build/$$level/5_final.odb CLOCK_SDC=constraints/$${level}_func.sdc \
+	  CLOCK_SPEF=$(call level_spef,$${level},SS,slow) CLOCK_MACRO_LIBS="$$macros" \
+	    $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$$level.log) || status=1; \
+	  grep -E '^clock|ERROR|rror' $(CLOCK_DIR)/$$level.log; \
+	done; \
+	exit $$status
+
+# Scan shift through the sixteen cluster chains and the tile chains they enter. A chain's length
+# is its cluster flops, without the lockup latches and the tile input listed beside them, plus
+# the length of the tile chain.
+SCAN_DIR := $(CHECK_DIR)/scan
+
+cluster-scan-shift: $(SIM_CELLS)
+	@echo "bpc_cluster: scan shift simulation of every chain through the tiles"
+	@mkdir -p $(SCAN_DIR)
+	@lengths=$$(for chain in $$(seq 0 15); do \
+	  cluster=$$(awk -v chain=$$chain '$$1 == chain && $$2 != "lockup" && $$2 !~ /\//' build/bpc_cluster/reports/scan_chains.txt | wc -l); \
+	  tile=$$(grep -c "^$$((chain % 2)) " build/bpc_tile/reports/scan_chains.txt); \
+	  printf '+length%s=%s ' $$chain $$((cluster + tile)); \
+	done); \
+	$(call sim_run,-D SCAN_CLUSTER scripts/scan_shift_sim.sv $(CLUSTER_NETLIST) $(TILE_NETLIST) $(SIM_CELLS) $(SRAM_MODEL),scan_shift_tb,/dev/stdout,$$lengths) \
+	  | tee $(SCAN_DIR)/cluster.log | grep --line-buffered -E '^scan:|ERROR'
+	@grep -q '^scan: PASS' $(SCAN_DIR)/cluster.log
+
 # Every level from a clean checkout to GDS, then sign-off
 # One sign-off run at a time, the tile first since the cluster is timed by its views
 signoff:
@@ -162,6 +280,7 @@ signoff:
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) LEVEL=bpc_tile scan-shift check-floorplan || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 clean-level:
