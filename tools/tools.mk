@@ -27,4 +27,4 @@ EQUIV_PREPARE := tools/eqcheck/prepare.sh
 
 # Simulation: $(1) files, $(2) top, $(3) log, $(4) plusargs
 SIM := poppy
-sim_run = $(SIM) sim $(1) --top $(2) -nospecify --seed $(SEED) $(4) > $(3) 2>&1
+sim_run = $(SIM) sim $(1) --top $(2) -nospecify --threads $(NUM_THREADS) --seed $(SEED) $(4) > $(3) 2>&1
