@@ -1,22 +1,53 @@
-// Scan shift simulation of the tile chains
+// Scan shift simulation of the tile or cluster chains
 
 `timescale 1ps / 1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_CLUSTER
+  localparam int CHAINS = 16;
+`else
   localparam int CHAINS = 2;
+`endif
   localparam int LIMIT = 4096;
   localparam int PERIOD = 10000;
 
   logic         clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
-  wire  [7:0]   ex_out;
 
   int expected_length [CHAINS];
   int length [CHAINS];
   bit flush_value [CHAINS];
   int errors = 0;
+
+`ifdef SCAN_CLUSTER
+  // Cluster in scan mode, so that the scan clock reaches every flop and the clamps are open
+  wire  [63:0]  link_out_data;
+  wire          link_out_valid;
+  wire  [31:0]  ring_out_data;
+  wire          ring_out_valid;
+
+  bpc_cluster dut (
+    .clk_core      (1'b0),
+    .clk_ring      (1'b0),
+    .clk_scan      (clk),
+    .rst_core_n    (1'b1),
+    .rst_ring_n    (1'b1),
+    .link_out_data (link_out_data),
+    .link_out_valid(link_out_valid),
+    .link_out_ready(1'b0),
+    .ring_in_data  ('0),
+    .ring_in_valid (1'b0),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_mode     (1'b1),
+    .scan_en       (1'b1),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+`else
+  wire  [7:0]   ex_out;
 
   bpc_tile dut (
     .clk        (clk),
@@ -30,6 +61,7 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`endif
 
   always #(PERIOD / 2) clk = ~clk;
 
