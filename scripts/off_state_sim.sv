@@ -92,11 +92,13 @@ module off_state_tb;
   // Always-on outputs, judged at every edge of both clocks once both resets have been released
   bit watching = 1'b0;
   int samples = 0;
+  int off_samples = 0;
   int unknown_samples = 0;
 
   function automatic void check_outputs(string edge_name);
     string unknown;
     samples++;
+    if (!off_state_pkg::ev_on) off_samples++;
     unknown = "";
     if ($isunknown(bus.link_out_data)) unknown = {unknown, $sformatf(" link_out_data=%h", bus.link_out_data)};
     if ($isunknown(bus.link_out_valid)) unknown = {unknown, " link_out_valid"};
@@ -187,15 +189,19 @@ module off_state_tb;
     env.note($sformatf("%0d samples of the always-on outputs so far, %0d with an unknown", samples,
                        unknown_samples));
 
-    // Power up, reset and release the tiles, then run against the model
+    // Power up, reset and release the tiles, load a new program over the old one and run
+    // it against the model
     rail_on();
     env.note("power-up sequence");
     env.power_up();
+    env.note("program load with the tiles on");
+    env.plan_program(0, LAST_STEP + 1, PLAN_MIXED, 32, SHARE_NONE);
+    env.load_plan(0, LAST_STEP + 1);
     words = env.link_count;
     env.run_program(LAST_STEP, PASSES);
     env.note($sformatf("run of %0d passes gave %0d link words", PASSES, env.link_count - words));
 
-    // Power down again with the programs kept, and back up without a reload
+    // Power down again, and back up to run the kept program without a reload
     env.note("power-down sequence");
     env.write_register(REG_TILE_CTRL, 32'h1);
     env.expect_register(REG_TILE_CTRL);
@@ -211,9 +217,9 @@ module off_state_tb;
     env.ring_idle(4);
     env.expect_ring_quiet("at the end");
     env.check("words still expected at the end", env.link_expected.size(), 0);
-    env.check_true("always-on outputs were sampled", samples > 1000);
-    $display("off-state: %0d output samples, %0d with an unknown; %0d bench checks, %0d failed", samples,
-             unknown_samples, env.checks, env.errors);
+    env.check_true("always-on outputs were sampled with VDD_EV off", off_samples > 1000);
+    $display("off-state: %0d output samples, %0d of them with VDD_EV off, %0d with an unknown; %0d bench checks, %0d failed",
+             samples, off_samples, unknown_samples, env.checks, env.errors);
     if (env.errors == 0 && env.checks > 0 && unknown_samples == 0)
       $display("off-state: PASS");
     else
