@@ -22,6 +22,27 @@ interface bpc_tb_if;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Input values set by the testbench class
+  logic rst_core_n_set = 1'b0;
+  logic rst_ring_n_set = 1'b0;
+  logic link_out_ready_set = 1'b0;
+  logic [31:0] ring_in_data_set = '0;
+  logic ring_in_valid_set = 1'b0;
+  event inputs_set;
+
+  // Apply them to the pins from here, at the end of the time step. The class
+  // never writes a pin through the virtual interface, because Verilator then
+  // treats the pin as a top input and never updates combinational logic that
+  // reads only such pins, once coverage counters or a flattened netlist keep
+  // that logic out of the flip-flops it feeds.
+  always @(inputs_set) begin
+    rst_core_n <= rst_core_n_set;
+    rst_ring_n <= rst_ring_n_set;
+    link_out_ready <= link_out_ready_set;
+    ring_in_data <= ring_in_data_set;
+    ring_in_valid <= ring_in_valid_set;
+  end
+
   // Cycle numbers; readers woken by an edge see the count before it
   int core_cycle = 0;
   int ring_cycle = 0;

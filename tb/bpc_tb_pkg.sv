@@ -90,6 +90,26 @@ package bpc_tb_pkg;
       $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
     endfunction
 
+    // Input pins, applied by the interface
+    function automatic void set_ready(bit ready);
+      bus.link_out_ready_set = ready;
+      ->bus.inputs_set;
+    endfunction
+
+    function automatic void set_ring_in(bit valid, bit [31:0] data);
+      bus.ring_in_valid_set = valid;
+      bus.ring_in_data_set = data;
+      ->bus.inputs_set;
+    endfunction
+
+    function automatic void set_resets(int kind, bit level);
+      if (kind != RESET_RING)
+        bus.rst_core_n_set = level;
+      if (kind != RESET_CORE)
+        bus.rst_ring_n_set = level;
+      ->bus.inputs_set;
+    endfunction
+
     // Link block
     int ready_mode;
     int ready_percent;
@@ -104,21 +124,21 @@ package bpc_tb_pkg;
         @(posedge bus.clk_core);
         case (ready_mode)
           READY_HIGH:
-            bus.link_out_ready <= 1'b1;
+            set_ready(1'b1);
           // Change ready 0.3 ns after the edge, as a link block with its input delay would
           READY_RANDOM: begin
             #(0.3);
-            bus.link_out_ready = ($urandom_range(99) < ready_percent);
+            set_ready($urandom_range(99) < ready_percent);
           end
 
           // Raise ready only after valid has been seen, and drop it after each transfer
           READY_AFTER_VALID: begin
             if (bus.link_out_ready && bus.link_out_valid === 1'b1) begin
-              bus.link_out_ready <= 1'b0;
+              set_ready(1'b0);
               ready_wait = $urandom_range(3);
             end else if (bus.link_out_valid === 1'b1) begin
               if (ready_wait == 0)
-                bus.link_out_ready <= 1'b1;
+                set_ready(1'b1);
               else
                 ready_wait--;
             end
@@ -126,7 +146,7 @@ package bpc_tb_pkg;
 
           READY_STRETCH: begin
             if (ready_hold == 0) begin
-              bus.link_out_ready <= !bus.link_out_ready;
+              set_ready(!bus.link_out_ready);
               ready_hold = $urandom_range(ready_stretch);
             end else begin
               ready_hold--;
@@ -137,11 +157,11 @@ package bpc_tb_pkg;
           READY_CREDIT: begin
             if (bus.link_out_ready && bus.link_out_valid === 1'b1)
               ready_taken++;
-            bus.link_out_ready <= (ready_taken < ready_grant);
+            set_ready(ready_taken < ready_grant);
           end
 
           default:
-            bus.link_out_ready <= 1'b0;
+            set_ready(1'b0);
         endcase
       end
     endtask
@@ -299,8 +319,7 @@ package bpc_tb_pkg;
     // Ring host
     task automatic ring_drive(bit valid, bit [31:0] data);
       @(posedge bus.clk_ring);
-      bus.ring_in_valid <= valid;
-      bus.ring_in_data <= data;
+      set_ring_in(valid, data);
     endtask
 
     task automatic ring_idle(int cycles);
@@ -696,15 +715,9 @@ package bpc_tb_pkg;
 
     // Resets
     task automatic reset_pulse(int kind, real length_ns);
-      if (kind != RESET_RING)
-        bus.rst_core_n = 1'b0;
-      if (kind != RESET_CORE)
-        bus.rst_ring_n = 1'b0;
+      set_resets(kind, 1'b0);
       #(length_ns);
-      if (kind != RESET_RING)
-        bus.rst_core_n = 1'b1;
-      if (kind != RESET_CORE)
-        bus.rst_ring_n = 1'b1;
+      set_resets(kind, 1'b1);
     endtask
 
     task automatic wait_core_up();
@@ -724,11 +737,9 @@ package bpc_tb_pkg;
     // Both resets from the start, as at power-on
     task automatic bring_up();
       bit [31:0] value;
-      bus.rst_core_n = 1'b0;
-      bus.rst_ring_n = 1'b0;
+      set_resets(RESET_BOTH, 1'b0);
       #(RESET_NS);
-      bus.rst_core_n = 1'b1;
-      bus.rst_ring_n = 1'b1;
+      set_resets(RESET_BOTH, 1'b1);
       ring_idle(5);
       ring_check_on = 1;
       link_check_on = 1;
