@@ -1,4 +1,4 @@
-# SRAM clocks
+# Cluster clocks
 
 # Take every SRAM clock pin off its net, so that the tree builder leaves the SRAMs out.
 # Returns {sram net} pairs.
@@ -147,5 +147,114 @@ proc attach_sram_clocks {detached buffer ndr lead branch cost} {
       set pin_net [add_clock_buffer $master ${name}_clk_far $crossing $x $strip_y]
       [$sram findITerm clk] connect $pin_net
     }
+  }
+}
+
+# Port that a net comes from through buffers, or nothing
+proc port_behind {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Late clock arrival at a pin in one scene, in ps
+proc scene_arrival {pin scene} {
+  set text [sta::with_output_to_variable report {report_arrival -scene $scene -digits 2 [get_pins $pin]}]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} { error "clock: no arrival at $pin in $scene" }
+  return $late
+}
+
+# Mean late arrival at a sample of the flops of one tree
+proc tree_arrival {flops scene} {
+  set step [expr {max(1, [llength $flops] / 40)}]
+  set sum 0.0
+  set count 0
+  for {set i 0} {$i < [llength $flops]} {incr i $step} {
+    set sum [expr {$sum + [scene_arrival [[lindex $flops $i] getName]/CLK $scene]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# Balance the core and ring trees in shift mode
+#
+# In shift mode clk_scan reaches both clock muxes, so the paths between the core and ring
+# domains are same-clock paths there, and the skew between the trees falls on their hold.
+# Buffers go one at a time on the scan clock input of the earlier tree's mux, which leaves
+# the functional clocks as they are, until the mean arrivals lie within the tolerance.
+proc balance_scan_trees {scene buffer tolerance limit} {
+  set block [ord::get_db_block]
+  set trees {}
+  foreach flop [scan_flops SDFH*] { dict lappend trees [clock_root $flop] $flop }
+  if {[dict size $trees] != 2} { error "clock: [dict size $trees] trees, not the core and ring trees" }
+  for {set added 0} {$added <= $limit} {incr added} {
+    set means {}
+    dict for {root flops} $trees { lappend means [list $root [tree_arrival $flops $scene]] }
+    set means [lsort -real -index 1 $means]
+    lassign [lindex $means 0] early early_mean
+    lassign [lindex $means 1] late late_mean
+    puts "clock: in $scene the trees of $early and $late arrive at [format %.1f $early_mean] and [format %.1f $late_mean] ps"
+    if {$late_mean - $early_mean <= $tolerance || $added == $limit} break
+
+    # Delay the scan clock at the earlier tree's mux
+    set pins {}
+    foreach iterm [[$block findInst $early] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq "clk_scan"} {
+        lappend pins [get_pins $early/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name scan_clock_delay -net_name scan_clock_delay
+    estimate_parasitics -placement
+  }
+}
+
+# Give each cell that the scan clock port reaches a buffer of its own beside it
+#
+# Each clock mux takes the scan clock on two pins, whose delays differ widely under a slow
+# edge. With one buffer at the mux, and repeaters on the long wire to it, both pins see the
+# same sharp edge, so early and late arrivals through the mux stay close in shift mode. The
+# functional mode holds clk_scan constant, so no repair buffers this net.
+proc buffer_scan_clock_loads {buffer spacing} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} continue
+      if {[port_behind [$iterm getNet]] eq "clk_scan"} {
+        dict lappend loads [$inst getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  dict for {name pins} $loads {
+    lassign [inst_centre [$block findInst $name]] x y
+    set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [um $x] [um $y]] \
+      -buffer_name scan_clock_load -net_name scan_clock_load]
+    set repeaters [repeat_toward_driver [get_pins [get_full_name $cell]/A] $buffer $spacing]
+    puts "clock: scan clock buffered at $name, $repeaters repeaters on the way"
+  }
+}
+
+# Put repeaters on the wire from a net's driver to one of its load pins, the given
+# distance (um) apart, walking back from the load; returns their number
+proc repeat_toward_driver {pin buffer spacing} {
+  set block [ord::get_db_block]
+  set count 0
+  while {1} {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [inst_centre [$iterm getInst]] x y
+    lassign [inst_centre [net_driver [$iterm getNet]]] driver_x driver_y
+    set gap [um [distance [list $x $y] [list $driver_x $driver_y]]]
+    if {$gap <= $spacing} { return $count }
+    set share [expr {$spacing / $gap}]
+    set new_x [expr {[um $x] + ($driver_x - $x) / double([dbu 1.0]) * $share}]
+    set new_y [expr {[um $y] + ($driver_y - $y) / double([dbu 1.0]) * $share}]
+    set cell [insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location [list $new_x $new_y] \
+      -buffer_name scan_clock_repeater -net_name scan_clock_repeater]
+    set pin [get_pins [get_full_name $cell]/A]
+    incr count
   }
 }

@@ -15,23 +15,25 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::clock_buffers -si
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
-# Hang the SRAMs on the register tree, each on wide wires of its own across the macro
-# Aim the SRAMs 30 ps ahead of the registers. Their branch, three buffers and the wire across
-# the macro, takes about 150 ps, and each um from the tap costs about 0.5 ps.
+# Hang the SRAMs on the register tree, each on wide wires of its own across the macro. Aim
+# them 30 ps ahead of the registers. Their branch, three buffers and the wire across the
+# macro, takes about 150 ps, and each um from the tap costs about 0.5 ps.
 create_ndr -name sram_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
 attach_sram_clocks $sram_clocks BUFx6f_ASAP7_75t_L sram_clock 30 150 0.5
 detailed_placement
 
-# Read the constraints again, so that port budgets count from the built tree
+# Read the constraints again in both modes, so that port budgets count from the built tree
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+read_cluster_modes {slow fast}
 estimate_parasitics -placement
+
+# Balance the core and ring trees for shift mode, within 15 ps at the slow corner
+balance_scan_trees shift_slow BUFx2_ASAP7_75t_L 15 12
 report_clock_skew > $::reports/3_cts.skew.rpt
 report_stage 3_1_tree
 
-# Repair setup, then hold at both corners. Setup repair swaps no threshold voltages, which
-# keeps SLVT well under its 28% share of the cells.
+# Repair setup, then hold in both modes at both corners. Setup repair swaps no threshold
+# voltages, which keeps SLVT well under its 28% share of the cells.
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clock.tcl
 load_cluster_stage 1_floorplan {slow fast}
 run_hook place
 
@@ -13,6 +14,11 @@ stitch_cluster_chains $::scan_chains SDFH* $::scan_band
 
 # Buffer every port, the scan ports included
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Buffer the scan clock port too, which buffer_ports leaves out as a clock input and which
+# has no tree in the functional mode that the flow times
+insert_buffer -net clk_scan -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_scan_port -net_name clk_scan_port
+buffer_scan_clock_loads BUFx6f_ASAP7_75t_L 80
 save_stage 2_1_gpl
 write_verilog $::build/2_1_gpl.v
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {

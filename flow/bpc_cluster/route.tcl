@@ -10,9 +10,10 @@ global_route -congestion_report_file $::reports/4_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 4_1_groute
 
-# Repair on global routes, then reroute what moved. Setup repair swaps no threshold voltages,
-# which keeps SLVT well under its 28% share of the cells.
+# Repair slew, load and timing on global routes, then reroute what moved. Setup repair swaps
+# no threshold voltages, which keeps SLVT well under its 28% share of the cells.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
