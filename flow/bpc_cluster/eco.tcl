@@ -20,8 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair what is left on the routed design
-set pins_before {}
-foreach net [[ord::get_db_block] getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
+set before [cell_states]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 repair_timing -hold -hold_margin $::hold_margin
@@ -30,17 +29,8 @@ foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Route again every net whose pins changed
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets to route again"
+# Route again every net of a new, moved or resized cell
+puts "eco: [unroute_changed $before] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::reports/6_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 

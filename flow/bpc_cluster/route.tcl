@@ -23,4 +23,18 @@ report_stage 4_2_repaired
 
 # Route in detail
 detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Repair the hold that the extracted wires still miss, and route what changed
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+report_stage 4_3_extracted
+if {[sta::worst_slack_cmd min] < 0} {
+  set before [cell_states]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  puts "route: [unroute_changed $before] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 save_stage 4_route

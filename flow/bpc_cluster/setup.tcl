@@ -161,3 +161,31 @@ proc output_net {inst} {
   if {$iterm eq "NULL"} { return NULL }
   $iterm getNet
 }
+
+# Master and place of every cell, to find what a repair changed
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Take the wires off every net of a new, moved or resized cell, so that the router routes
+# them again; returns their number
+proc unroute_changed {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  dict size $nets
+}
