@@ -69,7 +69,7 @@ proc sram_clock_places {sram height} {
 # Make a buffer at a place, driven by a net, and return its output net
 proc add_clock_buffer {master name input x y} {
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $master $name]
+  set cell [odb::dbInst_create $block $master ${name}_buffer]
   $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $input
