@@ -6,52 +6,6 @@ source $::env(FLOW_DIR)/clock.tcl
 load_cluster_stage 1_floorplan {slow fast}
 run_hook place
 
-# Fence the fixed points of the data flow in the spine
-#
-# The sequencer drives the address of all 24 SRAMs along both die edges, and the exchange
-# register with its clamps joins the tiles' results and feeds every tile, so both go to the
-# middle of the spine. The clock gates and reset registers of each column's two tiles go to
-# the tiles' control corner, at their west edge beside the spine. Other cells may share
-# these regions. Names are matched as regular expressions.
-proc fence {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[regexp $pattern [$inst getName]]} { $region addInst $inst; incr count; break }
-    }
-  }
-  puts "place: $count cells fenced in $name"
-}
-
-set upper_bottom 1e9
-set lower_top 0
-foreach tile [tiles] {
-  set box [$tile getBBox]
-  if {[tile_index $tile] < 4} {
-    set upper_bottom [expr {min($upper_bottom, [um [$box yMin]])}]
-  } else {
-    set lower_top [expr {max($lower_top, [um [$box yMax]])}]
-  }
-}
-set middle [expr {[um [[[ord::get_db_block] getDieArea] dx]] / 2}]
-fence spine_middle [list [expr {$middle - 60}] $lower_top [expr {$middle + 60}] $upper_bottom] \
-  {{^u_sequencer\.} {^u_exchange\.(xchg_|u_clamp_|step_en_q|[a-z_]*valid_q|u_xchg_clk_gate)}}
-foreach tile [tiles] {
-  set index [tile_index $tile]
-  if {$index >= 4} continue
-  set west [um [[$tile getBBox] xMin]]
-  set patterns {}
-  foreach member [list $index [expr {$index + 4}]] {
-    lappend patterns "^u_tile_clk_gate$member\\." [format {^tile_rst_q\\?\[%d\\?\]} $member]
-  }
-  fence tile_control$index [list [expr {$west - 4}] $lower_top [expr {$west + 16}] $upper_bottom] $patterns
-}
-
 # Place globally, timing driven
 global_placement -timing_driven -routability_driven -density $::place_density
 

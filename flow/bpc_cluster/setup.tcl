@@ -60,16 +60,6 @@ set ::hold_margin -0.5
 set ::route_adjustment 0.25
 set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Read the functional constraints for the flow, with the scan enable free
-proc read_cluster_flow_constraints {} {
-  read_flow_constraints
-
-  # With the scan enable free, a path from a scan input (budgeted on the core clock) to the
-  # first flop of a chain segment in the ring domain becomes a clock crossing. In shift mode
-  # that path is on the scan clock alone, and in the functional modes the scan enable blocks
-  # it, so the flow leaves it out rather than repair it.
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]
-}
 
 # Read the functional and shift constraints as two modes, each timed at the given corners.
 # Behind the tree the flow repairs hold in both, because shift mode clocks the core and ring
@@ -89,7 +79,6 @@ proc read_cluster_modes {corners} {
   # Free the scan enable in the functional mode, as for the stages before the tree
   set_mode func
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]
   set_propagated_clock [all_clocks]
 }
 
@@ -103,7 +92,7 @@ proc load_cluster_stage {database corners {tree 0}} {
   if {$tree} {
     read_cluster_modes $corners
   } else {
-    read_cluster_flow_constraints
+    read_flow_constraints
   }
   set_dont_use $::barred_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
