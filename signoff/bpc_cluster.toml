@@ -1,5 +1,5 @@
 # Boolean processor cluster top with eight hardened tiles and 24 instruction SRAMs
-include = "signoff/bpc_cluster.limits.toml"
+include = ["signoff/bpc_cluster.limits.toml", "flow/bpc_cluster/power_sources.toml"]
 design = "designs/bpc_cluster.json"
 patience = 4
 

@@ -1,0 +1,16 @@
+name,figure,value
+bpc_tile,bench_evals_per_cycle,64
+bpc_tile,bench_workload_end_ns,28167.5
+bpc_tile,bench_workload_start_ns,27912.5
+bpc_tile,cell_area_um2,2816.99
+bpc_tile,core_area_um2,4957.87
+bpc_tile,die_area_um2,5274.72
+bpc_tile,excepted_endpoints,0
+bpc_tile,exceptions,2
+bpc_tile,hold_slack_ns,0.011526
+bpc_tile,period_ns,1
+bpc_tile,power_mw,7.31714
+bpc_tile,setup_slack_ns,0.15593
+bpc_tile,synth_cells,18575
+bpc_tile,timed_endpoints,10104
+bpc_tile,wire_length_um,122899
