@@ -57,3 +57,62 @@ output_ns = [0.0, 3.0]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Clock-domain crossings between the ring and the core
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.reg_ack_q", "u_prog_write.prog_ack_q", "u_ring_node.prog_req_q", "u_ring_node.reg_req_q"]
+reason = "four-phase request and acknowledge levels of the register and program-word transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_rst_sync.stage1_q"]
+reason = "outside pin, synchronized in the ring domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.stage1_q"]
+reason = "outside pin, synchronized in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2_q"]
+reason = "the synchronized core reset, a level that the ring node synchronizes again to see the core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.reg_status_q", "u_prog_write.busy_q"]
+to = ["u_ring_node.status_q"]
+reason = "held by the core while its acknowledge is high; the ring node loads them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.reg_rdata_q"]
+to = ["u_ring_node.response_data_q"]
+reason = "read value held by the core while its acknowledge is high; the ring node loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.prog_step_q"]
+to = ["u_prog_write.sram_write_step_q"]
+reason = "held by the ring node while its request is high; the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.prog_mask_q", "u_ring_node.prog_slice_q"]
+to = ["u_prog_write.sram_we_q", "u_prog_write.sram_write_q"]
+reason = "held by the ring node while its request is high; the core loads the write enables only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_q", "u_ring_node.request_index_q", "u_ring_node.write_q"]
+reason = "program word and register request held by the ring node while its request is high; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+to = ["u_tile*.scan_in"]
+reason = "scan path alone: outside shift mode the tile holds its scan enable at 0 and ignores scan_in, and in shift mode every flop runs on the scan clock"
