@@ -551,6 +551,73 @@ package bpc_tb_pkg;
       end
     endfunction
 
+    // Bank sweep of BANK_DEPTH steps, in which results and imports each write every entry of every
+    // bank once a pass. Slot s writes its result to entry n + 46s and its import half a bank further
+    // on. Operand k reads, in the bank it names, the result of step n-2, the import of step n-3, the
+    // result of step n-1 (not landed yet) and the result of step n+1, which early in the first pass
+    // is still the reset value.
+    localparam int SWEEP_STEPS = BANK_DEPTH;
+
+    function automatic entry_t sweep_entry(int step, int bank, bit import_side);
+      int entry;
+      entry = (step + SWEEP_STEPS) % SWEEP_STEPS + 46 * bank + (import_side ? BANK_DEPTH / 2 : 0);
+      return entry_t'(entry % BANK_DEPTH);
+    endfunction
+
+    function automatic word_t sweep_word(int n);
+      slot_t slots [SLOTS];
+      int order [OPERANDS][SLOTS];
+      for (int k = 0; k < OPERANDS; k++)
+        shuffle_banks(order[k]);
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_t slot;
+        slot = '0;
+        for (int k = 0; k < OPERANDS; k++)
+          slot.op_bank[k] = 3'(order[k][s]);
+        slot.op_entry[0] = sweep_entry(n - 2, order[0][s], 0);
+        slot.op_entry[1] = sweep_entry(n - 3, order[1][s], 1);
+        slot.op_entry[2] = sweep_entry(n - 1, order[2][s], 0);
+        slot.op_entry[3] = sweep_entry(n + 1, order[3][s], 0);
+        slot.truth_table = 16'($urandom);
+        slot.result_we = ($urandom_range(7) != 0);
+        slot.result_entry = sweep_entry(n, s, 0);
+        slot.import_we = ($urandom_range(7) != 0);
+        slot.import_src = 6'($urandom_range(63));
+        slot.import_entry = sweep_entry(n, s, 1);
+        slots[s] = slot;
+      end
+      return encode_word(slots);
+    endfunction
+
+    // One packet a slice loads it, so every tile runs the same sweep
+    function automatic void plan_sweep();
+      for (int n = 0; n < SWEEP_STEPS; n++) begin
+        plan[0][n] = sweep_word(n);
+        for (int t = 1; t < TILES; t++)
+          plan[t][n] = plan[0][n];
+      end
+    endfunction
+
+    // Read-back of every entry, beyond the bank too, with no writes. Slot s reads entry 4n + k of
+    // bank s + k at operand k and gives the parity of its four operands, so that every entry shows.
+    localparam int READBACK_STEPS = (1 << ENTRY_BITS) / OPERANDS;
+
+    function automatic void plan_readback();
+      for (int n = 0; n < READBACK_STEPS; n++) begin
+        slot_t slots [SLOTS];
+        for (int s = 0; s < SLOTS; s++) begin
+          slots[s] = '0;
+          for (int k = 0; k < OPERANDS; k++) begin
+            slots[s].op_bank[k] = 3'((s + k) % SLOTS);
+            slots[s].op_entry[k] = entry_t'(OPERANDS * n + k);
+          end
+          slots[s].truth_table = 16'h6996;
+        end
+        for (int t = 0; t < TILES; t++)
+          plan[t][n] = encode_word(slots);
+      end
+    endfunction
+
     function automatic slice_queue_t plan_slices(int t, int slice, int first, int count);
       slice_queue_t data;
       for (int j = 0; j < count; j++)
@@ -1084,6 +1151,24 @@ package bpc_tb_pkg;
       int span;
       ready_mode = READY_HIGH;
       power_up();
+
+      // Every entry of every bank from reset, with the link ready and then under random ready
+      note("sweep of every bank entry");
+      plan_sweep();
+      load_plan(0, SWEEP_STEPS);
+      run_program(SWEEP_STEPS - 1, 4);
+      ready_mode = READY_RANDOM;
+      ready_percent = 40;
+      run_program(SWEEP_STEPS - 1, 3);
+      ready_mode = READY_HIGH;
+
+      note("every entry read back, and read again after a tile reset");
+      plan_readback();
+      load_plan(0, READBACK_STEPS);
+      run_program(READBACK_STEPS - 1, 1);
+      write_register(REG_TILE_CTRL, 32'h6);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(READBACK_STEPS - 1, 1);
 
       for (int round = 0; round < 3; round++) begin
         span = (round == 0) ? 8 : (round == 1) ? 4 : 1 << ENTRY_BITS;
