@@ -1395,6 +1395,31 @@ package bpc_tb_pkg;
       ring_log.delete();
     endtask
 
+    // A request for this node that arrives while it still handles the one before is dropped whole
+    task automatic busy_request();
+      reply_t reply;
+      response_t expected;
+      int idle_cycle;
+
+      write_register(REG_RING_STATUS, 0);
+      expected = model.register_access(OPCODE_READ, REG_LAST_STEP, 0, 0);
+      expect_ring_quiet("before the request");
+      ring_send(flits_of(register_header(OPCODE_READ, REG_LAST_STEP)), idle_cycle);
+
+      // Write of PASS_COUNT straight after, while the first waits for the core
+      ring_drive(1'b1, register_header(OPCODE_WRITE, REG_PASS_COUNT));
+      ring_drive(1'b1, 32'(~model.pass_count));
+      ring_drive(1'b0, 32'($urandom));
+      ring_reply(idle_cycle, reply);
+      check_reply("read LAST_STEP followed by a second request", reply, expected, RING_RESPONSE_CYCLES);
+      ring_idle(HOST_TIMEOUT_CYCLES);
+      expect_ring_quiet("after a request sent while the node was busy");
+      model.dropped_count = 8'd2;
+      expect_register(REG_RING_STATUS);
+      expect_register(REG_PASS_COUNT);
+      write_register(REG_RING_STATUS, 0);
+    endtask
+
     task automatic test_ring();
       bit [7:0] unknown [$];
       reply_t reply;
@@ -1502,6 +1527,9 @@ package bpc_tb_pkg;
       note("flits dropped while a response goes out");
       test_drop();
       write_register(REG_RING_STATUS, 32'h0);
+
+      note("request while the node still handles the one before");
+      busy_request();
 
       note("drop count saturates");
       begin
