@@ -27,7 +27,8 @@ First reading
      - Every clock gate that ``step_en`` drives also opens for its domain's reset.
        A tile reset needs one cycle with the tile clock on.
      - bench ``power``; gate-level runs from random and all-ones starts; the
-       four-state reset check; the off-state simulation
+       four-state reset check (``make reset-check``); the off-state simulation
+       (``make off-state``)
    * - R2
      - The SRAM needs 50 ps of hold on every input. With the 10% derate and 8 ps
        of uncertainty, buffering all 6,384 inputs would take about 30,000 cells.
@@ -54,7 +55,7 @@ First reading
      - The bump map is fixed in the cluster's coordinates, the outline is whole
        bump pitches, and the tiles sit on a 100 um pitch in phase with the map,
        each under a VDD_EV and a VSS bump.
-     - ``scripts/check_cluster_floorplan.tcl``; sign-off ``ir``
+     - ``scripts/check_cluster_floorplan.tcl``; sign-off ``ir`` at the cluster
    * - R5
      - ``rst_ring_n`` asserted mid-packet. After release the next data flit is
        parsed as a header and may execute as a command.
@@ -62,7 +63,7 @@ First reading
      - Packets are separated by an idle cycle. A node in reset drives
        ``ring_out_valid`` low and, after its reset, discards flits until it has
        seen an idle cycle. A cut packet is answered ``FRAMING``.
-     - bench ``resets``, ``ring``
+     - bench ``reset_ring``, ``ring``
    * - R6
      - The SRAM clock pin lies 84 um from any row, so an M5 leaf has about 115 ps
        of slew against the 60 ps limit.
@@ -107,7 +108,7 @@ Second reading
        instruction register. Every run ends with five drain cycles of no-op
        words, so every issued step writes its banks and delivers its word. A
        program write is refused while the run or drain is in progress.
-     - bench ``reload``, ``runctl``
+     - bench ``reload``, ``run_control``
    * - S2
      - The ring has no backpressure. A read response of one cluster can collide
        with a program stream to the next, and two core writes in quick
@@ -116,7 +117,7 @@ Second reading
      - Every request gets exactly one response from the addressed node once its
        access is complete, and the host keeps one request outstanding, with a
        64-cycle timeout.
-     - bench ``ring``, ``resets``
+     - bench ``ring``, ``reset_transfer``
    * - S3
      - After a VDD_EV power cycle, or a tile reset alone while stopped, the next
        run resumed from a half-cleared pipeline and sent old words to the link.
@@ -152,7 +153,7 @@ Found while implementing
      - serious
      - Both crossings use four-phase handshakes. After its reset the core side
        accepts a request only once it has seen the request low.
-     - bench ``resets``
+     - bench ``reset_ring``, ``reset_transfer``
    * - I2
      - Program words arrive every 8 ring cycles with no backpressure, while one
        four-phase transfer takes about six.
@@ -160,3 +161,18 @@ Found while implementing
      - The ring node collects seven flits in a register of its own and loads a
        separate hold register on the eighth, so a transfer has eight ring cycles.
      - bench ``workload`` (programs loaded back to back)
+   * - I3
+     - A node's response goes out while a packet for another node passes. If the
+       rest of that packet were forwarded, its destination would assemble
+       program words from the wrong flits and write them.
+     - serious
+     - The rest of a packet that a response cuts is dropped whole and counted, so
+       the destination sees a cut packet and answers ``FRAMING``.
+     - bench ``ring``
+   * - I4
+     - A core reset clears ``TILE_CTRL`` to clocks off, so the tile reset that it
+       holds reaches no tile flip-flop, and old bank contents survive a core
+       reset followed by ``TILE_CTRL`` = 0x1 and 0x4.
+     - moderate
+     - The tile clock gates also open while the core is in reset.
+     - bench ``reset_core``
