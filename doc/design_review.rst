@@ -175,4 +175,5 @@ Found while implementing
        reset followed by ``TILE_CTRL`` = 0x1 and 0x4.
      - moderate
      - The tile clock gates also open while the core is in reset.
-     - bench ``reset_core``
+     - not yet covered: the bench brings the tiles up with 0x7 after every
+       reset, which clears them either way
