@@ -30,12 +30,19 @@ lef = "build/bpc_tile/views/bpc_tile.lef"
 gds = "build/bpc_tile/views/bpc_tile.gds"
 lib = { slow = "build/bpc_tile/views/bpc_tile_slow.lib", typical = "build/bpc_tile/views/bpc_tile_typical.lib", fast = "build/bpc_tile/views/bpc_tile_fast.lib" }
 
-# Cluster scan segments are stitched after placement
+# Cluster scan segments are stitched after placement. Each segment ends at a tile's
+# scan input, which the tile reads only while scan_en is 1, so those pins are held too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the cluster segments are stitched after global placement"
+reason = "scan flops are swapped after the floorplan and the cluster segments are stitched after global placement, ending at the tiles' scan inputs"
+
+# Lockup latches where a chain passes from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments on different clock trees, which hold the shifted bit for half a scan cycle"
 
 # Scan ports outside shift: scan_en and scan_mode are held by case analysis, so
 # scan_in reaches no register, and scan_out carries the last flop of each chain
@@ -116,3 +123,9 @@ scheme = "other"
 from = ["scan_lockup_*_*"]
 to = ["u_tile*.scan_in"]
 reason = "scan path alone: outside shift mode the tile holds its scan enable at 0 and ignores scan_in, and in shift mode every flop runs on the scan clock"
+
+# Scan clock select, held off in every function run
+[[coverage.exclude]]
+module = "bpc_clock_mux"
+text = ["select_test ? clk_test : clk_func"]
+reason = "scan_mode selects clk_scan only for scan shift, which needs the chains that are stitched into the netlist after placement; the RTL has no chains, so the function testbench holds scan_mode at 0 and the scan shift simulation of the final netlist covers the scan clock"
