@@ -16,10 +16,11 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # Hang the SRAMs on the register tree, each on wide wires of its own across the macro. Aim
-# them 30 ps ahead of the registers. Their branch, three buffers and the wire across the
+# them 50 ps ahead of the registers, which leaves hold at the SRAM inputs a few ps more than
+# the flow's own extraction shows. Their branch, three buffers and the wire across the
 # macro, takes about 150 ps, and each um from the tap costs about 0.5 ps.
 create_ndr -name sram_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
-attach_sram_clocks $sram_clocks BUFx6f_ASAP7_75t_L sram_clock 30 150 0.5
+attach_sram_clocks $sram_clocks BUFx6f_ASAP7_75t_L sram_clock 50 150 0.5
 detailed_placement
 
 # Read the constraints again in both modes, so that port budgets count from the built tree

@@ -12,8 +12,16 @@ global_placement -timing_driven -routability_driven -density $::place_density
 # Stitch the chains by location
 stitch_cluster_chains $::scan_chains SDFH* $::scan_band
 
-# Buffer every port, the scan ports included
+# Buffer every port, the scan ports included, and keep the repairs from taking the buffers out
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
+  }
+}
 
 # Buffer the scan clock port too, which buffer_ports leaves out as a clock input and which
 # has no tree in the functional mode that the flow times

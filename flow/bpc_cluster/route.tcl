@@ -32,6 +32,7 @@ if {[sta::worst_slack_cmd min] < 0} {
   set before [cell_states]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::hold_margin
+  mend_hold_ends BUFx2_ASAP7_75t_L 3
   detailed_placement
   puts "route: [unroute_changed $before] nets to route again"
   global_route -end_incremental

@@ -178,3 +178,26 @@ proc unroute_changed {before} {
   }
   dict size $nets
 }
+
+# Mend the last few hold misses one pin at a time
+#
+# The repair leaves a few ends a fraction of a ps short at a margin below zero, and at any
+# margin of zero or more it pads hundreds of ends that meet hold already. Each end that
+# still misses gets a buffer of its own in front of its pin, for up to the given rounds.
+# The new buffers' wires are left out of the timing until the next extraction, which only
+# adds to their delay.
+proc mend_hold_ends {buffer rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set text [sta::with_output_to_variable report {report_checks -path_delay min -slack_max 0 -format end -group_path_count 200}]
+    set ends {}
+    foreach line [split $report \n] {
+      if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin]} { dict set ends $pin 1 }
+    }
+    if {![dict size $ends]} return
+    foreach pin [dict keys $ends] {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        -buffer_name hold_mend -net_name hold_mend
+    }
+    puts "route: [dict size $ends] hold ends mended in round [expr {$round + 1}]"
+  }
+}
