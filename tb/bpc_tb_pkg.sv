@@ -598,9 +598,11 @@ package bpc_tb_pkg;
       end
     endfunction
 
-    // Read-back of every entry, beyond the bank too, with no writes. Slot s reads entry 4n + k of
-    // bank s + k at operand k and gives the parity of its four operands, so that every entry shows.
-    localparam int READBACK_STEPS = (1 << ENTRY_BITS) / OPERANDS;
+    // Read-back of every entry at every operand position. In step n every operand of slot s reads
+    // entry n, operand k from bank s + k, and the slot writes the inverted parity of the four back to
+    // entry n of its own bank. Every entry then shows in the result, and from a tile reset the first
+    // pass reads zeros and the second reads ones.
+    localparam int READBACK_STEPS = BANK_DEPTH;
 
     function automatic void plan_readback();
       for (int n = 0; n < READBACK_STEPS; n++) begin
@@ -609,9 +611,11 @@ package bpc_tb_pkg;
           slots[s] = '0;
           for (int k = 0; k < OPERANDS; k++) begin
             slots[s].op_bank[k] = 3'((s + k) % SLOTS);
-            slots[s].op_entry[k] = entry_t'(OPERANDS * n + k);
+            slots[s].op_entry[k] = entry_t'(n);
           end
-          slots[s].truth_table = 16'h6996;
+          slots[s].truth_table = 16'h9669;
+          slots[s].result_we = 1;
+          slots[s].result_entry = entry_t'(n);
         end
         for (int t = 0; t < TILES; t++)
           plan[t][n] = encode_word(slots);
@@ -1162,13 +1166,13 @@ package bpc_tb_pkg;
       run_program(SWEEP_STEPS - 1, 3);
       ready_mode = READY_HIGH;
 
-      note("every entry read back, and read again after a tile reset");
+      note("every entry read back, then zeros and ones after a tile reset");
       plan_readback();
       load_plan(0, READBACK_STEPS);
       run_program(READBACK_STEPS - 1, 1);
       write_register(REG_TILE_CTRL, 32'h6);
       write_register(REG_TILE_CTRL, 32'h4);
-      run_program(READBACK_STEPS - 1, 1);
+      run_program(READBACK_STEPS - 1, 2);
 
       for (int round = 0; round < 3; round++) begin
         span = (round == 0) ? 8 : (round == 1) ? 4 : 1 << ENTRY_BITS;
