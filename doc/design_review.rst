@@ -175,5 +175,4 @@ Found while implementing
        reset followed by ``TILE_CTRL`` = 0x1 and 0x4.
      - moderate
      - The tile clock gates also open while the core is in reset.
-     - not yet covered: the bench brings the tiles up with 0x7 after every
-       reset, which clears them either way
+     - bench ``reset_core``

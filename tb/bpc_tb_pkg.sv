@@ -601,10 +601,12 @@ package bpc_tb_pkg;
     // Read-back of every entry at every operand position. In step n every operand of slot s reads
     // entry n, operand k from bank s + k, and the slot writes the inverted parity of the four back to
     // entry n of its own bank. Every entry then shows in the result, and from a tile reset the first
-    // pass reads zeros and the second reads ones.
+    // pass reads zeros and the second reads ones. With the table 16'h5555 the slot writes back the
+    // inverse of operand 0, its own entry, so each word shows entry n of every bank as it stood and
+    // each pass inverts the banks.
     localparam int READBACK_STEPS = BANK_DEPTH;
 
-    function automatic void plan_readback();
+    function automatic void plan_readback(bit [15:0] truth_table = 16'h9669);
       for (int n = 0; n < READBACK_STEPS; n++) begin
         slot_t slots [SLOTS];
         for (int s = 0; s < SLOTS; s++) begin
@@ -613,7 +615,7 @@ package bpc_tb_pkg;
             slots[s].op_bank[k] = 3'((s + k) % SLOTS);
             slots[s].op_entry[k] = entry_t'(n);
           end
-          slots[s].truth_table = 16'h9669;
+          slots[s].truth_table = truth_table;
           slots[s].result_we = 1;
           slots[s].result_entry = entry_t'(n);
         end
@@ -1588,6 +1590,7 @@ package bpc_tb_pkg;
       int idle_cycle;
       bit found;
       int passes;
+      int ones;
 
       note("counts in the ring domain to see them kept");
       for (int i = 0; i < 2; i++) begin
@@ -1722,6 +1725,33 @@ package bpc_tb_pkg;
       wait_core_up();
       power_up();
       run_program(3, 2);
+
+      // The parity read-back gives the same words from all ones as from all zeros, so the inverting
+      // table is used here to tell banks that the core reset cleared from banks that it missed.
+      note("banks cleared by a core reset, tiles brought up with TILE_CTRL 0x1 and 0x4 only");
+      plan_readback(16'h5555);
+      load_plan(0, READBACK_STEPS);
+
+      // Fill every bank entry with a one
+      write_register(REG_TILE_CTRL, 32'h6);
+      write_register(REG_TILE_CTRL, 32'h4);
+      run_program(READBACK_STEPS - 1, 1);
+      ones = 0;
+      foreach (model.bank[t, s, e])
+        ones += model.bank[t][s][e];
+      check("bank entries at one before the core reset", ones, TILES * SLOTS * BANK_DEPTH);
+
+      // Reset the core and release the tile reset with the tile clocks still off
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      wait_core_up();
+      expect_register(REG_TILE_CTRL);
+      write_register(REG_TILE_CTRL, 32'h1);
+      write_register(REG_TILE_CTRL, 32'h4);
+
+      // Read every entry back as a zero
+      run_program(READBACK_STEPS - 1, 1);
     endtask
 
     // Ring reset alone
