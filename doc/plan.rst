@@ -677,11 +677,14 @@ Size
 
 The cluster then has 8 x 21,000 + 19,000 = 187,000 cells and 24 SRAMs. The
 cluster logic needs roughly 2,400 um2 of cells at the tile's average cell size,
-in about 60,000 um2 of rows in the spine, bands and row ends. ``BANK_DEPTH``
-is 128, to be confirmed by the first synthesis, which sets it within 96 to 160
-to bring the tile nearest its estimate. Throughput does not depend on it. If the
-cluster logic comes out far from its estimate, the estimate is corrected and no
-logic is added to reach it.
+in about 60,000 um2 of rows in the spine, bands and row ends.
+
+The first synthesis set ``BANK_DEPTH`` to 160, the top of its range, which
+brings the tile to 21,198 cells as placed. Throughput does not depend on it.
+The cluster's own logic came out at about 10,600 cells after the clock tree,
+far below its estimate of 19,000. No logic is added to reach the estimate, so
+the cluster has about 180,000 cells in all. The record of the bank depth choice is kept
+with the runs.
 
 Verification plan
 -----------------
@@ -728,5 +731,12 @@ link word with the model. Test inputs that the project writes are kept in
      - the cluster with each tile's netlist and parasitics, across the
        hierarchy
 
-The write data assertion of *Program load* runs in all simulations. No
-figure in this plan has been measured yet.
+The write data assertion of *Program load* runs in all simulations.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that last changed ``rtl/``, which is
+``ad305c9``. After freeze, an RTL change needs a reason from a sign-off
+report, a review or a failing test, and that reason is given in its commit and
+in the run record that asks for it.
