@@ -19,13 +19,11 @@ report_power -corner slow > $::reports/5_final.power.rpt
 save_stage 5_final
 write_verilog -remove_cells $::filler_cells $::build/5_final.v
 
-# Draw the SRAM from its abstract, because the kit has no layout of it
-set sram_gds $::build/$::sram_master.gds
-exec $::env(KLAYOUT) -zz -rd lef=$::sram_lef -rd tech=$::platform/KLayout/asap7.lyt -rd out=$sram_gds \
-  -r $::env(FLOW_DIR)/abstract_gds.py >@ stdout 2>@ stderr
-
-# Merge the cell, tile and SRAM layouts into the routed design
-set layouts [concat [glob $::platform/gds/asap7sc7p5t_28_{L,SL}_*.gds] [list $::tile_views/bpc_tile.gds $sram_gds]]
+# Merge the cell and tile layouts into the routed design. The kit has no layout of the SRAM, so
+# its cell stays empty and stands for the macro as a black box, as in the stock flow. Drawn from
+# its LEF, the SRAM breaks the M4 spacing and width rules by itself, because some pins end 24 nm
+# from its own supply straps and each pin is 24 nm long.
+set layouts [concat [glob $::platform/gds/asap7sc7p5t_28_{L,SL}_*.gds] [list $::tile_views/bpc_tile.gds]]
 exec $::env(KLAYOUT) -zz -rd layout_def=$::build/5_final.def -rd out=$::build/5_final.gds \
   -rd lefs=[join [concat [list $::tech_lef] $::cell_lefs [list $::tile_lef $::sram_lef]] ,] \
   -rd gds=[join $layouts ,] \

@@ -16,7 +16,6 @@ CLUSTER_LAYOUT := $(CLUSTER_SDC) $(FLOW_DIR)/bumps.tcl $(TILE_VIEWS)/bpc_tile.le
 $(foreach stage,floorplan place cts route final,$(eval $(BUILD_DIR)/stamps/$(stage).sha: $(CLUSTER_LAYOUT)))
 $(BUILD_DIR)/stamps/place.sha $(BUILD_DIR)/stamps/cts.sha: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock.tcl
 $(BUILD_DIR)/stamps/floorplan.sha: upf/bpc_cluster.upf $(FLOW_DIR)/pdn.tcl
-$(BUILD_DIR)/stamps/final.sha: $(FLOW_DIR)/abstract_gds.py
 
 # Draw the macros in the picture, 0.4 um to a pixel
 export PICTURE_LEFS := $(TILE_VIEWS)/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
