@@ -4,24 +4,21 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out/status"
+mkdir -p "$out/status"
 
-# Run one step, keep its log, count its verdict
+# Run one step, keep its log and its verdict
 step() {
   local name=$1
   shift
   local log=$out/$name.log
   local start=$(date +%s)
-  echo "ci: $name"
+  echo "ci: $name started"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "$out/status/$name"
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo failed > "$out/status/$name"
     echo "ci: $name FAILED in $(( $(date +%s) - start )) s; last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
@@ -37,14 +34,36 @@ signoff_step() {
   [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.run"
 }
 
-step lock signoff lock
-step tile-function signoff_step "$out/tile-function" signoff/bpc_tile.toml --only lock,design,bench,mutants --out "$out/signoff/bpc_tile.function"
-step cluster-function signoff_step "$out/cluster-function" signoff/bpc_cluster.toml --only lock,design,bench,mutants --out "$out/signoff/bpc_cluster.function"
-step tile-flow bash .ci/flow.sh
-step tile-early signoff_step "$out/tile-early" signoff/bpc_tile.toml --early build/bpc_tile/2_1_gpl.def --out "$out/signoff/bpc_tile.early"
-step cluster-synthesis make synth LEVEL=bpc_cluster NUM_THREADS=8
-step cluster-early signoff_step "$out/cluster-early" signoff/bpc_cluster.toml --early build/bpc_cluster/synth.v --out "$out/signoff/bpc_cluster.early"
+# Function checks of one level: testbench, coverage and mutants
+function_step() {
+  local level=$1
+  step "$level-function" signoff_step "$out/$level-function" "signoff/$level.toml" -j 5 \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/$level.function"
+}
 
+# Flow checks: the tile through global placement, the cluster's synthesis, the early sign-off of both
+flow_steps() {
+  step tile-flow bash .ci/flow.sh
+  step tile-early signoff_step "$out/tile-early" signoff/bpc_tile.toml --early build/bpc_tile/2_1_gpl.def \
+    --out "$out/signoff/bpc_tile.early"
+  step cluster-synthesis make synth LEVEL=bpc_cluster NUM_THREADS=4
+  step cluster-early signoff_step "$out/cluster-early" signoff/bpc_cluster.toml --early build/bpc_cluster/synth.v \
+    --out "$out/signoff/bpc_cluster.early"
+}
+
+# Run the three groups side by side
+step lock signoff lock
+function_step bpc_tile &
+function_step bpc_cluster &
+flow_steps &
+wait
+
+# Count the verdicts; a step without one failed
+steps=(lock bpc_tile-function bpc_cluster-function tile-flow tile-early cluster-synthesis cluster-early)
+failures=()
+for name in "${steps[@]}"; do
+  [ "$(cat "$out/status/$name" 2>/dev/null)" = passed ] || failures+=("$name")
+done
 [ ${#failures[@]} -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "$(( ${#steps[@]} - ${#failures[@]} )) passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
