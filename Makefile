@@ -272,15 +272,27 @@ cluster-scan-shift: $(SIM_CELLS)
 	  | tee $(SCAN_DIR)/cluster.log | grep --line-buffered -E '^scan:|ERROR'
 	@grep -q '^scan: PASS' $(SCAN_DIR)/cluster.log
 
-# Every level from a clean checkout to GDS, then sign-off
-# One sign-off run at a time, the tile first since the cluster is timed by its views
+# Every level from a clean checkout to GDS, then sign-off with the release bars and the own
+# checks. Thread counts are pinned so that the layouts repeat. The tile's sign-off runs beside
+# the cluster's layout, which needs only the tile's views, then beside the cluster's sign-off.
+SIGNOFF_THREADS := 8
+SIGNOFF_LOG_DIR := build/release
+
 signoff:
-	$(MAKE) LEVEL=bpc_tile final views picture
-	$(MAKE) LEVEL=bpc_cluster final views picture
-	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) LEVEL=bpc_tile scan-shift check-floorplan || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) final views picture
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@status=0; \
+	echo "bpc_tile: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile.log"; \
+	signoff run signoff/bpc_tile.toml --release -j 5 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) LEVEL=bpc_cluster NUM_THREADS=$(SIGNOFF_THREADS) final views picture || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  echo "bpc_cluster: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_cluster.log"; \
+	  signoff run signoff/bpc_cluster.toml --release -j 9 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
+	fi; \
+	wait $$tile || status=1; \
+	for level in $(LEVELS); do [ -f $(SIGNOFF_LOG_DIR)/$$level.log ] && echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; done; \
+	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) scan-shift check-floorplan || status=1; \
+	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) checks || status=1; \
 	exit $$status
 
 clean-level:

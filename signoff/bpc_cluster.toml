@@ -129,3 +129,13 @@ reason = "scan path alone: outside shift mode the tile holds its scan enable at 
 module = "bpc_clock_mux"
 text = ["select_test ? clk_test : clk_func"]
 reason = "scan_mode selects clk_scan only for scan shift, which needs the chains that are stitched into the netlist after placement; the RTL has no chains, so the function testbench holds scan_mode at 0 and the scan shift simulation of the final netlist covers the scan clock"
+
+# The clamp of chain 3's scan output held released in the final netlist. The RTL mutant of
+# this clamp survives the bench, since the tile RTL ties scan_out low; the off-state
+# simulation of the netlists, with the tiles' outputs unknown while VDD_EV is off, must see it.
+[[fault]]
+name = "clamp_scan3_released"
+build = "python3 scripts/faults/clamp_scan3_released.py"
+command = "make off-state"
+says = "scan_out=000X"
+needs = ["build/bpc_cluster/5_final.v", "build/bpc_tile/5_final.v", "build/kit/cells_sim.v"]
