@@ -17,13 +17,17 @@ recorded in `runs/`.
 
 ## Status
 
-Both levels are routed and streamed to GDS at 1.0 GHz. The tile (`bpc_tile`)
-is signed off: its whole sign-off run at commit `fcf90c6` ends SIGNOFF PASS
-(`runs/signoff-bpc_tile.txt`). The cluster (`bpc_cluster`) is signed off as well: its whole sign-off run at
-commit `f707f9b` ends SIGNOFF PASS (`runs/signoff-bpc_cluster.txt`).
-The RTL is frozen at commit `ad305c9` (see the plan, section *RTL freeze*).
-`signoff/pending` lists every open sign-off item with its figure, and
-`runs/signoff.csv` holds the figures that the whole runs recorded.
+Both levels are routed and streamed to GDS at 1.0 GHz and signed off.
+`make signoff`, started in a clean clone of commit `1e899ac` with an empty
+build folder, built both levels and ran the sign-off command with the release
+bars: the tile (`bpc_tile`) ends SIGNOFF PASS with 26 checks passed
+(`runs/signoff-bpc_tile.txt`) and the cluster (`bpc_cluster`) SIGNOFF PASS
+with 30 (`runs/signoff-bpc_cluster.txt`). The project's own checks passed on
+the same build (`runs/checks.txt`); the run is recorded in
+`runs/2026-12-23-make-signoff.rst`. The RTL is frozen at commit `ad305c9`
+(see the plan, section *RTL freeze*). `signoff/pending` is empty, and
+`runs/signoff.csv` holds the figures of the whole runs recorded at `fcf90c6`
+and `f707f9b`, which this run matched.
 
 Closed:
 
@@ -34,26 +38,31 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and streamed to GDS,
   with scan chains (two in the tile, sixteen in the cluster), clock gates at
   both levels, and the power intent in `upf/bpc_cluster.upf`.
-- The tile's whole sign-off run: SIGNOFF PASS.
+- `make signoff` from a clean checkout: both levels SIGNOFF PASS with the
+  release bars, and every own check passed (off-state simulation, four-state
+  reset, flat timing at the slow and fast corners, SLVT share, clock report,
+  scan shift through every chain, tile floorplan rules).
 
 Open:
 
 - `signoff/pending` is empty.
-- The project's own flat timing and clock report did not run on the final
-  build of this session, because the tile's views were older than its
-  rebuilt database. Both passed on the layouts of the previous build (slow
-  setup 130.7 ps and hold 25.2 ps flat).
-- Three mutants survive the cluster bench, listed with their reasons in
-  `tb/README.rst`.
-- `make signoff` has not been run as one command. Its steps were run one by
-  one on a build that started from an empty `build/` folder.
+- Three mutants survive the cluster's RTL bench, listed with their reasons in
+  `tb/README.rst`. One of them, the released scan-output clamp, is caught on
+  the netlists by the off-state simulation, which the sign-off fault
+  `clamp_scan3_released` shows; the other two change no port.
+- The make process of the release run stopped after both sign-off runs had
+  ended, so its last step (the tile's scan shift and floorplan checks and
+  `make checks`) was run by hand with the same targets.
+- Hold at the cluster is thin: +0.5 ps in sign-off, and +5.3 ps at the fast
+  corner in flat timing with the tile netlists.
+- The SRAMs are black boxes in the cluster's GDS and DRC, and their timing
+  rests on the kit's typical-only model with a 10% derate.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of both levels at commit
-`fcf90c6` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`) and
-from the project's own checks (`make checks`) on the same layouts, recorded in
-`runs/checks.txt`. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+The figures come from the release run of `make signoff` at commit `1e899ac`
+(`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`) and from the
+project's own checks on the same layouts (`runs/checks.txt`). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 and 30 ps uncertainty, hold at every corner with 8 ps. Timing that reaches the
 SRAMs rests on the kit's typical-only SRAM model, so those paths are estimates.
 
@@ -75,6 +84,8 @@ SRAMs rests on the kit's typical-only SRAM model, so those paths are estimates.
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check` |
 | DRC and LVS | clean | pass | pass (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | passes the bars, 3 survivors | sign-off `mutants` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +145.8 ps, hold +25.2 ps; fast hold +5.3 ps | `make flat-timing` |
+| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 81.3 ps, 37.2 ps at port registers; ring 6.3 ps | `make clock-report` |
 
 
 ## Running
@@ -98,7 +109,7 @@ tile first since the cluster uses its views):
 | `make views` | hand-off views in `build/<level>/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC |
 | `make eco` | the scripted timing ECO on the routed database |
 | `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command at each level and the own checks |
+| `make signoff` | every level from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level and the own checks; logs in `build/release/` |
 
 The power intent is `upf/bpc_cluster.upf`. `build/` should be a link to a
 folder outside the checkout, since a full build is several gigabytes.
