@@ -1,9 +1,10 @@
 Release sign-off from a clean checkout
 ======================================
 
-``make signoff`` was started in a fresh clone of commit ``1e899ac`` with an
-empty build folder. It built both levels from the RTL to GDS and their views
-with eight layout threads, then ran the sign-off command with the release bars
+``make signoff`` ran twice, each time in a fresh clone with an empty build
+folder: first at commit ``1e899ac``, then at ``310f5fd``, which differs from it
+only in ``tb/README.rst``. Each run built both levels from the RTL to GDS and
+their views with eight layout threads, then ran the sign-off command with the release bars
 on the tile beside the cluster's layout, and on the cluster once its layout
 was done (five and nine cores).
 
@@ -21,10 +22,10 @@ was done (five and nine cores).
    * - Both levels, from the empty folder to the start of the cluster's sign-off
      - about 10 minutes
    * - ``signoff run signoff/bpc_tile.toml --release``
-     - SIGNOFF PASS, 26 checks passed, 63 minutes
+     - SIGNOFF PASS, 26 checks passed, 63 and 66 minutes
    * - ``signoff run signoff/bpc_cluster.toml --release``
      - SIGNOFF PASS, 30 checks passed (the new ``faults`` check among them),
-       98 minutes
+       98 and 89 minutes
    * - Tile scan shift and floorplan checks, ``make checks``
      - every check passed (``runs/checks.txt``)
 
@@ -48,10 +49,14 @@ Own checks on this build:
 * SLVT share: tile 0.43%, cluster own logic 4.10%, with the tiles 0.66%;
 * scan shift: 2 tile chains of 1,236 and 16 cluster chains of 1,318 flops.
 
-The make process stopped after both sign-off runs had ended, when the session
-that started it was interrupted, so its last step (the tile's scan shift and
-floorplan checks and ``make checks``) was run by hand in the same clone with
-the same targets and thread count.
+In the first run the make process stopped after both sign-off runs had ended,
+when the session that started it was interrupted, so its last step (the tile's
+scan shift and floorplan checks and ``make checks``) was run by hand in the
+same clone with the same targets and thread count. The second run went through
+as one command: it exited with 0 after 115 minutes (both levels SIGNOFF PASS
+with the release bars, every own check passed), with the same layouts, figures
+and check output as the first. The excerpts in ``runs/`` come from the second
+run.
 
 The clone lay outside the project's folder, so the sign-off ``lock`` check had
 no locked files to compare and was not applicable there; ``signoff lock``

@@ -18,8 +18,8 @@ recorded in `runs/`.
 ## Status
 
 Both levels are routed and streamed to GDS at 1.0 GHz and signed off.
-`make signoff`, started in a clean clone of commit `1e899ac` with an empty
-build folder, built both levels and ran the sign-off command with the release
+`make signoff`, run as one command in a clean clone of commit `310f5fd`
+with an empty build folder, built both levels and ran the sign-off command with the release
 bars: the tile (`bpc_tile`) ends SIGNOFF PASS with 26 checks passed
 (`runs/signoff-bpc_tile.txt`) and the cluster (`bpc_cluster`) SIGNOFF PASS
 with 30 (`runs/signoff-bpc_cluster.txt`). The project's own checks passed on
@@ -50,9 +50,6 @@ Open:
   `tb/README.rst`. One of them, the released scan-output clamp, is caught on
   the netlists by the off-state simulation, which the sign-off fault
   `clamp_scan3_released` shows; the other two change no port.
-- The make process of the release run stopped after both sign-off runs had
-  ended, so its last step (the tile's scan shift and floorplan checks and
-  `make checks`) was run by hand with the same targets.
 - Hold at the cluster is thin: +0.5 ps in sign-off, and +5.3 ps at the fast
   corner in flat timing with the tile netlists.
 - The SRAMs are black boxes in the cluster's GDS and DRC, and their timing
@@ -60,7 +57,7 @@ Open:
 
 ## Targets and results
 
-The figures come from the release run of `make signoff` at commit `1e899ac`
+The figures come from the release run of `make signoff` at commit `310f5fd`
 (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`) and from the
 project's own checks on the same layouts (`runs/checks.txt`). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 and 30 ps uncertainty, hold at every corner with 8 ps. Timing that reaches the
