@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top level's own logic: 19,000 cells as placed; ceiling for synthesis settings
-cells = 38000
+# Top level's own logic: planned 19,000 cells as placed, corrected at the first synthesis to
+# about 11,000 as placed; the ceiling is twice that, for synthesis settings
+cells = 22000
 
 # Static drop on VDD_AON, VDD_EV and VSS in the cluster grid, from the bumps to the
 # tile and macro pins. The requirement is 3% at 1.25 times the heaviest draw, which is
@@ -69,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_evals_per_cycle"
 min = 64.0
+
+# Outline at RTL freeze: 500 x 400 um, ten by eight bump pitches, so that every copy on a
+# 100 um pitch in the chip sees the same bump map
+[[goal]]
+figure = "die_area_um2"
+max = 200000.0

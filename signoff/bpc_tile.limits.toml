@@ -28,3 +28,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 88 x 59.94 um, 1.47:1, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5300.0
