@@ -8,6 +8,9 @@ SYNTH_EFFORT ?= high
 # Run synthesis for LEVEL into BUILD_DIR; the log goes to $(1)
 synth_run = EDA_NO_STAMP=1 SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 
+# Print the main figures of the synthesis report
+synth_summary = grep -h -E '^(Cells|Area|Registers|WNS|TNS)' $(REPORT_DIR)/synth_results.txt || true
+
 # Place and route
 PNR := laypnr
 export PNR_HOOKS := tools/laypnr
@@ -24,6 +27,10 @@ open_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -thre
 EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck/flow_job.yaml.in
 EQUIV_PREPARE := tools/eqcheck/prepare.sh
+EQUIV_RESET_PREPARE := tools/eqcheck/reset_prepare.sh
+
+# Run a prepared proof in folder $(1); the log goes to $(2)
+equiv_run = cd $(1) && $(EQUIV) --config job.yaml > $(2) 2>&1
 
 # Simulation: $(1) files, $(2) top, $(3) log, $(4) plusargs
 SIM := poppy
