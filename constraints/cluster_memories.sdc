@@ -4,6 +4,12 @@
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
+# Derate its setup and hold times by the same 10%. The cell derate leaves timing checks as they
+# are, and the view's hold time of 50 ps is then the only figure at the SRAM inputs that no
+# corner moves.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+
 # Program-write data
 #
 # wd_in is driven only by the program-write staging register, which never loads at an edge

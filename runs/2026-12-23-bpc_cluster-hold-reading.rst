@@ -1,0 +1,106 @@
+Cluster hold at the fast corner
+===============================
+
+The release run of ``make signoff`` at ``310f5fd`` passed the cluster with
++0.5 ps of hold slack, and flat timing with the tile netlists with +5.3 ps at
+the fast corner. The twenty worst hold ends of each mode were read at the fast
+corner on that layout (rebuilt unchanged at ``3633607``), with sign-off's
+extraction of the layout and the kit's sequential views with the clock gates'
+arc conditions removed, as sign-off reads them. ``make hold-paths`` writes the
+tables (``scripts/hold_paths.tcl``). Sign-off's own reports of the same layout
+came from a timing run of that commit (``--only corners,parasitics,slack``).
+
+What the ends are
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst (sign-off)
+     - The twenty worst ends
+     - What makes them thin
+   * - ``func``
+     - +5.3 ps
+     - 1 SRAM write enable, 16 scan inputs (``SI``) of core and ring registers,
+       3 tile outputs into the exchange register
+     - The SRAM end is a two-cell path (``INVx1``, ``BUFx2``) into a 50 ps hold
+       time, with the SRAM clocked 8 ps after the launching register. The scan
+       ends are direct wires from ``QN`` to the next flop's ``SI``, 0.6 to
+       5.9 ps of skew apart. The tile ends start at the tile's clock gate and
+       take 27 to 28 ps more clock at the capturing register.
+   * - ``ev_off``
+     - +5.3 ps
+     - the same, less the tile ends (clamped), plus one ring input port and a
+       second SRAM write enable
+     - as above
+   * - ``shift``
+     - +0.5 ps
+     - 20 ring input ports into ring-node registers
+     - Each port's budget counts from a register near the mean arrival of
+       ``clk_scan`` (265 ps), and the ring-node registers take the clock 40 to
+       45 ps later. A buffer and a wire of 50 to 60 ps then leave 0.5 to 3 ps.
+
+Which figures are estimates
+---------------------------
+
+* SRAM inputs. The hold time of 50 ps comes from the SRAM's typical-only view
+  and holds at every corner. The 10% derate of the constraints applied only to
+  the SRAM's cell delays, not to its timing checks, so the worst SRAM end had
+  5.3 ps against a view error of about 5 ps (10% of 50 ps). This was the one
+  real risk that the reading showed.
+* Tile pins. The tile's outputs are timed from its fast Liberty view, which is
+  written in a session with the fast corner alone. Flat timing with the tile
+  netlists gives the figure without the model (+5.3 ps at the fast corner on
+  this layout, ``runs/checks.txt`` of ``310f5fd``).
+* Scan, ring and port ends rest on the kit's standard cells and the extracted
+  wires only. The shift-mode port ends are thin against their budget, but the
+  budget is the specification's. A reading in another session chose another
+  register near the mean and gave -1.1 ps for the worst of them, so the figure
+  moves by about 1.5 ps with that choice.
+
+Fix
+---
+
+The SRAM constraints now derate the SRAM's setup and hold times by the same
+10% as its delays (``set_timing_derate -early -cell_check 1.10``, and
+``-late`` for setup), so the view's error is inside every SRAM figure and the
+flow repairs against it. No uncertainty, derate or budget was lowered. The
+cluster was rebuilt from synthesis with this alone, and a sign-off timing run
+of the rebuilt layout (``--only corners,parasitics,slack,sdc,clocks,electrical``)
+passed every item, the ``sdc`` check with the new derates among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (fast corner)
+     - ``310f5fd`` layout
+     - Rebuilt with the check derate
+   * - Worst hold, ``func`` / ``ev_off`` / ``shift`` (sign-off)
+     - +5.3 / +5.3 / +0.5 ps
+     - +4.9 / +4.9 / +4.9 ps (the same SRAM end)
+   * - Worst SRAM end, hold time read
+     - +5.3 ps against 50 ps
+     - +4.9 ps against 55 ps (+9.9 ps against 50 ps)
+   * - Worst shift-mode ring port end
+     - +0.5 ps
+     - +8.9 ps
+   * - Setup WNS at the slow corner (sign-off)
+     - +106.5 ps
+     - +100.7 ps
+   * - Hold buffers
+     - 1,092
+     - 1,270
+   * - Cells as placed (flow report)
+     - 10,991
+     - 10,816
+   * - Setup WNS at the slow corner (flow report)
+     - 104.0 ps
+     - 96.0 ps
+
+The rebuilt layout moved the clock tree (the derate changes the timing that
+the tree stage repairs against), which took the ring-node registers in shift
+mode closer to the mean arrival and so gave the ring ports more hold as well.
+A buffer in front of each input-port end under 5 ps was tried in the routing
+stage, but the flow's own reading found no such end, since it chooses the
+reference register before extraction, so the step was taken out again.
