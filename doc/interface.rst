@@ -469,6 +469,13 @@ and the exchange path holds zeros. ``RUN_STATUS.running`` falls when the drain
 ends. The bank contents stay, so the next run continues the emulation from
 them.
 
+The tiles see a run on their ``step_en`` and ``instr_valid`` ports. Every step
+of a run is a cycle with both at 1, and each of the five drain steps is a cycle
+with ``step_en`` at 1 and ``instr_valid`` at 0. Outside a run and its drain,
+from a reset until the first start and from the end of a drain until the next
+start, ``step_en`` stays 0, so the tile pipelines hold while the cluster is
+idle.
+
 ``PASS_COUNT`` and ``LAST_STEP`` are read at the start of a run and at every pass
 boundary. A program write is answered ``BUSY`` while a run or drain is in
 progress. A ``TILE_CTRL`` write is answered ``BUSY`` while running.
