@@ -18,7 +18,7 @@ export VIEW_DIR := $(BUILD_DIR)/views
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts route final eco views picture ci ci-flow equivalence check-floorplan scan-shift signoff clean-level FORCE
+.PHONY: all kit synth floorplan place cts route final eco views picture ci ci-flow equivalence mutant-proofs check-floorplan scan-shift signoff clean-level FORCE
 
 all: final
 
@@ -63,7 +63,7 @@ $(STAMP_DIR)/synth.sha: $(RTL_FILES) $(FLOW_DIR)/rtl.f $(SDC_FILES) $(SYNTH_SCRI
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sha
 	@echo "$(LEVEL): synthesis"
 	$(call synth_run,$(LOG_DIR)/1_synth.log)
-	@grep -h -E '^(Cells|Area|Registers|WNS|TNS)' $(REPORT_DIR)/synth_results.txt || true
+	@$(synth_summary)
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -129,9 +129,30 @@ EQUIV_DIR = $(abspath $(realpath build))/$(LEVEL)/equivalence
 equivalence: $(BUILD_DIR)/2_1_gpl.odb
 	@echo "$(LEVEL): equivalence of the placed netlist with the RTL"
 	$(EQUIV_PREPARE) $(EQUIV_DIR) $(BUILD_DIR)/2_1_gpl.v
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(abspath $(LOG_DIR))/equivalence.log 2>&1 \
+	$(call equiv_run,$(EQUIV_DIR),$(abspath $(LOG_DIR))/equivalence.log) \
 	  || { tail -20 $(abspath $(LOG_DIR))/equivalence.log; exit 1; }
 	@tail -3 $(LOG_DIR)/equivalence.log
+
+# Proofs after a reset on the sequencer for mutants that survive the cluster bench. The reset
+# value of the pass limit must change no output (exit 0). The inverted start, which only the
+# tile step check sees, must change step_wish (exit 1), so that the proof is seen to fail.
+PROOF_DIR ?= $(abspath $(realpath build))/checks/mutant_proofs
+PROOF_MUTANTS := pass_limit_reset:0 start_inverted:1
+
+mutant-proofs: $(KIT_STAMP)
+	@mkdir -p $(PROOF_DIR)
+	@status=0; \
+	for entry in $(PROOF_MUTANTS); do \
+	  mutant=$${entry%:*}; expected=$${entry#*:}; folder=$(PROOF_DIR)/$$mutant; \
+	  echo "bpc_sequencer: mutant $$mutant against the RTL after a reset"; \
+	  python3 scripts/mutants/write_mutant.py $$mutant $(PROOF_DIR)/$$mutant.sv || exit 1; \
+	  $(EQUIV_RESET_PREPARE) $$folder bpc_sequencer "rtl/bpc_pkg.sv rtl/bpc_sequencer.sv" \
+	    "rtl/bpc_pkg.sv $(PROOF_DIR)/$$mutant.sv" || exit 1; \
+	  ($(call equiv_run,$$folder,proof.log)); result=$$?; \
+	  if [ $$result -eq $$expected ]; then echo "mutant-proofs: $$mutant PASS, exit $$result"; \
+	  else echo "mutant-proofs: $$mutant FAIL, exit $$result where $$expected was expected; see $$folder/proof.log"; status=1; fi; \
+	done; \
+	exit $$status
 
 CHECK_STAGE ?= 2_1_gpl
 
@@ -169,7 +190,7 @@ BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_p
 SRAM_MODEL := sim/fakeram7_256x256.sv
 CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) hold-paths step-check
 
 # Run every check, then fail if any did
 checks:
@@ -231,6 +252,46 @@ flat-timing:
 	  FLAT_TILE_SPEF=$(call level_spef,bpc_tile,$${tag},$${corner}) \
 	    $(call pnr_run,scripts/flat_timing.tcl,$(FLAT_DIR)/$$corner.log) || status=1; \
 	  grep -E '^flat|ERROR|rror' $(FLAT_DIR)/$$corner.log; \
+	done; \
+	exit $$status
+
+# Tile step check: the cluster bench with a checker bound to every tile's step ports, in the two
+# runs that start, drain and stop runs
+STEP_CHECK_DIR := $(CHECK_DIR)/step_check
+STEP_CHECK_FILES = $(CLUSTER_RTL) $(SRAM_MODEL) tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv \
+  tb/bpc_cluster_tb.sv tb/bpc_tile_step_check.sv
+
+step-check:
+	@mkdir -p $(STEP_CHECK_DIR)
+	@status=0; \
+	for test in run_control power; do \
+	  echo "bpc_cluster: tile step check in the $$test run"; \
+	  $(call sim_run,$(STEP_CHECK_FILES),bpc_cluster_tb,$(STEP_CHECK_DIR)/$$test.log,+test=$$test); \
+	  grep -E 'BENCH|step_check|rror' $(STEP_CHECK_DIR)/$$test.log | tail -12; \
+	  grep -q 'BENCH PASS' $(STEP_CHECK_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(STEP_CHECK_DIR)/$$test.log || status=1; \
+	done; \
+	exit $$status
+
+# Worst hold ends of the cluster in each mode at the fast corner, sorted by the model they rest on.
+# A report for reading, not a check.
+HOLD_DIR := $(CHECK_DIR)/hold
+HOLD_COUNT ?= 20
+
+# The clock gates' clock arcs lose their condition in a copy of the kit's sequential views, because
+# OpenSTA passes no edge through a gate whose enable or test enable is held at 1 under that
+# condition, and the registers behind it would go untimed in the shift mode.
+hold-paths:
+	@mkdir -p $(HOLD_DIR)/lib
+	@for lib in $(KIT_DIR)/lib/asap7sc7p5t_SEQ_*_FF_*.lib; do \
+	  sed -e 's/when : "(ENA) + (!ENA \* SE)";//' $$lib > $(HOLD_DIR)/lib/$$(basename $$lib); \
+	done
+	@status=0; \
+	for mode in func ev_off shift; do \
+	  echo "bpc_cluster: worst hold ends in the $$mode mode at the fast corner"; \
+	  HOLD_MODE=$$mode HOLD_CORNER=fast HOLD_COUNT=$(HOLD_COUNT) HOLD_DIR=$(HOLD_DIR) HOLD_LIB_DIR=$(HOLD_DIR)/lib \
+	  HOLD_DATABASE=build/bpc_cluster/5_final.odb HOLD_SPEF=$${HOLD_SPEF:-$(call level_spef,bpc_cluster,FF,fast)} \
+	    $(call pnr_run,scripts/hold_paths.tcl,$(HOLD_DIR)/$$mode.log) || status=1; \
+	  grep -E '^hold|ERROR|rror' $(HOLD_DIR)/$$mode.log; \
 	done; \
 	exit $$status
 

@@ -38,7 +38,7 @@ foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -gr
   dict set port_registers [get_full_name [get_cells -of_objects [$end pin]]] 1
 }
 foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [$end startpoint]]] 1
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
 }
 
 set figures 0

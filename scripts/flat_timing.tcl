@@ -62,6 +62,11 @@ file mkdir $report_dir
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input nets fanout} > $report_dir/$corner.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap input nets fanout} > $report_dir/$corner.hold.rpt
 
+# A path that starts or ends at a port
+proc port_path {path} {
+  expr {[get_property [get_property $path startpoint] is_port] || [get_property [$path pin] is_port]}
+}
+
 # Judge the worst path of every other group, between registers, macros and clock gates
 set failed 0
 foreach {check delay} {setup max hold min} {
@@ -69,11 +74,11 @@ foreach {check delay} {setup max hold min} {
   set port_worst ""
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
     set slack [sta::time_sta_ui [$path slack]]
-    if {[$path path_group_name] in {from_ports to_ports}} {
+    if {[port_path $path]} {
       if {$port_worst eq "" || $slack < $port_worst} { set port_worst $slack }
     } elseif {$worst eq ""} {
       set worst $slack
-      set from [get_full_name [$path startpoint]]
+      set from [get_full_name [get_property $path startpoint]]
       set to [get_full_name [$path pin]]
     }
   }
@@ -85,7 +90,7 @@ foreach {check delay} {setup max hold min} {
   set failing 0
   set failing_ports 0
   foreach path [find_timing_paths -path_delay $delay -slack_max -0.0001 -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$path path_group_name] in {from_ports to_ports}} { incr failing_ports } else { incr failing }
+    if {[port_path $path]} { incr failing_ports } else { incr failing }
   }
   puts [format "flat: %s worst %s slack %.1f ps, %d failing endpoints, worst from %s to %s" $corner $check $worst $failing $from $to]
   puts [format "flat: %s %s at the ports %.1f ps, %d failing endpoints, not judged" $corner $check $port_worst $failing_ports]

@@ -6,7 +6,7 @@ run_hook eco
 
 # Time on extracted wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 6_0_before
 
 # Keep every placed cell where it is, so that only new and resized cells move
@@ -37,6 +37,6 @@ detailed_route -output_drc $::reports/6_eco.drc.rpt -bottom_routing_layer M2 -to
 # Fill again and report
 filler_placement $::filler_cells
 global_connect
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 6_eco
 save_stage 6_eco

@@ -11,9 +11,9 @@ check_placement -verbose
 
 # Time on extracted wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 5_final
-report_power -corner slow > $::reports/5_final.power.rpt
+report_power -scene slow > $::reports/5_final.power.rpt
 
 # Write the database and netlist
 save_stage 5_final

@@ -148,9 +148,9 @@ place_pin_row $scan_pins left {M4} [expr {$centre + 35}] [expr {$centre + 65}]
 set ring_pins [concat [bus ring_in_data 32] {ring_in_valid clk_ring rst_ring_n ring_out_valid} [bus ring_out_data 32]]
 place_pin_row $ring_pins right {M4} [expr {$centre - 30}] [expr {$centre + 30}]
 
-# Read the power intent and list the supply crossings it leaves bare
+# Read the power intent
 read_upf -file upf/bpc_cluster.upf
-report_domain_crossings -bare > $::reports/1_floorplan.crossings.rpt
+run_hook upf
 
 # Build the power grid
 source $::env(FLOW_DIR)/pdn.tcl

@@ -26,7 +26,7 @@ detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -
 
 # Repair the hold that the extracted wires still miss, and route what changed
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 4_3_extracted
 if {[sta::worst_slack_cmd min] < 0} {
   set before [cell_states]

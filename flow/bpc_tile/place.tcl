@@ -12,7 +12,7 @@ global_placement -timing_driven -routability_driven -density $place_density {*}$
 stitch_scan_chains $scan_chains SDFH* $scan_band
 
 # Buffer every port, the scan ports included
-buffer_ports -input -output -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 save_stage 2_1_gpl
 write_verilog $::build/2_1_gpl.v
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {

@@ -39,6 +39,9 @@ proc read_kit {corners {macro_lefs {}} {macro_libs {}}} {
   source $::platform/liberty_suppressions.tcl
 }
 
+# Options of every extraction, which a tool hook can add to
+set ::extract_options {}
+
 proc set_kit_rc {} {
   source $::platform/setRC.tcl
 }
@@ -51,6 +54,9 @@ proc run_hook {name} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Take the tool's settings for every stage
+run_hook common
 
 proc load_stage {database} {
   read_db $::build/$database.odb
