@@ -188,7 +188,7 @@ CLUSTER_RTL ?= $(shell grep -v '^\#' flow/bpc_cluster/rtl.f) sim/asap7_cells.sv
 CLUSTER_SDC ?= constraints/bpc_cluster_func.sdc
 BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv
 SRAM_MODEL := sim/fakeram7_256x256.sv
-CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift
+CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs
 
 .PHONY: checks $(CHECKS) hold-paths step-check
 
@@ -338,22 +338,24 @@ cluster-scan-shift: $(SIM_CELLS)
 # the cluster's layout, which needs only the tile's views, then beside the cluster's sign-off.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG_DIR := build/release
+SIGNOFF_OPTIONS ?=
 
 signoff:
 	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) final views picture
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@status=0; \
 	echo "bpc_tile: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile.log"; \
-	signoff run signoff/bpc_tile.toml --release -j 5 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/bpc_tile.toml --release $(SIGNOFF_OPTIONS) -j 5 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) LEVEL=bpc_cluster NUM_THREADS=$(SIGNOFF_THREADS) final views picture || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  echo "bpc_cluster: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_cluster.log"; \
-	  signoff run signoff/bpc_cluster.toml --release -j 9 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
+	  signoff run signoff/bpc_cluster.toml --release $(SIGNOFF_OPTIONS) -j 9 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
 	fi; \
 	wait $$tile || status=1; \
 	for level in $(LEVELS); do [ -f $(SIGNOFF_LOG_DIR)/$$level.log ] && echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; done; \
 	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) scan-shift check-floorplan || status=1; \
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) checks || status=1; \
+	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) hold-paths || status=1; \
 	exit $$status
 
 clean-level:
