@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out/status"
 mkdir -p "$out/status"
+begin=$(date +%s)
 
 # Run one step, keep its log and its verdict
 step() {
@@ -34,32 +35,59 @@ signoff_step() {
   [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.run"
 }
 
-# Function checks of one level: testbench, coverage and mutants
+# One group of a level's function checks, in a sign-off run of its own
 function_step() {
-  local level=$1
-  step "$level-function" signoff_step "$out/$level-function" "signoff/$level.toml" -j 5 \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff/$level.function"
+  local level=$1 group=$2 checks=$3 cores=$4
+  step "$level-$group" signoff_step "$out/$level-$group" "signoff/$level.toml" -j "$cores" \
+    --only "$checks" --out "$out/signoff/$level.$group"
 }
 
-# Flow checks: the tile through global placement, the cluster's synthesis, the early sign-off of both
-flow_steps() {
+# Tile through global placement, then its early sign-off
+tile_flow() {
   step tile-flow bash .ci/flow.sh
-  step tile-early signoff_step "$out/tile-early" signoff/bpc_tile.toml --early build/bpc_tile/2_1_gpl.def \
-    --out "$out/signoff/bpc_tile.early"
-  step cluster-synthesis make synth LEVEL=bpc_cluster NUM_THREADS=4
-  step cluster-early signoff_step "$out/cluster-early" signoff/bpc_cluster.toml --early build/bpc_cluster/synth.v \
-    --out "$out/signoff/bpc_cluster.early"
+  step tile-early signoff_step "$out/tile-early" signoff/bpc_tile.toml -j 2 \
+    --early build/bpc_tile/2_1_gpl.def --out "$out/signoff/bpc_tile.early"
 }
 
-# Run the three groups side by side
+# Cluster synthesis and its early sign-off, then the tile step check and the mutant proofs
+cluster_flow() {
+  step cluster-synthesis make synth LEVEL=bpc_cluster NUM_THREADS=4
+  step cluster-early signoff_step "$out/cluster-early" signoff/bpc_cluster.toml -j 2 \
+    --early build/bpc_cluster/synth.v --out "$out/signoff/bpc_cluster.early"
+  step step-check make step-check NUM_THREADS=2
+  step mutant-proofs make mutant-proofs NUM_THREADS=2
+}
+
+# Run a group below the mutant runs' priority
+yielding() {
+  renice -n 5 -p $BASHPID > /dev/null
+  "$@"
+}
+
+# Check the locked files, and copy the kit once for both flows
 step lock signoff lock
-function_step bpc_tile &
-function_step bpc_cluster &
-flow_steps &
+step kit make kit
+
+# Run the groups side by side, the longest first. The two mutant runs outlast the rest
+# by far, and the cluster's begins its mutants several minutes after the tile's, since
+# its mutated netlist takes longer to write and build. A sign-off run keeps its thread
+# count to the end, so the mutant runs get 20 threads between them: the 15 cores then
+# stay busy once the short groups have ended and while one mutant run finishes alone.
+# The short groups run at a lower priority and fill the cores left free during the builds.
+function_step bpc_cluster mutants mutants 11 &
+function_step bpc_tile mutants mutants 9 &
+yielding function_step bpc_cluster coverage coverage 2 &
+yielding function_step bpc_tile coverage coverage 2 &
+yielding function_step bpc_cluster bench lock,design,bench 2 &
+yielding function_step bpc_tile bench lock,design,bench 2 &
+yielding tile_flow &
+yielding cluster_flow &
 wait
+echo "ci: every step ended after $(( $(date +%s) - begin )) s"
 
 # Count the verdicts; a step without one failed
-steps=(lock bpc_tile-function bpc_cluster-function tile-flow tile-early cluster-synthesis cluster-early)
+steps=(lock kit bpc_cluster-mutants bpc_tile-mutants bpc_cluster-coverage bpc_tile-coverage
+  bpc_cluster-bench bpc_tile-bench tile-flow tile-early cluster-synthesis cluster-early step-check mutant-proofs)
 failures=()
 for name in "${steps[@]}"; do
   [ "$(cat "$out/status/$name" 2>/dev/null)" = passed ] || failures+=("$name")
