@@ -47,8 +47,10 @@ Which figures are estimates
 * SRAM inputs. The hold time of 50 ps comes from the SRAM's typical-only view
   and holds at every corner. The 10% derate of the constraints applied only to
   the SRAM's cell delays, not to its timing checks, so the worst SRAM end had
-  5.3 ps against a view error of about 5 ps (10% of 50 ps). This was the one
-  real risk that the reading showed.
+  5.3 ps against a view error of about 5 ps (10% of 50 ps). The plan counts
+  that 10% in the hold at the SRAM pins (50 + 5 + 8 = 63 ps, section *Timing
+  budgets at the tile boundary*), but the constraints left it out. This was
+  the one real risk that the reading showed.
 * Tile pins. The tile's outputs are timed from its fast Liberty view, which is
   written in a session with the fast corner alone. Flat timing with the tile
   netlists gives the figure without the model (+5.3 ps at the fast corner on
