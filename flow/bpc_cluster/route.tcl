@@ -24,14 +24,41 @@ report_stage 4_2_repaired
 # Route in detail
 detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Repair the hold that the extracted wires still miss, and route what changed
+# Find the hold ends at tile inputs under a margin in either mode. Flat timing with the tile
+# netlists reads hold at these pins about 45 ps below the tile's Liberty view, which leaves out
+# part of the tile's clock insertion and the load of its clock pin.
+proc tile_hold_ends {margin} {
+  set pins {}
+  foreach tile [get_cells -filter "ref_name == bpc_tile"] {
+    lappend pins {*}[get_pins -of_objects $tile -filter "direction == input"]
+  }
+  set ends {}
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach path [find_timing_paths -to $pins -path_delay min -slack_max $margin -group_path_count 1000 \
+                    -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path pin]] 1
+    }
+  }
+  set_mode func
+  dict keys $ends
+}
+
+# Repair the hold that the extracted wires still miss, give each thin tile input a buffer of
+# its own, and route what changed
 define_process_corner -ext_model_index 0 X
 extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 4_3_extracted
-if {[sta::worst_slack_cmd min] < 0} {
+set tile_ends [tile_hold_ends $::tile_hold_margin]
+puts "route: [llength $tile_ends] tile input ends under $::tile_hold_margin ps of hold slack"
+if {[sta::worst_slack_cmd min] < 0 || [llength $tile_ends]} {
   set before [cell_states]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::hold_margin
+  foreach pin $tile_ends {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+      -buffer_name tile_hold -net_name tile_hold
+  }
   mend_hold_ends BUFx2_ASAP7_75t_L 3
   detailed_placement
   puts "route: [unroute_changed $before] nets to route again"
