@@ -24,6 +24,7 @@ all: final
 
 include tools/tools.mk
 -include flow/bpc_cluster/rules.mk
+include flow/handoff.mk
 
 # Kit copies
 KIT_LIB_GROUPS := AO INVBUF OA SEQ SIMPLE

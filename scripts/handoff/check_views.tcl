@@ -1,0 +1,255 @@
+# Port timing of the hand-off views in a chip wrapper
+
+set views $::env(CHECK_VIEWS)
+set level $::env(CHECK_LEVEL)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set work $::env(CHECK_WORK)
+set report_file $::env(CHECK_TIMING_REPORT)
+set judged_groups $::env(CHECK_GROUPS)
+set tag [dict get {slow SS fast FF typical TT} $corner]
+set platform $::env(PLATFORM_DIR)
+set failures 0
+puts "views: $level, mode $mode, $corner corner, from $views"
+
+proc fail {message} {
+  puts "views: FAIL, $message"
+  incr ::failures
+}
+
+proc stop {message} {
+  puts "views: FAIL, $message"
+  exit 1
+}
+
+# Read a view, refusing one that is missing
+proc view {name} {
+  set path $::views/$name
+  if {![file exists $path]} { stop "$path is missing" }
+  return $path
+}
+
+# Ports of the netlist's top module, each bit with its direction
+proc netlist_ports {netlist level} {
+  set text [open $netlist]
+  set inside 0
+  set ports {}
+  while {[gets $text line] >= 0} {
+    if {!$inside} {
+      set inside [regexp "^\\s*module $level\\s*\\(" $line]
+      continue
+    }
+    if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $line -> direction range high low name]} {
+      if {$range eq ""} {
+        dict set ports $name $direction
+      } else {
+        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+      }
+    } elseif {[dict size $ports] && [string trim $line] ne ""} {
+      break
+    }
+  }
+  close $text
+  if {![dict size $ports]} { stop "no port of module $level in $netlist" }
+  return $ports
+}
+
+# Sections of the hand-off timing report
+proc report_section {lines name} {
+  set start [lsearch -exact $lines "== $name"]
+  if {$start < 0} { stop "$::report_file has no section $name" }
+  set found {}
+  foreach line [lrange $lines [expr {$start + 2}] end] {
+    if {[string match "== *" $line] || $line eq ""} break
+    lappend found $line
+  }
+  if {![llength $found]} { stop "section $name of $::report_file is empty" }
+  return $found
+}
+
+# Read the views: LEF, Liberty and netlist
+set netlist [view $level.v]
+set lef [view $level.lef]
+set liberty [view ${level}_$corner.lib]
+set sdc [view ${level}_$mode.sdc]
+if {![file exists $report_file]} { stop "$report_file is missing" }
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef
+foreach kit_lib [glob $::env(KIT_DIR)/lib/asap7sc7p5t_INVBUF_LVT_${tag}_*.lib] { read_liberty $kit_lib }
+read_liberty $liberty
+set ports [netlist_ports $netlist $level]
+puts "views: netlist $netlist, [dict size $ports] port bits"
+
+# Compare the ports of the netlist, the LEF and the Liberty
+set master [[ord::get_db] findMaster $level]
+if {$master eq "NULL"} { stop "$lef has no macro $level" }
+set lef_ports {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  dict set lef_ports [$mterm getName] [string tolower [$mterm getIoType]]
+}
+set model [lindex [get_lib_cells */$level] 0]
+if {$model eq ""} { stop "$liberty has no cell $level" }
+set model_name [get_full_name $model]
+set lib_ports {}
+foreach pin [get_lib_pins $model_name/*] {
+  set name [get_full_name $pin]
+  if {[$pin is_bus]} continue
+  dict set lib_ports $name [get_property $pin direction]
+}
+foreach {view_name view_ports} [list LEF $lef_ports Liberty $lib_ports] {
+  dict for {name direction} $ports {
+    if {![dict exists $view_ports $name]} {
+      fail "$view_name has no port $name of the netlist"
+    } elseif {[dict get $view_ports $name] ne $direction} {
+      fail "$name is $direction in the netlist and [dict get $view_ports $name] in the $view_name"
+    }
+  }
+  foreach name [dict keys $view_ports] {
+    if {![dict exists $ports $name]} { fail "$view_name port $name is not in the netlist" }
+  }
+}
+if {$failures} { stop "$failures port differences between the views" }
+puts "views: netlist, LEF and Liberty agree on [dict size $ports] ports"
+
+# Write a wrapper with the block as one Liberty cell, its ports wired straight out
+set buses {}
+set scalars {}
+set bus_direction {}
+dict for {name direction} $ports {
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus $bit
+    dict set bus_direction $bus $direction
+  } else {
+    dict set scalars $name $direction
+  }
+}
+set wrapper $work/${level}_wrapper.v
+set out [open $wrapper w]
+set names [concat [dict keys $scalars] [dict keys $buses]]
+puts $out "module ${level}_wrapper ([join $names {, }]);"
+dict for {name direction} $scalars { puts $out "  $direction $name;" }
+dict for {bus bits} $buses {
+  puts $out "  [dict get $bus_direction $bus] \[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] $bus;"
+}
+puts $out "  $level u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $out "endmodule"
+close $out
+read_verilog $wrapper
+link_design ${level}_wrapper
+
+# Reference arrivals and port slacks from the hand-off timing report
+set text [open $report_file]
+set lines [split [read $text] \n]
+close $text
+set references {}
+foreach line [report_section $lines clocks] {
+  lassign $line clock period early late pin
+  if {$early ne "-"} { dict set references $clock [list $early $late $pin] }
+}
+set expected {}
+foreach line [report_section $lines ports] {
+  lassign $line port group direction clock max min setup hold
+  dict set expected $port [list $group $direction $setup $hold]
+}
+
+# Apply the block's constraints at the wrapper ports
+#
+# A budget counts from the clock's arrival at a reference register inside the block, which the
+# wrapper cannot see, so the reference is dropped and its arrival from the hand-off report is
+# added to the delay: the late one where the outside launches (input -max, output -min) and the
+# early one where it captures. Lines that name the block's inner pins, cells or library cells
+# are left out, because the timing model holds them.
+set text [open $sdc]
+set commands [split [string map [list "\\\n" " "] [read $text]] \n]
+close $text
+set applied 0
+set left_out {}
+foreach line $commands {
+  if {[regexp {^\s*(#|$)} $line] || [string match current_design* $line]} continue
+  if {[regexp {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks \{(\S+)\}\]\s+(-min|-max)(.*)$} $line -> direction value clock side rest]} {
+    if {[regexp {^(.*)-reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $rest -> before pin after]} {
+      if {![dict exists $references $clock]} { stop "the timing report gives no reference arrival of $clock" }
+      lassign [dict get $references $clock] early late
+      set launch [expr {($direction eq "input") == ($side eq "-max")}]
+      set arrival [expr {$launch ? $late : $early}]
+      set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+      set rest "$before$after"
+    }
+    set line "set_${direction}_delay $value -clock \[get_clocks {$clock}\] $side $rest"
+  } elseif {[regexp {get_(pins|cells|nets|lib_cells)} $line]} {
+    dict incr left_out [lindex [split [string trim $line]] 0]
+    continue
+  }
+  if {[catch {uplevel #0 $line} message]} { stop "SDC line not applied: $line: $message" }
+  incr applied
+}
+puts "views: $applied constraints applied from $sdc, left out: [expr {[dict size $left_out] ? $left_out : {none}}]"
+
+# The model's arcs already carry the on-chip variation derates of the block's constraints,
+# so they are set to 1 on the model alone
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells $model_name]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells $model_name]
+
+# Worst slack of the paths through a wrapper port and its tolerance, in ps, or "-" where none
+# is timed. The tolerance is the sign-off's for a Liberty figure, 1% or 0.5 ps, taken of the
+# model's figure on the path: its clock-to-output time at an output, its setup or hold time at
+# an input.
+proc port_slack {port direction delay} {
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
+  if {![llength $ends]} { return {- -} }
+  set end [lindex $ends 0]
+  set figure [expr {$direction eq "input" ? [$end margin] : [$end data_arrival_time]}]
+  list [format %.2f [sta::time_sta_ui [$end slack]]] [format %.2f [expr {max(0.5, 0.01 * abs([sta::time_sta_ui $figure]))}]]
+}
+
+# Compare the link and ring ports with the hand-off timing report
+set table [open $work/${level}_${mode}_$corner.ports w]
+puts $table [format "%-20s %-6s %-7s %9s %9s %7s %6s %9s %9s %7s %6s" port group dir setup model diff limit hold model diff limit]
+set compared 0
+set spread {}
+set over {}
+set worst 0.0
+set worst_at none
+dict for {port values} $expected {
+  lassign $values group direction setup hold
+  set judged [expr {$group in $judged_groups}]
+  set row [list $port $group $direction]
+  foreach {check delay report} [list setup max $setup hold min $hold] {
+    lassign [port_slack $port $direction $delay] model_slack limit
+    if {$report eq "-" || $model_slack eq "-"} {
+      lappend row $report $model_slack - -
+      if {$judged && $report ne $model_slack} { fail "$port $check: $report ps in the hand-off report and $model_slack ps at the wrapper" }
+      continue
+    }
+    set difference [expr {$model_slack - $report}]
+    lappend row $report $model_slack [format %.2f $difference] $limit
+    if {!$judged} continue
+    incr compared
+    if {abs($difference) > abs($worst)} { set worst $difference; set worst_at "$port $check" }
+    set key "$group $direction $check"
+    dict lappend spread $key $difference
+    if {![dict exists $over $key]} { dict set over $key 0 }
+    if {abs($difference) > $limit} {
+      dict incr over $key
+      fail [format "%s %s: %.2f ps at the wrapper, %.2f ps in the hand-off report, %+.2f ps, over %.2f ps" \
+        $port $check $model_slack $report $difference $limit]
+    }
+  }
+  puts $table [format "%-20s %-6s %-7s %9s %9s %7s %6s %9s %9s %7s %6s" {*}$row]
+}
+close $table
+if {!$compared} { stop "no port slack compared" }
+dict for {key differences} $spread {
+  puts [format "views: %-20s %3d ports, wrapper minus report %+.2f to %+.2f ps, %d over the limit" $key \
+    [llength $differences] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [dict get $over $key]]
+}
+puts [format "views: %d port slacks compared, largest difference %.2f ps (%s)" $compared $worst $worst_at]
+if {$failures} {
+  puts "views: FAIL, $failures differences at $level $mode $corner"
+  exit 1
+}
+puts "views: PASS, $level $mode at the $corner corner"
