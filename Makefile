@@ -336,7 +336,8 @@ cluster-scan-shift: $(SIM_CELLS)
 
 # Every level from a clean checkout to GDS, then sign-off with the release bars and the own
 # checks. Thread counts are pinned so that the layouts repeat. The tile's sign-off runs beside
-# the cluster's layout, which needs only the tile's views, then beside the cluster's sign-off.
+# the cluster's layout, which needs only the tile's views. The cluster's sign-off waits for it,
+# because its power and levels checks read the tile's finished run.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG_DIR := build/release
 SIGNOFF_OPTIONS ?=
@@ -348,11 +349,11 @@ signoff:
 	echo "bpc_tile: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile.log"; \
 	signoff run signoff/bpc_tile.toml --release $(SIGNOFF_OPTIONS) -j 5 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) LEVEL=bpc_cluster NUM_THREADS=$(SIGNOFF_THREADS) final views picture || status=1; \
+	wait $$tile || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  echo "bpc_cluster: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_cluster.log"; \
-	  signoff run signoff/bpc_cluster.toml --release $(SIGNOFF_OPTIONS) -j 9 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
+	  signoff run signoff/bpc_cluster.toml --release $(SIGNOFF_OPTIONS) -j 14 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
 	fi; \
-	wait $$tile || status=1; \
 	for level in $(LEVELS); do [ -f $(SIGNOFF_LOG_DIR)/$$level.log ] && echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; done; \
 	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) scan-shift check-floorplan || status=1; \
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) checks || status=1; \
