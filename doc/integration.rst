@@ -11,6 +11,10 @@ register ring and scan controller. Its ports and registers are specified in
 *Boolean processor cluster interface*, and its pipeline, clocking and
 floorplan in *Boolean processor cluster plan*.
 
+Every measured figure below names the run that produced it by its commit, and
+the runs are listed under *Sources of the figures*. When a later run changes a
+figure, search this page for the old commit to find every figure of that run.
+
 Placement
 ---------
 
@@ -26,16 +30,115 @@ copy is possible only if the chip's bump map is mirrored with it, including
 the positions of the VDD_EV bumps.
 
 The cluster uses M1 to M7 for signals and M8 and M9 for its power meshes.
-Route no chip wiring over it. The link ports, ``clk_core``, ``rst_core_n``,
-``clk_scan`` and the scan ports are on the west edge. The ring ports,
-``clk_ring`` and ``rst_ring_n`` are on the east edge. The LEF view gives the
-pin positions.
+Route no chip wiring over it. The LEF view gives the pin positions.
+
+Port connections
+----------------
+
+Each copy needs the connections below. The link, clock and reset ports of the
+core side and all scan ports are on the west edge, and the ring ports with
+``clk_ring`` and ``rst_ring_n`` are on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Connect to
+     - Budget outside the cluster
+   * - ``clk_core``
+     - the clock of the link block's registers
+     - see *Clocks and resets*
+   * - ``clk_ring``
+     - the register ring's clock, common to every node on the ring
+     - see *Clocks and resets*
+   * - ``clk_scan``
+     - the tester's shift clock, held low outside scan mode
+     - see *Scan*
+   * - ``rst_core_n``, ``rst_ring_n``
+     - the chip's reset controller
+     - none, because both are synchronized inside
+   * - ``link_out_data``, ``link_out_valid``, ``link_out_ready``
+     - the chip's link block
+     - 450 ps in and out, on ``clk_core``
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_out_data`` and ``ring_out_valid`` of the previous node
+     - 3.2 ns, on ``clk_ring``
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_in_data`` and ``ring_in_valid`` of the next node
+     - 3.2 ns, on ``clk_ring``
+   * - ``scan_mode``, ``scan_en``
+     - the scan controller, or tied to 0
+     - static, see *Scan*
+   * - ``scan_in``, ``scan_out``
+     - the scan controller
+     - 3.0 ns in and out, on ``clk_scan``
+
+An input budget is the time after the clock edge by which the input must be
+stable. An output budget is the time before the next edge that the outside
+needs. Both count from the mean insertion delay of that clock over the
+cluster's registers (see *Clocks and resets*), so clock skew between the
+cluster and the link block or the next ring node comes out of your share. The
+views assume that each input is driven by a ``BUFx4_ASAP7_75t_L`` and that
+each port carries 5 fF. Buffer any longer connection to stay within these.
+
+The slack that the cluster leaves inside each budget is given below, from the
+hand-off timing reports (``reports/timing_MODE_CORNER.rpt``), which time the
+routed cluster with the flow's extraction and the tiles' Liberty views, setup
+at the slow corner and hold at the fast corner. ``ev_off`` gives the same
+figures as ``func``. Each row is the worst port of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup slack
+     - Hold slack
+     - Source
+   * - ``link_out_ready``
+     - ``func``, ``ev_off``
+     - +95.0 ps
+     - +24.5 ps
+     - 0ca4d0d, hand-off timing
+   * - ``link_out_data``, ``link_out_valid``
+     - ``func``, ``ev_off``
+     - +289.6 ps
+     - +37.7 ps
+     - 0ca4d0d, hand-off timing
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``func``, ``ev_off``
+     - +3,985.2 ps
+     - +10.3 ps
+     - 0ca4d0d, hand-off timing
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``func``, ``ev_off``
+     - +4,583.0 ps
+     - +49.9 ps
+     - 0ca4d0d, hand-off timing
+   * - ``scan_in``
+     - ``shift``
+     - +6,526.1 ps
+     - +6.6 ps
+     - 0ca4d0d, hand-off timing
+   * - ``scan_out``
+     - ``shift``
+     - +6,543.8 ps
+     - +56.1 ps
+     - 0ca4d0d, hand-off timing
+
+The resets reach their synchronizers within their 1 ns bound in every mode.
+Sign-off of the same layout passed its slack check in every mode at every
+corner, with a worst slack over all timed paths of +100.7 ps for setup and
++4.9 ps for hold (0ca4d0d, sign-off ``slack``). Its own extraction reads hold a
+few ps below the hand-off reports.
 
 Supplies and bumps
 ------------------
 
-Both supplies are 0.7 V. Each copy has 80 bumps, 40 VDD and 40 VSS, and its
-supply pins are on M9 at the bump sites.
+Both supplies are 0.7 V. Each copy has 80 bumps on a 50 um pitch from (25, 25)
+um, 40 VDD and 40 VSS in a checkerboard, and its supply pins are on M9 at the
+bump sites. A VDD bump whose centre lies over a tile is VDD_EV, which gives one
+for each tile.
 
 .. list-table::
    :header-rows: 1
@@ -45,53 +148,131 @@ supply pins are on M9 at the bump sites.
      - Switched
      - Supplies
    * - VDD_EV
-     - the VDD bumps whose pads lie over a tile, at least one for each tile
+     - 8, at (125, 225), (225, 225), (325, 225), (425, 225), (75, 175),
+       (175, 175), (275, 175) and (375, 175) um, over ``u_tile0`` to
+       ``u_tile7``
      - yes, by the board regulator
      - the tiles
    * - VDD_AON
-     - the other VDD bumps
+     - the other 32 VDD bumps
      - no
      - SRAMs, sequencer, exchange, link interface, ring node, clamps
    * - VSS
-     - all VSS bumps
+     - all 40 VSS bumps
      - no
      - everything
 
-The cluster's drop budget covers the path from the bump pads to the cells, and
-assumes the nominal voltage at the bumps. The drop in the package and the
-chip's bumps is yours. VDD_AON must stay on while the chip runs, because it
-holds the programs, the ring and the link port.
-
-Power sequence
---------------
-
-The chip's controller switches VDD_EV with the ring writes and the order given
-in *Boolean processor cluster interface* (section *Power-down and
-power-up*). The regulator must not drop VDD_EV before the read-back of
-``TILE_CTRL`` has returned, and VDD_EV must have settled before the first
-``TILE_CTRL`` write of the power-up. The ring and link ports of a copy stay in
-service while its VDD_EV is off.
-
-At chip power-on, raise both supplies, start the clocks and hold both resets
-for at least their minimum length with the clocks running. All flip-flops are
-reset synchronously, so a reset with a stopped clock has no effect. After the
-resets, write ``TILE_CTRL`` as in the power-up sequence before the first
-start.
-
-Clocks and resets
------------------
+The power of each supply at the workload (every slot and SRAM busy, the link
+always ready) is given below at the typical corner. The current is the power
+divided by 0.7 V, and the current per bump is that divided by the rail's bump
+count, so it is a mean over the rail's bumps. VDD_EV carries the eight tiles,
+each at the power of the tile's own sign-off. VDD_AON carries the rest of the
+cluster's power, which includes 4 mW for each SRAM (96 mW in all), so it is an
+estimate, and so are the VSS figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Net
+     - Power
+     - Current
+     - Per bump
      - Source
-   * - ``clk_core``
-     - the clock of the link block, at the word rate of the inter-chip lanes
-   * - ``clk_ring``
-     - the register ring's clock, common to every node on the ring
-   * - ``clk_scan``
-     - the tester's shift clock
+   * - VDD_EV
+     - 58.5 mW (8 x 7.317 mW)
+     - 83.6 mA
+     - 10.5 mA
+     - 0ca4d0d, sign-off ``power`` of ``bpc_tile``
+   * - VDD_AON (estimate)
+     - 172.7 mW
+     - 246.6 mA
+     - 7.7 mA
+     - 0ca4d0d, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+   * - VSS (estimate)
+     - 231.2 mW
+     - 330.3 mA
+     - 8.3 mA
+     - 0ca4d0d, sign-off ``power`` of ``bpc_cluster``
+
+The static drop at the same power is given below as a share of 0.7 V, with the
+drop at 1.25 times the workload beside it. The cluster's analysis is fed at
+points on the M9 straps under each bump pad and assumes the nominal voltage at
+the bumps. The tile's drop adds to the cluster's on VDD_EV and VSS, and the sum
+adds the worst point of each level, so it bounds the drop from above. The drop
+in the package and the chip's bumps is yours. The cluster's VDD_AON and VSS
+figures rest on the 4 mW per SRAM, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tile grid
+     - Cluster grid
+     - Sum
+     - Limit at the workload
+     - Sum at 1.25 times (target 3%)
+   * - VDD_EV
+     - 0.14% (1.0 mV)
+     - 0.84% (5.9 mV)
+     - 0.98%
+     - 2.4% (tile 0.3%, cluster 2.1%)
+     - 1.22%
+   * - VSS
+     - 0.14% (1.0 mV)
+     - 1.32% (9.2 mV), estimate
+     - 1.46%
+     - 2.4% (tile 0.3%, cluster 2.1%)
+     - 1.82%
+   * - VDD_AON
+     -
+     - 0.71% (5.0 mV), estimate
+     - 0.71%
+     - 2.1%
+     - 0.88%
+
+Source: 0ca4d0d, sign-off ``ir`` of both levels and the hand-off drop report
+(``reports/ir.rpt``).
+
+VDD_AON must stay on while the chip runs, because it holds the programs, the
+ring and the link port.
+
+Power sequence
+--------------
+
+The chip's controller switches VDD_EV of a copy with ring requests to that
+copy, in the order below, which is the one given in *Boolean processor
+cluster interface* (section *Power-down and power-up*). Send each request
+after the response to the one before. ``TILE_CTRL`` (index 0x14) holds
+``clamp_en`` in bit 0, ``tile_rst`` in bit 1 and ``tile_clk_en`` in bit 2.
+
+To switch VDD_EV off:
+
+#. Write ``RUN_CTRL`` (0x10) = 0x2 to stop the run, if one is in progress.
+#. Read ``RUN_STATUS`` (0x13) until bit 0 (running) is 0.
+#. Write ``TILE_CTRL`` = 0x1 (clamps on, tiles out of reset, tile clocks off).
+#. Read ``TILE_CTRL`` back. It must return 0x1.
+#. Have the regulator drop VDD_EV.
+
+To switch VDD_EV on:
+
+#. Have the regulator raise VDD_EV, and wait until it has settled.
+#. Write ``TILE_CTRL`` = 0x7 (tile clocks on, tiles in reset, clamps on).
+#. Write ``TILE_CTRL`` = 0x5 (tile reset released).
+#. Write ``TILE_CTRL`` = 0x4 (clamps released).
+
+The banks are then zero, and the next run (``RUN_CTRL`` = 0x1) starts from
+step 0. A ``TILE_CTRL`` write during a run is answered ``BUSY`` and changes
+nothing. The ring and link ports of a copy stay in service while its VDD_EV
+is off.
+
+At chip power-on, raise both supplies, start the clocks and hold both resets
+for at least 40 ns with the clocks running. All flip-flops are reset
+synchronously, so a reset with a stopped clock has no effect. A core reset
+leaves ``TILE_CTRL`` at 0x3 (clamps on, tiles in reset, tile clocks off), so
+write 0x7, 0x5 and 0x4 as in the power-up above before the first start.
+
+Clocks and resets
+-----------------
 
 The frequencies are given in *Boolean processor cluster interface* and the
 periods and uncertainties in *Boolean processor cluster plan*. The three clocks
@@ -100,116 +281,246 @@ link port has no crossing, so ``clk_core`` must be the clock of the link
 block's registers. The ring ports likewise need the clock of the neighbouring
 ring nodes.
 
+Balance your clock tree against the mean insertion delay of each clock below,
+because the port budgets count from it. The figures are at the slow corner,
+from the clock port to the register clock pins. The port registers are those
+on a path from or to a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion delay
+     - Mean
+     - Port registers
+     - Source
+   * - ``clk_core``
+     - 724
+     - 341.6 to 457.7 ps
+     - 429.2 ps
+     - 205, 423.9 to 434.6 ps, at most 5.4 ps from the mean
+     - 0ca4d0d, clock report
+   * - ``clk_ring``
+     - 614
+     - 395.7 to 403.4 ps
+     - 401.1 ps
+     - 418, 395.7 to 403.4 ps, at most 5.5 ps from the mean
+     - 0ca4d0d, clock report
+
+The tiles' registers are not among those counted. Inside each tile the clock
+reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
+(0ca4d0d, clock report).
+
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
-because they are synchronized inside. Their minimum lengths are in the
-interface (section *Resets*).
+because they are synchronized inside. Their minimum length is 40 ns (see the
+interface, section *Resets*).
 
 Link and ring
 -------------
 
-Connect ``link_out_data``, ``link_out_valid`` and ``link_out_ready`` to the
-chip's link block. The cluster never waits for ready before it raises valid,
-so the link block may wait for valid before it raises ready.
+The cluster never waits for ``link_out_ready`` before it raises
+``link_out_valid``, so the link block may wait for valid before it raises
+ready.
 
-Connect ``ring_out_data`` and ``ring_out_valid`` of each node to
-``ring_in_data`` and ``ring_in_valid`` of the next. Requests address a node by
-hop count, so the copies need no identity strap, and the host addresses a copy
-by its position on the ring. Each node forwards a flit one ring cycle after it
-arrives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Input delay
-     - Output delay
-     - Clock
-   * - ``link_*``
-     - 450 ps
-     - 450 ps
-     - ``clk_core``
-   * - ``ring_*``
-     - 3.2 ns
-     - 3.2 ns
-     - ``clk_ring``
-
-An input delay is the time after the clock edge by which the input must be
-stable. An output delay is the time before the next edge that the outside
-needs. Both count from the mean arrival of the clock at the cluster's port
-registers, so clock skew between the cluster and the link block or the next
-ring node comes out of your share. The views assume that each input is driven
-by a ``BUFx4_ASAP7_75t_L`` and that each output drives 5 fF. Buffer any
-longer connection to stay within these.
+Requests address a ring node by hop count, so the copies need no identity
+strap, and the host addresses a copy by its position on the ring. Each node
+forwards a flit one ring cycle after it arrives.
 
 Scan
 ----
 
-With ``scan_mode`` at 1, ``clk_scan`` clocks every flip-flop in the cluster
-and its tiles, and ``clk_core`` and ``clk_ring`` are not used. ``scan_mode``
-is static. Tie it to 0 in function, or drive it from the test controller.
-``scan_en`` shifts all chains at once.
-
 The sixteen chains run straight from ``scan_in[c]`` to ``scan_out[c]``, each
-through a cluster segment and one chain of tile c/2. A chain may invert,
-because ASAP7 scan flip-flops have only an inverting output. The inversion of
-each chain follows from the netlist and is read from the flush pattern.
+through a cluster segment, a lockup latch and chain c mod 2 of tile c/2. A
+bit shifted in at
+``scan_in[c]`` appears at ``scan_out[c]`` after as many rising edges of
+``clk_scan`` as the chain has flip-flops, because the lockup latches add no
+edge. Every tile chain has 1,236 flip-flops.
 
-In scan mode the clamps are released, so VDD_EV must be on during a scan
-test. The SRAMs are not on a chain. Your pattern generator must treat their
-outputs as unknown unless the test loads and reads them with known contents.
-
-Hand-off views
---------------
-
-``make views`` builds the views of one level into its folder. Run
-``make LEVEL=bpc_tile views`` first, because the cluster's layout uses the
-tile's views, and then ``make LEVEL=bpc_cluster views``. The views land in
-``build/bpc_tile/views/`` and ``build/bpc_cluster/views/``. You need the
-tile's views only for flat timing or to check the tile on its own.
+ASAP7's scan flip-flop (``SDFH``) has only an inverting output, so every
+flip-flop on a chain inverts the bit, and so does every inverter that repair
+put on the chain. The buffers, the lockup latches and the clamps do not. A
+chain with an odd count returns the complement of the bit shifted in. The scan
+shift simulation flushes every chain with zeros and reads the level at which
+each output rests, which gives the two inverting chains below, and it counts
+each chain's length.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Chains
+     - Tile chain
+     - Cluster flip-flops
+     - Length
+     - Inverts
+   * - 2, 4, 6, 8, 10, 12, 14
+     - 0
+     - 82
+     - 1,318
+     - no
+   * - 1, 5, 7, 9, 11, 13, 15
+     - 1
+     - 82
+     - 1,318
+     - no
+   * - 0
+     - 0
+     - 83
+     - 1,319
+     - yes
+   * - 3
+     - 1
+     - 83
+     - 1,319
+     - yes
+
+Source: 0ca4d0d, scan shift of the release build.
+
+Run the scan test under the conditions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - During a scan test
+   * - ``scan_mode``
+     - 1 for the whole test, so that ``clk_scan`` clocks every flip-flop in the
+       cluster and its tiles. Tie it to 0 in function, or drive it from the
+       test controller. It is static and not timed, so change it only while
+       every clock is stopped
+   * - ``scan_en``
+     - 1 to shift every chain by one bit per rising edge of ``clk_scan``. It is
+       not timed, so change it only while ``clk_scan`` is stopped
+   * - ``clk_scan``
+     - at most 100 MHz, the 10 ns period of the shift constraints
+   * - ``clk_core``, ``clk_ring``
+     - stopped and held low. They reach no register in scan mode
+   * - ``rst_core_n``, ``rst_ring_n``
+     - held high, as in the scan shift simulation
+   * - VDD_EV
+     - on, because the clamps are released in scan mode
+   * - ``scan_in``, ``scan_out``
+     - 3.0 ns budgets against ``clk_scan`` (see *Port connections*)
+
+The shift constraints time the shift alone, with ``scan_en`` held at 1. A
+capture cycle (``scan_en`` at 0 with ``clk_scan`` running) is not timed. The
+SRAMs are not on a chain, so your pattern generator must treat their outputs
+as unknown unless the test loads and reads them with known contents.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views and reports of both levels into
+``build/handoff/bpc_tile/`` and ``build/handoff/bpc_cluster/`` from the built
+layouts and their sign-off runs, with a manifest of checksums. It builds
+nothing, and it stops when a view is older than its layout or a report lacks a
+section. Use the cluster's views. The tile's are there for flat timing and to
+check the tile on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Contents
-   * - GDS
-     - layout, the cluster with the tile layouts merged in
-   * - LEF
+   * - ``LEVEL.gds``
+     - layout, the cluster with the tile layouts merged in and the SRAMs as
+       black boxes
+   * - ``LEVEL.lef``
      - abstract with pins, blockages and supply pins
-   * - Liberty
-     - timing model at each corner
-   * - netlist
-     - routed Verilog netlist, the cluster with the tiles as instances
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for each mode (``func``, ``ev_off``, ``shift``)
-   * - UPF
+   * - ``LEVEL_CORNER.lib``
+     - timing model at the slow, typical and fast corners, written one corner
+       a session from the functional constraints
+   * - ``LEVEL.v``, ``bpc_cluster.pg.v``
+     - routed netlist, the cluster with the tiles as instances, and the
+       cluster's netlist with supply pins
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics at each corner (one set of RC rules serves all
+       three)
+   * - ``LEVEL_MODE.sdc``
+     - the constraints of each mode as the timer read them (``func``,
+       ``ev_off`` and ``shift`` for the cluster, ``func`` and ``shift`` for the
+       tile)
+   * - ``bpc_cluster.upf``
      - the VDD_EV and VDD_AON domains with the clamps as isolation
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - worst setup and hold paths and the slack of every budgeted port group,
+       at the slow and fast corners, with VDD_EV on (``func``) and off
+       (``ev_off``)
+   * - ``reports/ir.rpt``
+     - static drop of each rail at the workload and at 1.25 times it, with the
+       tile's and the cluster's shares added
+   * - ``reports/off_state.log``
+     - the off-state simulation of the final netlists
+
+``make check-handoff`` reads the cluster's LEF, Liberty, netlist and SDC
+without its database, applies the link and ring budgets in a wrapper, and
+compares the port slacks with the timing reports. It also holds every domain,
+supply and isolation cell that the power intent names to the netlist. Both
+checks fail on this release, and both misses are listed below.
+
+Isolation in the netlist
+------------------------
+
+The power intent isolates every tile output with a clamp (``u_clamp_*`` of
+``u_exchange``, an AND gate with ``clamp_en``). The netlist of this release
+does not keep that structure whole: 41 of the 80 tile outputs reach an
+always-on cell before their clamp (29 inverters and buffers that repair
+inserted, and 12 clamps that synthesis merged into ``AND3x1`` gates), 34
+clamps no longer carry their names, 4 were resized, and ``clamp_en`` is no net of the netlist. With
+VDD_EV off, the inputs of those 41 always-on cells float. The clamping is
+still right in logic, which the off-state simulation shows, but a power-aware
+check of the chip will report these crossings, and the floating inputs can
+draw current in the always-on domain. Treat the off state of VDD_EV as
+unverified for leakage until a later release keeps the clamps whole.
 
 Estimates and open figures
 --------------------------
 
-The figures below are estimates or not yet measured. Each is replaced by the
-value from the first layout that meets sign-off.
+The figures below are estimates or have not been measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Status
-   * - SRAM timing
-     - estimate, because the SRAM's Liberty is typical only and is derated by
-       10%
-   * - SRAM power, 4 mW per macro
-     - estimate
-   * - cell counts and ``BANK_DEPTH``
-     - estimate, set by the first synthesis
-   * - clock insertion delay and slack at the ports
-     - not yet measured
-   * - power of each supply and current per bump
-     - not yet measured
-   * - static IR drop
-     - not yet measured
-   * - scan chain lengths and inversions
-     - not yet measured
+   * - timing of the paths that reach the SRAMs
+     - estimate, because the SRAM's Liberty view is typical only and is
+       derated by 10% in its delays and in its setup and hold times
+   * - power of VDD_AON, the cluster's total power, and the current per bump
+       of VDD_AON and VSS
+     - estimate, because each SRAM counts 4 mW
+   * - static drop of VDD_AON and VSS in the cluster grid
+     - estimate, because each SRAM counts 4 mW
+   * - port slack read from the cluster's Liberty view
+     - the ring outputs read 9 to 17 ps less slack than the timing reports,
+       because the view's arcs take the mean clock latency without the credit
+       for reconvergence that the layout's timing gives. The link ports and the
+       ring inputs agree within about 1 ps
+   * - shift timing from the hand-off views
+     - not possible, because the cluster's Liberty view is written from the
+       functional constraints and has no arcs of ``clk_scan``. Sign-off times
+       the shift mode on the layout, the tiles and the exchange register
+       included
+   * - timing of a capture cycle in scan mode
+     - not measured, because no mode of the constraints holds ``scan_en`` at 0
+       with ``clk_scan`` running
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Run
+     - Figures
+   * - 0ca4d0d
+     - release 1.0: ``make signoff`` from an empty build folder in a clean
+       clone, with the cluster's sign-off run again on the same build once
+       the tile's had passed, then ``make handoff`` and
+       ``make check-handoff`` on the same layouts (*Release 1.0 sign-off from
+       a clean checkout*)
+     - power and static drop (sign-off ``power`` and ``ir``, and the hand-off
+       drop report), worst slack (sign-off ``slack``), port slack (hand-off
+       timing), clock insertion delay (clock report), chain lengths and
+       inversions (scan shift)

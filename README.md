@@ -17,17 +17,21 @@ recorded in `runs/`.
 
 ## Status
 
-Both levels are routed and streamed to GDS at 1.0 GHz and signed off.
-`make signoff`, run as one command in a clean clone of commit `310f5fd`
-with an empty build folder, built both levels and ran the sign-off command with the release
-bars: the tile (`bpc_tile`) ends SIGNOFF PASS with 26 checks passed
-(`runs/signoff-bpc_tile.txt`) and the cluster (`bpc_cluster`) SIGNOFF PASS
-with 30 (`runs/signoff-bpc_cluster.txt`). The project's own checks passed on
-the same build (`runs/checks.txt`); the run is recorded in
-`runs/2026-12-23-make-signoff.rst`. The RTL is frozen at commit `ad305c9`
-(see the plan, section *RTL freeze*). `signoff/pending` is empty, and
-`runs/signoff.csv` holds the figures of the whole runs recorded at `fcf90c6`
-and `f707f9b`, which this run matched.
+Release 1.0 is the design of commit `0ca4d0d` with the hand-off, documents and
+run records of the commits that follow it, which change no RTL, constraint or
+layout script. Its figures come from `make signoff`, run as one command in a
+clean clone of `0ca4d0d` with an empty build folder, beside the project so that
+`signoff lock` compares and passes. That run built both levels, signed off the
+tile (`bpc_tile`, SIGNOFF PASS with 28 checks, `runs/signoff-bpc_tile.txt`) and
+passed every own check (`runs/checks.txt`). Its cluster sign-off started before
+the tile's had ended, so it counted the tiles at 0 mW and failed `levels` and
+`record`. The cluster's sign-off with the release bars was then run again on
+the same build, and `bpc_cluster` ends SIGNOFF PASS with 31 checks
+passed (`runs/signoff-bpc_cluster.txt`), `lock`, `levels`, `goals` and
+`record` among them. `make signoff` now waits for the tile (commit `f91a3f7`),
+but it has not been run whole since. The run is recorded in
+`runs/2026-12-24-release-1.0.rst`. The RTL is frozen at commit `ad305c9` (see
+the plan, section *RTL freeze*).
 
 Closed:
 
@@ -38,52 +42,81 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and streamed to GDS,
   with scan chains (two in the tile, sixteen in the cluster), clock gates at
   both levels, and the power intent in `upf/bpc_cluster.upf`.
-- `make signoff` from a clean checkout: both levels SIGNOFF PASS with the
-  release bars, and every own check passed (off-state simulation, four-state
-  reset, flat timing at the slow and fast corners, SLVT share, clock report,
-  scan shift through every chain, tile floorplan rules).
+- Sign-off with the release bars on one clean build: both levels SIGNOFF PASS against the limits as they stand at RTL freeze (the outline of
+  each level as a goal on die area, and the cluster's ceiling of 22,000 cells),
+  and every own check passed: off-state simulation, four-state reset, flat
+  timing at the slow and fast corners, SLVT share, clock report, scan shift
+  through every chain, tile floorplan rules, the tile step check and the
+  mutant proofs.
+- Hold at the fast corner was read end by end in every mode
+  (`runs/2026-12-23-bpc_cluster-hold-reading.rst`). The SRAM's setup and hold
+  times now carry the same 10% derate as its delays, and each tile input that
+  flat timing showed to be thin gets a buffer
+  (`runs/2026-12-23-bpc_cluster-tile-input-hold.rst`).
+- `make handoff` gathers the views and reports of both levels for chip
+  integration (`runs/handoff.txt`).
 
 Open:
 
-- `signoff/pending` is empty.
-- Three mutants survive the cluster's RTL bench, listed with their reasons in
-  `tb/README.rst`. One of them, the released scan-output clamp, is caught on
-  the netlists by the off-state simulation, which the sign-off fault
-  `clamp_scan3_released` shows; the other two change no port.
-- Hold at the cluster is thin: +0.5 ps in sign-off, and +5.3 ps at the fast
-  corner in flat timing with the tile netlists.
-- The SRAMs are black boxes in the cluster's GDS and DRC, and their timing
-  rests on the kit's typical-only model with a 10% derate.
+- `signoff/pending` holds two misses of the hand-off checks, neither of which
+  the sign-off command judges. The power intent names clamps that the netlist
+  no longer has as such: 41 of the 80 tile outputs reach an always-on buffer or
+  merged gate ahead of their clamp, because synthesis and repair are free to
+  touch the isolation cells. The cluster's Liberty view reads ring output
+  slack 9 to 17 ps below the hand-off timing report, on the safe side but
+  beyond the 1% or 0.5 ps that the check allows, and it has no arcs for the
+  shift mode.
+- Three mutants survive the cluster's mutant check, each with the run that
+  settles it in `tb/README.rst`: the reset value of the pass limit reaches no
+  output (`make mutant-proofs`), the inverted start is caught by the tile step
+  check (`make step-check`), which the mutant check cannot build, and the
+  released scan-output clamp is caught on the netlists by the off-state
+  simulation (sign-off fault `clamp_scan3_released`).
+- Hold at the cluster stays thin: +4.9 ps in sign-off, on an SRAM write
+  enable with the derated hold time, and +4.7 ps at the fast corner in flat
+  timing with the tile netlists.
+- The SRAMs are black boxes in the cluster's GDS and DRC. Their timing rests on
+  the kit's typical-only view with a 10% derate on delays and checks, and their
+  power on 4 mW each, so every figure that reaches an SRAM is an estimate.
+- CI took 34 minutes in a clean clone on a shared machine, against its aim of
+  20 (see *Running*).
 
 ## Targets and results
 
-The figures come from the release run of `make signoff` at commit `310f5fd`
-(`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`) and from the
-project's own checks on the same layouts (`runs/checks.txt`). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 30 ps uncertainty, hold at every corner with 8 ps. Timing that reaches the
-SRAMs rests on the kit's typical-only SRAM model, so those paths are estimates.
+The figures come from the release run of `make signoff` at commit `0ca4d0d`
+(`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), from the
+project's own checks on the same layouts (`runs/checks.txt`) and from
+`make handoff` on the same build (`runs/handoff.txt`). Setup is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at every
+corner with 8 ps. The figures marked as estimates rest on the SRAM's
+typical-only view or on its 4 mW.
 
 | Target | Specification | Tile | Cluster | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +106.5 ps | sign-off `slack` |
-| Hold at every corner | slack at least 0 | +11.5 ps | +0.5 ps | sign-off `slack` |
+| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +100.7 ps | sign-off `slack` |
+| Hold at every corner | slack at least 0 | +11.5 ps | +4.9 ps (estimate: SRAM write enable) | sign-off `slack` |
 | Modes `func`, `ev_off`, `shift` | timed | pass | pass | sign-off `slack`, `sdc` |
-| Static IR drop (share of 2.4% at the workload) | tile 0.3%, cluster 2.1% | VDD_EV 0.14%, VSS 0.14% | VDD_AON 0.71%, VDD_EV 0.84%, VSS 1.32% | sign-off `ir` |
+| Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.71%, VDD_EV 0.84%, VSS 1.32% (VDD_AON and VSS estimates) | sign-off `ir` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.88%, VDD_EV 1.22%, VSS 1.82% | `make handoff` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` |
-| Power at the workload (TT) | reported | 7.32 mW | 231.2 mW | sign-off `power` |
-| SLVT share | at most 28% | 0.43% | 4.10% own logic, 0.66% with tiles | `make slvt-share` |
-| Tile outline and utilization | near 1.5:1 at 52% | 88 x 59.94 um, 1.47:1, 54.4% placed | | `make check-floorplan` |
+| Power at the workload (TT) | reported | 7.32 mW | 231.2 mW with tiles (estimate) | sign-off `power` |
+| SLVT share | at most 28% | 0.43% | 3.83% own logic, 0.64% with tiles | `make slvt-share` |
+| Die area | tile at most 5,300 um2, cluster at most 200,000 um2 | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals` |
+| Tile outline and utilization | near 1.5:1 at 52% | 1.47:1, 54.4% placed | | `make check-floorplan` |
 | Channels between tiles | at most 12 um | | 11.936 um | `make check-cluster-floorplan` |
 | Routing layers | tile M1 to M6, one M6 track in three free; top M1 to M7 | pass | pass | sign-off `routing`, floorplan checks |
-| Cells as placed | tile 21,000, cluster 187,000 | 21,198 | 10,959 own logic, 180,543 with tiles | flow reports, `make slvt-share` |
+| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 10,800 own logic | `make slvt-share` |
 | Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles | `make scan-shift`, `cluster-scan-shift` |
 | Off-state simulation | no always-on output unknown | | pass, 58,245 samples with VDD_EV off | `make off-state` |
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check` |
 | DRC and LVS | clean | pass | pass (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | passes the bars, 3 survivors | sign-off `mutants` |
-| Flat timing with the tile netlists | slack at least 0 | | slow setup +145.8 ps, hold +25.2 ps; fast hold +5.3 ps | `make flat-timing` |
-| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 81.3 ps, 37.2 ps at port registers; ring 6.3 ps | `make clock-report` |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +147.1 ps, hold +26.2 ps; fast hold +4.7 ps | `make flat-timing` |
+| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 116.2 ps, 10.7 ps at port registers; ring 7.8 ps | `make clock-report` |
 
+The cluster's cell count is that of its own standard cells, without the 24
+SRAMs and 8 tiles that the flow's stage reports count with them (10,832 in
+`runs/runs.csv`), and 180,384 with the tiles' cells.
 
 ## Running
 
@@ -91,11 +124,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff lock`, then side by side the sign-off command's design,
-bench, coverage and mutant checks of each level and the flow checks: the tile
-through global placement with its equivalence proof and floorplan and scan
-checks, a synthesis of the cluster, and the early sign-off of both levels. It
-ends with a line of passed and failed steps.
+It first checks the locked files with `signoff lock` and copies the kit. It
+then runs eight groups side by side, each sign-off run with its own output
+folder under `build/ci/signoff/`. Each level gets three sign-off runs: one for
+its lock, design and bench checks, one for coverage and one for mutants. The
+other two groups are flow checks. The first takes the tile through global
+placement with its equivalence proof and floorplan and scan checks, then runs
+the tile's early sign-off. The second synthesizes the cluster, runs its early
+sign-off, the tile step check and the mutant proofs. The two mutant runs are
+the longest, start first and set the run time. The tile flow keeps its four
+layout threads, so the layout repeats. CI ends with a line of passed and
+failed steps. From a clean clone of commit `031eabd` it took 34 minutes with
+every step passed, on a machine shared with other jobs (load average 23 to
+29). The run takes about 290 CPU-minutes, so on 15 cores of its own it should
+take about 20 minutes.
 
 Other targets, each by level (`LEVEL=bpc_tile` or `LEVEL=bpc_cluster`, the
 tile first since the cluster uses its views):
@@ -103,10 +145,13 @@ tile first since the cluster uses its views):
 | Target | Result |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the stage's database in `build/<level>/`, each stage restarting from the one before and redone only when its inputs' content changes |
-| `make views` | hand-off views in `build/<level>/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC |
+| `make views` | views in `build/<level>/views/`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC |
 | `make eco` | the scripted timing ECO on the routed database |
-| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain |
-| `make signoff` | every level from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level and the own checks; logs in `build/release/` |
+| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain, tile step check, mutant proofs |
+| `make hold-paths` | the twenty worst hold ends of the cluster in each mode at the fast corner, sorted by the model they rest on |
+| `make signoff` | every level from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level, the own checks and the hold reading; logs in `build/release/` |
+| `make handoff` | the hand-off of both levels in `build/handoff/` from the built layouts and their sign-off runs: views, the SDC of each mode, the UPF, timing of each mode at the slow and fast corners, static drop, off-state log, and a manifest |
+| `make check-handoff`, `check-handoff-faults` | the cluster's views read as an integrator would, the power intent held to the netlist, and each of these checks on bad inputs |
 
 The power intent is `upf/bpc_cluster.upf`. `build/` should be a link to a
 folder outside the checkout, since a full build is several gigabytes.
