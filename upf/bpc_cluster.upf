@@ -31,12 +31,13 @@ add_pst_state tiles_off -pst cluster_states -state {on off ground}
 #
 # Every tile output (ex_out, scan_out) reaches the top through an AND clamp that the RTL
 # instantiates, u_exchange/u_clamp_ex0 to u_clamp_ex63 and u_exchange/u_clamp_scan0 to
-# u_clamp_scan15. Its second input is the release, low while the clamp register clamp_en is
-# set and scan_mode is low, so every clamp holds 0 while the rail is off. The strategy names
-# these cells, and no other isolation cell is added.
+# u_clamp_scan15. Its second input is the release u_exchange/released, low while the clamp
+# register clamp_en is set and scan_mode is low, so every clamp holds 0 while the rail is off.
+# The release is the isolation signal, active low. The strategy names these cells, and no
+# other isolation cell is added.
 set_isolation iso_tile_outputs -domain PD_EV -applies_to outputs \
   -elements {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} \
-  -clamp_value 0 -isolation_signal clamp_en -isolation_sense high -location parent
+  -clamp_value 0 -isolation_signal u_exchange/released -isolation_sense low -location parent
 use_interface_cell -domain PD_EV -strategy iso_tile_outputs -lib_cells {AND2x2_ASAP7_75t_L} u_exchange/u_clamp_*
 
 # Both rails are 0.7 V, so no crossing needs a level shifter

@@ -152,6 +152,97 @@ place_pin_row $ring_pins right {M4} [expr {$centre - 30}] [expr {$centre + 30}]
 read_upf -file upf/bpc_cluster.upf
 run_hook upf
 
+# Keep the isolation clamps as the power intent names them
+#
+# The power intent names the 80 clamps u_exchange/u_clamp_* (AND2x2) and their isolation
+# signal u_exchange/released. Left free, repair put inverters and buffers on the always-on
+# rail between a tile output and its clamp, joined clamps into other gates, and resized and
+# renamed them. Each clamp is therefore placed in the spine beside its tile's output pins,
+# which lie at the tile's corner on the spine, and fixed there; the nets from the tile outputs
+# to the clamps are kept untouched, and so are the clamps once the ports are buffered
+# (keep_clamps, at placement). The one net that releases all clamps takes the name that the
+# power intent gives.
+
+# Free sites of a row from x (dbu) rightwards, for a cell of the given width: the first x
+proc free_site {row x width} {
+  set block [ord::get_db_block]
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + int(ceil(($x - [$box xMin]) / double($step))) * $step}]
+  set y [$box yMin]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other yMin] <= $y && [$other yMax] > $y && [$inst isPlaced]} { lappend taken [list [$other xMin] [$other xMax]] }
+  }
+  while {$x + $width <= [$box xMax]} {
+    set clash 0
+    foreach span $taken {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} { set clash 1; set x [expr {[$box xMin] + int(ceil(($high - [$box xMin]) / double($step))) * $step}]; break }
+    }
+    if {!$clash} { return $x }
+  }
+  error "floorplan: no free site in row [$row getName] from x $x"
+}
+
+proc keep_isolation {} {
+  set block [ord::get_db_block]
+  set clamps {}
+  set release_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_exchange.u_clamp_*.u_and} [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set drivers [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set tile_pin [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match {u_tile[0-7]} [[$tile_pin getInst] getName]] || [llength [$input getITerms]] != 2} {
+      error "floorplan: clamp [$inst getName] does not take a tile output alone"
+    }
+    $input setDoNotTouch 1
+    lappend release_nets [[$inst findITerm B] getNet]
+    lappend clamps [list $inst $tile_pin]
+  }
+  set release_nets [lsort -unique $release_nets]
+  if {[llength $clamps] != 80 || [llength $release_nets] != 1} {
+    error "floorplan: [llength $clamps] clamps on [llength $release_nets] release nets, expected 80 on one"
+  }
+  [lindex $release_nets 0] rename u_exchange.released
+
+  # Place each clamp in the first spine row beyond its tile pin's edge, from the tile's corner on
+  set rows [$block getRows]
+  foreach pair [lsort -command {apply {{a b} {
+      set ya [[lindex $a 1] getBBox]; set yb [[lindex $b 1] getBBox]
+      expr {[$ya yMin] - [$yb yMin]}
+    }}} $clamps] {
+    lassign $pair inst tile_pin
+    set tile [$tile_pin getInst]
+    set tile_box [$tile getBBox]
+    set pin_box [$tile_pin getBBox]
+    set below [expr {[$pin_box yMin] - [$tile_box yMin] < [$tile_box yMax] - [$pin_box yMax]}]
+    # Rows wholly outside the tile, on the side of the pin, nearest first
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box xMin] > [$tile_box xMin] || [$box xMax] < [$tile_box xMin] + 20000} continue
+      if {$below && [$box yMax] <= [$tile_box yMin]} {
+        set gap [expr {[$tile_box yMin] - [$box yMax]}]
+      } elseif {!$below && [$box yMin] >= [$tile_box yMax]} {
+        set gap [expr {[$box yMin] - [$tile_box yMax]}]
+      } else continue
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $row] }
+    }
+    if {$best eq ""} { error "floorplan: no row beside [$tile getName] for [$inst getName]" }
+    set row [lindex $best 1]
+    set width [[$inst getMaster] getWidth]
+    set x [free_site $row [$tile_box xMin] $width]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+  }
+  puts "floorplan: [llength $clamps] clamps placed beside their tiles and their tile outputs kept, release net u_exchange.released"
+}
+keep_isolation
+
 # Build the power grid
 source $::env(FLOW_DIR)/pdn.tcl
 

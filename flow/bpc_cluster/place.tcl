@@ -23,6 +23,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Keep the isolation clamps untouched from here on, now that the scan outputs that they drive
+# have their port buffers
+set clamps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_exchange.u_clamp_*.u_and} [$inst getName]]} { $inst setDoNotTouch 1; incr clamps }
+}
+if {$clamps != 80} { error "place: $clamps isolation clamps, expected 80" }
+
 # Buffer the scan clock port too, which buffer_ports leaves out as a clock input and which
 # has no tree in the functional mode that the flow times
 insert_buffer -net clk_scan -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_scan_port -net_name clk_scan_port
