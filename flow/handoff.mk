@@ -169,6 +169,13 @@ check-handoff-faults:
 	$(call fault_copy,views_section); rm $(FAULT_DIR)/views_section/reports/timing_func_slow.rpt; \
 	sed -e '/^== clocks/,/^$$/d' $(CLUSTER_HANDOFF)/reports/timing_func_slow.rpt > $(FAULT_DIR)/views_section/reports/timing_func_slow.rpt; \
 	$(call expect_failure,timing report without its clocks,$(call check_views_run,$(FAULT_DIR)/views_section,$(FAULT_DIR)/views_section/reports/timing_func_slow.rpt,func,slow,$(FAULT_DIR)/views_section,$(FAULT_DIR)/views_section/views.log),has no section clocks,$(FAULT_DIR)/views_section/views.log); \
+	$(call fault_copy,views_corner); rm $(FAULT_DIR)/views_corner/bpc_cluster_slow.lib; \
+	sed -e 's/library *( *"*bpc_cluster_fast"* *)/library (bpc_cluster_slow)/' $(CLUSTER_HANDOFF)/bpc_cluster_fast.lib > $(FAULT_DIR)/views_corner/bpc_cluster_slow.lib; \
+	$(call expect_failure,fast Liberty given as the slow one,$(call check_views_run,$(FAULT_DIR)/views_corner,$(FAULT_DIR)/views_corner/reports/timing_func_slow.rpt,func,slow,$(FAULT_DIR)/views_corner,$(FAULT_DIR)/views_corner/views.log),differences at bpc_cluster func slow,$(FAULT_DIR)/views_corner/views.log); \
+	$(call fault_copy,views_credit); rm $(FAULT_DIR)/views_credit/reports/timing_func_slow.rpt; \
+	awk '/^== ports/ { ports = 1 } /^$$/ { ports = 0 } ports && NF == 10 && $$1 != "port" { NF = 8 } { print }' \
+	  $(CLUSTER_HANDOFF)/reports/timing_func_slow.rpt > $(FAULT_DIR)/views_credit/reports/timing_func_slow.rpt; \
+	$(call expect_failure,timing report without the reconvergence credits,$(call check_views_run,$(FAULT_DIR)/views_credit,$(FAULT_DIR)/views_credit/reports/timing_func_slow.rpt,func,slow,$(FAULT_DIR)/views_credit,$(FAULT_DIR)/views_credit/views.log),unread line in section ports,$(FAULT_DIR)/views_credit/views.log); \
 	$(call fault_copy,upf_clamp); rm $(FAULT_DIR)/upf_clamp/bpc_cluster.upf; \
 	sed -e 's|u_exchange/u_clamp_\*|u_exchange/u_clmp_*|' $(CLUSTER_HANDOFF)/bpc_cluster.upf > $(FAULT_DIR)/upf_clamp/bpc_cluster.upf; \
 	$(call expect_failure,misnamed clamp in the UPF,$(call check_upf_run,$(FAULT_DIR)/upf_clamp/bpc_cluster.upf,$(FAULT_DIR)/upf_clamp/bpc_cluster.pg.v,$(HANDOFF_DIR)/bpc_tile/bpc_tile.v),isolation instance u_exchange/u_clmp_* of iso_tile_outputs is not in the netlist,$(FAULT_DIR)/upf_clamp/upf.log); \

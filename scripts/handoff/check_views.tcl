@@ -151,8 +151,9 @@ foreach line [report_section $lines clocks] {
 }
 set expected {}
 foreach line [report_section $lines ports] {
-  lassign $line port group direction clock max min setup hold
-  dict set expected $port [list $group $direction $setup $hold]
+  if {[llength $line] != 10} { stop "unread line in section ports of $report_file: $line" }
+  lassign $line port group direction clock max min setup hold setup_credit hold_credit
+  dict set expected $port [list $group $direction $clock $setup $hold $setup_credit $hold_credit]
 }
 
 # Apply the block's constraints at the wrapper ports
@@ -193,53 +194,96 @@ puts "views: $applied constraints applied from $sdc, left out: [expr {[dict size
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells $model_name]
 set_timing_derate -cell_delay -late 1.0 [get_lib_cells $model_name]
 
+# Largest insertion delay of a clock pin in the model (its max_clock_tree_path arcs), in ps
+proc clock_insertion {liberty clock_pin} {
+  set text [open $liberty]
+  set lines [split [read $text] \n]
+  close $text
+  set inside 0
+  set found {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      if {$inside && [llength $found]} break
+      set inside [expr {$name eq $clock_pin}]
+      set tree 0
+      continue
+    }
+    if {!$inside} continue
+    if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} { set tree [expr {$type eq "max_clock_tree_path"}] }
+    if {$tree && [regexp {values\s*\(\s*"([^"]+)"} $line -> numbers]} {
+      foreach number [split $numbers ,] { lappend found [string trim $number] }
+    }
+  }
+  if {![llength $found]} { stop "$liberty gives clock pin $clock_pin no max_clock_tree_path" }
+  tcl::mathfunc::max {*}$found
+}
+
 # Worst slack of the paths through a wrapper port and its tolerance, in ps, or "-" where none
 # is timed. The tolerance is the sign-off's for a Liberty figure, 1% or 0.5 ps, taken of the
-# model's figure on the path: its clock-to-output time at an output, its setup or hold time at
-# an input.
-proc port_slack {port direction delay} {
+# largest model figure that the path rests on: its clock-to-output time at an output; at an
+# input, its setup or hold time or the clock pin's insertion delay, whichever is larger,
+# because the setup and hold times are the difference of the block's data delay and that
+# insertion, and the wrapper's clock reaches the model's clock pin through the driving cell
+# into the pin's lumped capacitance, where the layout's drives the routed clock net.
+proc port_slack {port direction delay insertion} {
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set ends [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
   if {![llength $ends]} { return {- -} }
   set end [lindex $ends 0]
-  set figure [expr {$direction eq "input" ? [$end margin] : [$end data_arrival_time]}]
-  list [format %.2f [sta::time_sta_ui [$end slack]]] [format %.2f [expr {max(0.5, 0.01 * abs([sta::time_sta_ui $figure]))}]]
+  set figure [expr {$direction eq "input" ? max(abs([sta::time_sta_ui [$end margin]]), $insertion)
+                                          : abs([sta::time_sta_ui [$end data_arrival_time]])}]
+  list [format %.2f [sta::time_sta_ui [$end slack]]] [format %.2f [expr {max(0.5, 0.01 * $figure)}]]
 }
+
+# The model has one clock pin and no clock tree, and one clock-to-output arc for both early
+# and late paths. So a wrapper path takes no clock reconvergence credit, where the layout's
+# path between a register and the reference register of its budget takes the credit of the
+# tree that the two share; the hand-off report gives that credit for each port. The view
+# passes where no port slack at the wrapper is above the report's by more than the tolerance
+# (the view is never optimistic) and none is below it by more than the credit and the
+# tolerance (it is pessimistic by no more than what the model cannot hold).
 
 # Compare the link and ring ports with the hand-off timing report
 set table [open $work/${level}_${mode}_$corner.ports w]
-puts $table [format "%-20s %-6s %-7s %9s %9s %7s %6s %9s %9s %7s %6s" port group dir setup model diff limit hold model diff limit]
+puts $table [format "%-20s %-6s %-7s %9s %9s %6s %7s %6s %9s %9s %6s %7s %6s" port group dir setup model crpr diff limit hold model crpr diff limit]
 set compared 0
+set insertions {}
 set spread {}
 set over {}
 set worst 0.0
 set worst_at none
 dict for {port values} $expected {
-  lassign $values group direction setup hold
+  lassign $values group direction clock setup hold setup_credit hold_credit
   set judged [expr {$group in $judged_groups}]
   set row [list $port $group $direction]
-  foreach {check delay report} [list setup max $setup hold min $hold] {
-    lassign [port_slack $port $direction $delay] model_slack limit
+  if {![dict exists $insertions $clock]} { dict set insertions $clock [clock_insertion $liberty $clock] }
+  foreach {check delay report credit} [list setup max $setup $setup_credit hold min $hold $hold_credit] {
+    lassign [port_slack $port $direction $delay [dict get $insertions $clock]] model_slack limit
     if {$report eq "-" || $model_slack eq "-"} {
-      lappend row $report $model_slack - -
+      lappend row $report $model_slack - - -
       if {$judged && $report ne $model_slack} { fail "$port $check: $report ps in the hand-off report and $model_slack ps at the wrapper" }
       continue
     }
+    if {![string is double -strict $credit]} { stop "$port $check: unread reconvergence credit '$credit' in $report_file" }
     set difference [expr {$model_slack - $report}]
-    lappend row $report $model_slack [format %.2f $difference] $limit
+    lappend row $report $model_slack $credit [format %.2f $difference] $limit
     if {!$judged} continue
     incr compared
     if {abs($difference) > abs($worst)} { set worst $difference; set worst_at "$port $check" }
     set key "$group $direction $check"
     dict lappend spread $key $difference
     if {![dict exists $over $key]} { dict set over $key 0 }
-    if {abs($difference) > $limit} {
+    if {$difference > $limit} {
       dict incr over $key
-      fail [format "%s %s: %.2f ps at the wrapper, %.2f ps in the hand-off report, %+.2f ps, over %.2f ps" \
+      fail [format "%s %s: %.2f ps at the wrapper, %.2f ps in the hand-off report, %+.2f ps, optimistic by over %.2f ps" \
         $port $check $model_slack $report $difference $limit]
+    } elseif {$difference < -($credit + $limit)} {
+      dict incr over $key
+      fail [format "%s %s: %.2f ps at the wrapper, %.2f ps in the hand-off report, %+.2f ps, pessimistic by over %.2f ps of reconvergence credit and %.2f ps" \
+        $port $check $model_slack $report $difference $credit $limit]
     }
   }
-  puts $table [format "%-20s %-6s %-7s %9s %9s %7s %6s %9s %9s %7s %6s" {*}$row]
+  puts $table [format "%-20s %-6s %-7s %9s %9s %6s %7s %6s %9s %9s %6s %7s %6s" {*}$row]
 }
 close $table
 if {!$compared} { stop "no port slack compared" }

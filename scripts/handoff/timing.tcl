@@ -73,12 +73,21 @@ proc clock_arrival {clock pin} {
   list $early $late
 }
 
-# Worst slack of the paths through a port, in ps, or "-" where none is timed
+# Worst slack of the paths through a port and the clock reconvergence credit that the path
+# took, in ps, or "-" for both where none is timed
 proc port_slack {port direction delay} {
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set paths [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 1]
-  if {![llength $paths]} { return - }
-  format %.2f [sta::time_sta_ui [[lindex $paths 0] slack]]
+  if {![llength $paths]} { return {- -} }
+  set end [lindex $paths 0]
+  set slack [format %.2f [sta::time_sta_ui [$end slack]]]
+  # A path under set_max_delay -ignore_clock_latency counts no clock tree, so it takes no credit
+  if {[$end is_path_delay]} { return [list $slack 0.00] }
+  sta::with_output_to_variable text [list report_checks $side [get_ports $port] -path_delay $delay -format full -digits 3]
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+    error "no clock reconvergence line in the path through $port"
+  }
+  list $slack [format %.2f [expr {abs($credit)}]]
 }
 
 # Worst slack, total negative slack and failing endpoints of one check
@@ -109,7 +118,7 @@ puts $out "Hand-off timing of $::level, mode $mode, $corner corner"
 puts $out "database $database"
 puts $out "parasitics $spef: [string trim [lindex [split [string trim $annotation] \n] 0]]"
 puts $out "constraints $sdc, as read: $written_sdc"
-puts $out "times in ps; port budgets count from the arrival at each clock's reference pin"
+puts $out "times in ps; port budgets count from the arrival at each clock's reference pin;\nthe crpr columns give the clock reconvergence credit that each port's worst path took"
 
 puts $out "\n== summary"
 puts $out [check_summary setup max]
@@ -130,18 +139,18 @@ foreach name [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
 }
 
 puts $out "\n== ports"
-puts $out [format "%-20s %-8s %-7s %-10s %8s %8s %9s %9s" port group dir clock max min setup hold]
+puts $out [format "%-20s %-8s %-7s %-10s %8s %8s %9s %9s %9s %9s" port group dir clock max min setup hold setup_crpr hold_crpr]
 set groups {}
 set counts {}
 foreach port [lsort -dictionary [dict keys $budgets]] {
   set budget [dict get $budgets $port]
   set direction [dict get $budget direction]
-  set setup [port_slack $port $direction max]
-  set hold [port_slack $port $direction min]
+  lassign [port_slack $port $direction max] setup setup_credit
+  lassign [port_slack $port $direction min] hold hold_credit
   set group [port_group $::level $port]
   foreach key {max min} { if {![dict exists $budget $key]} { dict set budget $key - } }
-  puts $out [format "%-20s %-8s %-7s %-10s %8s %8s %9s %9s" $port $group $direction [dict get $budget clock] \
-    [dict get $budget max] [dict get $budget min] $setup $hold]
+  puts $out [format "%-20s %-8s %-7s %-10s %8s %8s %9s %9s %9s %9s" $port $group $direction [dict get $budget clock] \
+    [dict get $budget max] [dict get $budget min] $setup $hold $setup_credit $hold_credit]
   set key "$group $direction"
   foreach {check slack} [list setup $setup hold $hold] {
     if {$slack eq "-"} continue
