@@ -454,24 +454,46 @@ check the tile on its own.
 
 ``make check-handoff`` reads the cluster's LEF, Liberty, netlist and SDC
 without its database, applies the link and ring budgets in a wrapper, and
-compares the port slacks with the timing reports. It also holds every domain,
-supply and isolation cell that the power intent names to the netlist. Both
-checks fail on this release, and both misses are listed below.
+compares the port slacks with the timing reports in the ``func`` and
+``ev_off`` modes at the slow and fast corners. It also holds every domain,
+supply and isolation cell that the power intent names to the netlist, and
+traces every tile output to its clamp.
+
+The Liberty view has one clock pin and one clock-to-output table for early
+and late paths. Two things follow for the ports' slack at your level:
+
+* An output path in the layout takes the clock reconvergence credit of the
+  tree that its register shares with the reference register of its budget.
+  The view cannot take it, so it reads output slack lower by up to that
+  credit. The timing reports give the credit of each port's worst path, in
+  the columns ``setup_crpr`` and ``hold_crpr``.
+* The view's clock-to-output figure lies halfway between the early and late
+  arrivals of the launching clock. Where the credit is small, this makes the
+  view optimistic by up to half the launching clock's early-to-late spread.
+
+The check passes a view where no port reads more slack at the wrapper than in
+the report beyond the Liberty tolerance (1% of the model's figure, or 0.5 ps)
+and none reads less by more than the credit and the tolerance. In the
+functional views the two effects leave every output pessimistic at the slow
+corner. At the fast corner the link outputs are within about 2 ps either way.
+The inputs agree within 1.5 ps. No view of the shift mode is handed off. A
+trial view read the ring outputs 15 to 29 ps optimistic, because the scan
+clock's reference register shares little of the tree with them. Time the shift
+mode on the netlist and its SPEF.
 
 Isolation in the netlist
 ------------------------
 
-The power intent isolates every tile output with a clamp (``u_clamp_*`` of
-``u_exchange``, an AND gate with ``clamp_en``). The netlist of this release
-does not keep that structure whole: 41 of the 80 tile outputs reach an
-always-on cell before their clamp (29 inverters and buffers that repair
-inserted, and 12 clamps that synthesis merged into ``AND3x1`` gates), 34
-clamps no longer carry their names, 4 were resized, and ``clamp_en`` is no net of the netlist. With
-VDD_EV off, the inputs of those 41 always-on cells float. The clamping is
-still right in logic, which the off-state simulation shows, but a power-aware
-check of the chip will report these crossings, and the floating inputs can
-draw current in the always-on domain. Treat the off state of VDD_EV as
-unverified for leakage until a later release keeps the clamps whole.
+The power intent isolates every tile output with a clamp: ``u_clamp_ex0`` to
+``u_clamp_ex63`` and ``u_clamp_scan0`` to ``u_clamp_scan15`` of
+``u_exchange``, each an ``AND2x2`` whose second input is the release net
+``u_exchange.released``. That net is low while ``clamp_en`` is set and
+``scan_mode`` is low, and the power intent names it as the isolation signal,
+active low. Each tile's ten clamps sit in the spine row beside the tile's
+output pins. Each tile output net reaches its clamp alone, with no buffer, and
+the layout flow leaves the clamps and these nets untouched. The power-intent
+check of ``make check-handoff`` finds all 80 clamps under these names and
+traces every tile output to its clamp.
 
 Estimates and open figures
 --------------------------
@@ -492,15 +514,14 @@ The figures below are estimates or have not been measured.
    * - static drop of VDD_AON and VSS in the cluster grid
      - estimate, because each SRAM counts 4 mW
    * - port slack read from the cluster's Liberty view
-     - the ring outputs read 9 to 17 ps less slack than the timing reports,
-       because the view's arcs take the mean clock latency without the credit
-       for reconvergence that the layout's timing gives. The link ports and the
-       ring inputs agree within about 1 ps
+     - within the Liberty tolerance on the optimistic side and the
+       reconvergence credit on the pessimistic side (see *Hand-off views*)
    * - shift timing from the hand-off views
      - not possible, because the cluster's Liberty view is written from the
-       functional constraints and has no arcs of ``clk_scan``. Sign-off times
-       the shift mode on the layout, the tiles and the exchange register
-       included
+       functional constraints and has no arcs of ``clk_scan``. A view of the
+       shift mode was tried and read the ring outputs optimistic. Sign-off
+       times the shift mode on the layout, the tiles and the exchange
+       register included
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
        with ``clk_scan`` running
