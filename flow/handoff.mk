@@ -172,6 +172,9 @@ check-handoff-faults:
 	$(call fault_copy,views_corner); rm $(FAULT_DIR)/views_corner/bpc_cluster_slow.lib; \
 	sed -e 's/library *( *"*bpc_cluster_fast"* *)/library (bpc_cluster_slow)/' $(CLUSTER_HANDOFF)/bpc_cluster_fast.lib > $(FAULT_DIR)/views_corner/bpc_cluster_slow.lib; \
 	$(call expect_failure,fast Liberty given as the slow one,$(call check_views_run,$(FAULT_DIR)/views_corner,$(FAULT_DIR)/views_corner/reports/timing_func_slow.rpt,func,slow,$(FAULT_DIR)/views_corner,$(FAULT_DIR)/views_corner/views.log),differences at bpc_cluster func slow,$(FAULT_DIR)/views_corner/views.log); \
+	$(call fault_copy,views_slow); rm $(FAULT_DIR)/views_slow/bpc_cluster_fast.lib; \
+	sed -e 's/library *( *"*bpc_cluster_slow"* *)/library (bpc_cluster_fast)/' $(CLUSTER_HANDOFF)/bpc_cluster_slow.lib > $(FAULT_DIR)/views_slow/bpc_cluster_fast.lib; \
+	$(call expect_failure,slow Liberty given as the fast one,$(call check_views_run,$(FAULT_DIR)/views_slow,$(FAULT_DIR)/views_slow/reports/timing_func_fast.rpt,func,fast,$(FAULT_DIR)/views_slow,$(FAULT_DIR)/views_slow/views.log),pessimistic by over,$(FAULT_DIR)/views_slow/views.log); \
 	$(call fault_copy,views_credit); rm $(FAULT_DIR)/views_credit/reports/timing_func_slow.rpt; \
 	awk '/^== ports/ { ports = 1 } /^$$/ { ports = 0 } ports && NF == 10 && $$1 != "port" { NF = 8 } { print }' \
 	  $(CLUSTER_HANDOFF)/reports/timing_func_slow.rpt > $(FAULT_DIR)/views_credit/reports/timing_func_slow.rpt; \
