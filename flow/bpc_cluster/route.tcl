@@ -25,7 +25,7 @@ report_stage 4_2_repaired
 detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Find the hold ends at tile inputs under a margin in either mode. Flat timing with the tile
-# netlists reads hold at these pins about 45 ps below the tile's Liberty view, which leaves out
+# netlists reads hold at these pins 45 to 60 ps below the tile's Liberty view, which leaves out
 # part of the tile's clock insertion and the load of its clock pin.
 proc tile_hold_ends {margin} {
   set pins {}
@@ -55,9 +55,15 @@ if {[sta::worst_slack_cmd min] < 0 || [llength $tile_ends]} {
   set before [cell_states]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::hold_margin
-  foreach pin $tile_ends {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
-      -buffer_name tile_hold -net_name tile_hold
+  # One buffer for each thin end and round, until every tile input has the margin, since one
+  # buffer (about 16 ps) did not cover the ends with the least slack
+  for {set round 1} {$round <= 3 && [llength $tile_ends]} {incr round} {
+    foreach pin $tile_ends {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+        -buffer_name tile_hold -net_name tile_hold
+    }
+    set tile_ends [tile_hold_ends $::tile_hold_margin]
+    puts "route: round $round of tile input buffers, [llength $tile_ends] ends still under $::tile_hold_margin ps"
   }
   mend_hold_ends BUFx2_ASAP7_75t_L 3
   detailed_placement

@@ -57,7 +57,7 @@ set ::clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 # A hold margin just under zero keeps the repair from padding paths that already meet hold
 # by a few ps, which took 843 buffers for 7.5 ps after global routing
 set ::hold_margin -0.5
-set ::tile_hold_margin 55
+set ::tile_hold_margin 75
 set ::route_adjustment 0.25
 set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
