@@ -97,39 +97,39 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +95.0 ps
-     - +24.5 ps
-     - 0ca4d0d, hand-off timing
+     - +29.2 ps
+     - +39.2 ps
+     - aa9706d, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +289.6 ps
-     - +37.7 ps
-     - 0ca4d0d, hand-off timing
+     - +281.5 ps
+     - +50.7 ps
+     - aa9706d, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,985.2 ps
-     - +10.3 ps
-     - 0ca4d0d, hand-off timing
+     - +3,934.1 ps
+     - +37.9 ps
+     - aa9706d, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,583.0 ps
-     - +49.9 ps
-     - 0ca4d0d, hand-off timing
+     - +4,561.4 ps
+     - +49.8 ps
+     - aa9706d, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,526.1 ps
-     - +6.6 ps
-     - 0ca4d0d, hand-off timing
+     - +6,489.2 ps
+     - +31.9 ps
+     - aa9706d, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,543.8 ps
-     - +56.1 ps
-     - 0ca4d0d, hand-off timing
+     - +6,520.3 ps
+     - +88.5 ps
+     - aa9706d, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +100.7 ps for setup and
-+4.9 ps for hold (0ca4d0d, sign-off ``slack``). Its own extraction reads hold a
+corner, with a worst slack over all timed paths of +23.5 ps for setup and
++10.0 ps for hold (aa9706d, sign-off ``slack``). Its own extraction reads hold a
 few ps below the hand-off reports.
 
 Supplies and bumps
@@ -182,17 +182,17 @@ estimate, and so are the VSS figures.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - 0ca4d0d, sign-off ``power`` of ``bpc_tile``
+     - aa9706d, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 172.7 mW
-     - 246.6 mA
+     - 172.8 mW
+     - 246.8 mA
      - 7.7 mA
-     - 0ca4d0d, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - aa9706d, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 231.2 mW
-     - 330.3 mA
+     - 231.3 mW
+     - 330.4 mA
      - 8.3 mA
-     - 0ca4d0d, sign-off ``power`` of ``bpc_cluster``
+     - aa9706d, sign-off ``power`` of ``bpc_cluster``
 
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
@@ -230,7 +230,7 @@ figures rest on the 4 mW per SRAM, so they are estimates.
      - 2.1%
      - 0.88%
 
-Source: 0ca4d0d, sign-off ``ir`` of both levels and the hand-off drop report
+Source: aa9706d, sign-off ``ir`` of both levels and the hand-off drop report
 (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
@@ -297,20 +297,20 @@ on a path from or to a port.
      - Source
    * - ``clk_core``
      - 724
-     - 341.6 to 457.7 ps
-     - 429.2 ps
-     - 205, 423.9 to 434.6 ps, at most 5.4 ps from the mean
-     - 0ca4d0d, clock report
+     - 421.3 to 501.9 ps
+     - 457.2 ps
+     - 203, 442.1 to 485.2 ps, at most 27.9 ps from the mean
+     - aa9706d, clock report
    * - ``clk_ring``
      - 614
-     - 395.7 to 403.4 ps
-     - 401.1 ps
-     - 418, 395.7 to 403.4 ps, at most 5.5 ps from the mean
-     - 0ca4d0d, clock report
+     - 397.6 to 402.5 ps
+     - 400.4 ps
+     - 416, 397.6 to 402.4 ps, at most 2.9 ps from the mean
+     - aa9706d, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(0ca4d0d, clock report).
+(aa9706d, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -358,7 +358,7 @@ each chain's length.
      - 82
      - 1,318
      - no
-   * - 1, 5, 7, 9, 11, 13, 15
+   * - 1, 3, 7, 9, 11, 13, 15
      - 1
      - 82
      - 1,318
@@ -368,13 +368,13 @@ each chain's length.
      - 83
      - 1,319
      - yes
-   * - 3
+   * - 5
      - 1
      - 83
      - 1,319
      - yes
 
-Source: 0ca4d0d, scan shift of the release build.
+Source: aa9706d, scan shift of the release build.
 
 Run the scan test under the conditions below.
 
@@ -535,13 +535,17 @@ Sources of the figures
    * - Commit
      - Run
      - Figures
-   * - 0ca4d0d
-     - release 1.0: ``make signoff`` from an empty build folder in a clean
-       clone, with the cluster's sign-off run again on the same build once
-       the tile's had passed, then ``make handoff`` and
-       ``make check-handoff`` on the same layouts (*Release 1.0 sign-off from
-       a clean checkout*)
+   * - aa9706d
+     - ``make signoff`` from an empty build folder in a clean clone, in which
+       both levels ended SIGNOFF PASS and flat timing failed hold at tile
+       inputs, then ``make handoff`` and ``make check-handoff`` on the same
+       build (*Release run of make signoff at aa9706d*)
      - power and static drop (sign-off ``power`` and ``ir``, and the hand-off
        drop report), worst slack (sign-off ``slack``), port slack (hand-off
        timing), clock insertion delay (clock report), chain lengths and
        inversions (scan shift)
+   * - 03ce258
+     - ``make checks`` on the project's build, whose routing stage adds tile
+       input buffers to the layout of ``aa9706d`` (*Tile inputs padded in
+       rounds to a 75 ps margin*)
+     - flat timing with the tile netlists

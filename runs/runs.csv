@@ -15,3 +15,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-23,bpc_cluster,final,104.0,0.0,0.5,0,0,1343.5,10991,310f5fd
 2026-12-24,bpc_tile,final,190.5,0.0,7.5,0,0,2817.0,21198,0ca4d0d
 2026-12-24,bpc_cluster,final,96.0,0.0,6.9,0,0,1324.9,10832,0ca4d0d
+2026-12-24,bpc_tile,final,190.5,0.0,7.5,0,0,2817.0,21198,aa9706d
+2026-12-24,bpc_cluster,final,39.2,0.0,10.0,0,0,1299.7,10996,aa9706d
