@@ -57,6 +57,15 @@ netlist, flat timing, SLVT share (3.97% of the cluster's own cells), clock
 report (core skew 78.5 ps, 44.5 ps at port registers; ring 6.0 ps), scan
 shift through all 16 chains, the tile step check and the mutant proofs.
 
-Not done: a whole ``make signoff`` of this commit. The gap between the tile's
+A partial sign-off of this build, ``signoff run signoff/bpc_cluster.toml
+--only slack,electrical,placement``, passed all three checks: slack 54 of 54
+items (setup +23.4 ps, hold +10.0 ps, against +23.5 and +10.0 ps at
+``aa9706d``), electrical 19 of 19 and placement 4 of 4, with 1,316.1 um2 of
+standard cell area (1.3% over the recorded 1,299.65 um2, inside the record's
+2%).
+
+Not done: a whole ``make signoff`` of this commit, whose other checks
+(routing, DRC, LVS, power, drop, the function and logic checks, record) were
+not run on this layout. The gap between the tile's
 view and its netlist at these inputs is still not traced to its cause; the
 rounds pad against it.

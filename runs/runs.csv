@@ -17,3 +17,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-24,bpc_cluster,final,96.0,0.0,6.9,0,0,1324.9,10832,0ca4d0d
 2026-12-24,bpc_tile,final,190.5,0.0,7.5,0,0,2817.0,21198,aa9706d
 2026-12-24,bpc_cluster,final,39.2,0.0,10.0,0,0,1299.7,10996,aa9706d
+2026-12-24,bpc_cluster,final,39.2,0.0,10.0,0,0,1316.1,11222,03ce258

@@ -58,7 +58,9 @@ Open:
 
 - A whole `make signoff` of `03ce258`, whose layout adds tile-input hold
   buffers to that of `aa9706d`. On the project's build of `03ce258` the own
-  checks pass (flat fast hold +10.0 ps).
+  checks pass (flat fast hold +10.0 ps), and a partial sign-off passed slack
+  (setup +23.4 ps, hold +10.0 ps), electrical and placement; the other checks
+  were not run on that layout.
 - The cluster's Liberty view has one clock-to-output table for early and late
   paths. A view of the shift mode read the ring outputs 15 to 29 ps
   optimistic, so no shift view is handed off, and the shift mode is timed on
