@@ -9,7 +9,7 @@ define_process_corner -ext_model_index 0 X
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef }
 } else {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 }
 report_stage 6_eco_before
 
@@ -27,7 +27,7 @@ global_route -end_incremental
 detailed_route -output_drc $::reports/6_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -or_seed $::seed -verbose 1
 filler_placement $filler_cells
 global_connect
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 6_eco
 save_stage 6_eco
 write_verilog -remove_cells $filler_cells $::build/6_eco.v

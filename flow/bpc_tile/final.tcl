@@ -11,7 +11,7 @@ check_placement -verbose
 
 # Time on extracted wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 report_stage 5_final
 
 # Write the database, netlist and GDS

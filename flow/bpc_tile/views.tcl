@@ -18,7 +18,7 @@ run_hook views
 
 # Extract and write the corner's parasitics and timing model
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 report_checks -path_delay min_max > $::reports/views_$corner.rpt
