@@ -24,9 +24,8 @@ report_stage 4_2_repaired
 # Route in detail
 detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Find the hold ends at tile inputs under a margin in either mode. Flat timing with the tile
-# netlists reads hold at these pins 45 to 60 ps below the tile's Liberty view, which leaves out
-# part of the tile's clock insertion and the load of its clock pin.
+# Find the hold ends at tile inputs under a margin in either mode. The margin covers the few ps
+# by which hold inside a block reads worse in flat timing than in its view, with room to spare.
 proc tile_hold_ends {margin} {
   set pins {}
   foreach tile [get_cells -filter "ref_name == bpc_tile"] {
