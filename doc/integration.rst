@@ -97,39 +97,39 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +29.2 ps
-     - +39.2 ps
-     - aa9706d, hand-off timing
+     - +105.1 ps
+     - +19.4 ps
+     - c053685, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +281.5 ps
-     - +50.7 ps
-     - aa9706d, hand-off timing
+     - +290.1 ps
+     - +32.5 ps
+     - c053685, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,934.1 ps
-     - +37.9 ps
-     - aa9706d, hand-off timing
+     - +3,829.8 ps
+     - +14.1 ps
+     - c053685, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,561.4 ps
-     - +49.8 ps
-     - aa9706d, hand-off timing
+     - +4,519.0 ps
+     - +67.5 ps
+     - c053685, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,489.2 ps
-     - +31.9 ps
-     - aa9706d, hand-off timing
+     - +6,585.8 ps
+     - +10.7 ps
+     - c053685, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,520.3 ps
-     - +88.5 ps
-     - aa9706d, hand-off timing
+     - +6,402.0 ps
+     - +112.2 ps
+     - c053685, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +23.5 ps for setup and
-+10.0 ps for hold (aa9706d, sign-off ``slack``). Its own extraction reads hold a
+corner, with a worst slack over all timed paths of +112.6 ps for setup and
++4.0 ps for hold (c053685, sign-off ``slack``). Its own extraction reads hold a
 few ps below the hand-off reports.
 
 Supplies and bumps
@@ -182,17 +182,17 @@ estimate, and so are the VSS figures.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - aa9706d, sign-off ``power`` of ``bpc_tile``
+     - c053685, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 172.8 mW
-     - 246.8 mA
+     - 173.0 mW
+     - 247.2 mA
      - 7.7 mA
-     - aa9706d, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - c053685, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 231.3 mW
-     - 330.4 mA
+     - 231.6 mW
+     - 330.8 mA
      - 8.3 mA
-     - aa9706d, sign-off ``power`` of ``bpc_cluster``
+     - c053685, sign-off ``power`` of ``bpc_cluster``
 
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
@@ -228,9 +228,9 @@ figures rest on the 4 mW per SRAM, so they are estimates.
      - 0.71% (5.0 mV), estimate
      - 0.71%
      - 2.1%
-     - 0.88%
+     - 0.89%
 
-Source: aa9706d, sign-off ``ir`` of both levels and the hand-off drop report
+Source: c053685, sign-off ``ir`` of both levels and the hand-off drop report
 (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
@@ -297,20 +297,20 @@ on a path from or to a port.
      - Source
    * - ``clk_core``
      - 724
-     - 421.3 to 501.9 ps
-     - 457.2 ps
-     - 203, 442.1 to 485.2 ps, at most 27.9 ps from the mean
-     - aa9706d, clock report
+     - 407.5 to 479.9 ps
+     - 449.9 ps
+     - 204, 439.1 to 459.6 ps, at most 10.8 ps from the mean
+     - c053685, clock report
    * - ``clk_ring``
      - 614
-     - 397.6 to 402.5 ps
-     - 400.4 ps
-     - 416, 397.6 to 402.4 ps, at most 2.9 ps from the mean
-     - aa9706d, clock report
+     - 363.5 to 367.8 ps
+     - 365.9 ps
+     - 417, 363.5 to 367.8 ps, at most 2.4 ps from the mean
+     - c053685, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(aa9706d, clock report).
+(c053685, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -353,28 +353,23 @@ each chain's length.
      - Cluster flip-flops
      - Length
      - Inverts
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 4, 6, 8, 10, 12, 14
      - 0
      - 82
      - 1,318
      - no
-   * - 1, 3, 7, 9, 11, 13, 15
+   * - 1, 3, 5, 7, 9, 11, 13, 15
      - 1
      - 82
      - 1,318
      - no
-   * - 0
+   * - 0, 2
      - 0
-     - 83
-     - 1,319
-     - yes
-   * - 5
-     - 1
      - 83
      - 1,319
      - yes
 
-Source: aa9706d, scan shift of the release build.
+Source: c053685, scan shift of the release build.
 
 Run the scan test under the conditions below.
 
@@ -535,17 +530,13 @@ Sources of the figures
    * - Commit
      - Run
      - Figures
-   * - aa9706d
+   * - c053685
      - ``make signoff`` from an empty build folder in a clean clone, in which
-       both levels ended SIGNOFF PASS and flat timing failed hold at tile
-       inputs, then ``make handoff`` and ``make check-handoff`` on the same
-       build (*Release run of make signoff at aa9706d*)
+       both levels ended SIGNOFF PASS and every own check passed (release
+       1.0), then ``make handoff``, ``make check-handoff`` and ``make
+       check-handoff-faults`` on the same build (*Release 1.0: make signoff
+       at c053685*)
      - power and static drop (sign-off ``power`` and ``ir``, and the hand-off
        drop report), worst slack (sign-off ``slack``), port slack (hand-off
        timing), clock insertion delay (clock report), chain lengths and
-       inversions (scan shift)
-   * - 03ce258
-     - ``make checks`` on the project's build, whose routing stage adds tile
-       input buffers to the layout of ``aa9706d`` (*Tile inputs padded in
-       rounds to a 75 ps margin*)
-     - flat timing with the tile netlists
+       inversions (scan shift), flat timing with the tile netlists

@@ -8,7 +8,7 @@ The top level (`bpc_cluster`, on VDD_AON) holds the 24 instruction SRAMs, the
 step sequencer, the net exchange, the link interface, the register-ring node
 and the clamps on every tile output.
 
-![Routed cluster, commit 03ce258](doc/images/bpc_cluster_small.png)
+![Routed cluster, commit c053685](doc/images/bpc_cluster_small.png)
 
 The documents are in `doc/`: the interface (ports, registers, ring protocol,
 run control, resets, power sequence), the plan (pipeline, clocking, floorplan,
@@ -17,19 +17,18 @@ recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is not yet stated. The last release run was `make signoff` as one
-command in a clean clone of commit `aa9706d`, beside the project so that
-`signoff lock` compares and passes, with an empty build folder
-(`runs/2026-12-24-release-aa9706d.rst`). Both levels ended SIGNOFF PASS: the
-tile (`bpc_tile`) with 28 checks (`runs/signoff-bpc_tile.txt`), and the
-cluster (`bpc_cluster`) with 31, `lock`, `levels`, `goals` and `record` among
-them (`runs/signoff-bpc_cluster.txt`). One own check failed: flat timing with
-the tile netlists missed hold at 23 tile inputs (fast corner, -8.0 ps;
-`runs/checks.txt`). Commit `03ce258` pads those inputs in rounds
-(`runs/2026-12-24-bpc_cluster-tile-input-rounds.rst`). On the project's
-build of that commit all eight own checks pass, but `make signoff` has not
-been run on it whole. The RTL is frozen at commit `ad305c9` (see the plan,
-section *RTL freeze*).
+Release 1.0 is stated at commit `c053685`. `make signoff` ran as one command
+in a clean clone of that commit, beside the project so that `signoff lock`
+compares and passes, with an empty build folder, and ended with exit code 0
+(`runs/2026-12-24-release-c053685.rst`). Both levels ended SIGNOFF PASS with
+the release bars: the tile (`bpc_tile`) with 28 checks
+(`runs/signoff-bpc_tile.txt`), and the cluster (`bpc_cluster`) with 31,
+`lock`, `levels`, `goals` and `record` among them
+(`runs/signoff-bpc_cluster.txt`). Every own check passed (`runs/checks.txt`),
+and `make handoff`, `make check-handoff` and `make check-handoff-faults`
+passed on the same build (`runs/handoff.txt`). The RTL is frozen at commit
+`ad305c9` (see the plan, section *RTL freeze*). Every figure below comes from
+that run and its hand-off unless it names another commit.
 
 Closed:
 
@@ -40,34 +39,39 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and streamed to GDS,
   with scan chains (two in the tile, sixteen in the cluster), clock gates at
   both levels, and the power intent in `upf/bpc_cluster.upf`.
-- Sign-off with the release bars in one `make signoff` at `aa9706d`: both
+- Sign-off with the release bars in one `make signoff` at `c053685`: both
   levels SIGNOFF PASS against the locked limits (the outline of each level as
-  a goal on die area, and the cluster's ceiling of 22,000 cells).
+  a goal on die area, and the cluster's ceiling of 22,000 cells), and every
+  own check passed.
+- The tile's Liberty views carry the tile's extracted wires. Before
+  `02680f3` they were written without wires, which read hold at tile inputs
+  up to about 60 ps more optimistically than the netlist and the tile's
+  clock insertion 25 ps short; the cluster's tree is now balanced to the
+  tile's real latency (`runs/2026-12-24-bpc_tile-views-on-wires.rst`).
 - The isolation clamps are kept whole: each tile's ten clamps sit beside its
   output pins, no cell stands between a tile output and its clamp, and the
   release net is the isolation signal that the power intent names
   (`runs/2026-12-24-bpc_cluster-isolation-and-views.rst`).
 - `make handoff` gathers the views and reports of both levels for chip
-  integration (`runs/handoff.txt`, from the build of the `aa9706d` release
-  run). `make check-handoff` passes on them: the cluster's views in a wrapper
-  at both corners in `func` and `ev_off`, and the power intent against the
+  integration (`runs/handoff.txt`, from the build of the release run).
+  `make check-handoff` passes on them: the cluster's views in a wrapper at
+  both corners in `func` and `ev_off`, and the power intent against the
   netlist. `make check-handoff-faults` sees each of these checks fail on 11 bad
   inputs.
 
 Open:
 
-- A whole `make signoff` of `03ce258`, whose layout adds tile-input hold
-  buffers to that of `aa9706d`. On the project's build of `03ce258` the own
-  checks pass (flat fast hold +10.0 ps), and a partial sign-off passed slack
-  (setup +23.4 ps, hold +10.0 ps), electrical and placement; the other checks
-  were not run on that layout.
 - The cluster's Liberty view has one clock-to-output table for early and late
   paths. A view of the shift mode read the ring outputs 15 to 29 ps
   optimistic, so no shift view is handed off, and the shift mode is timed on
   the layout only.
-- The tile's Liberty view reads hold at some tile inputs up to about 60 ps
-  more optimistically than its netlist. The cause is not traced; the routing
-  stage pads those inputs in rounds to a 75 ps margin in the view.
+- The routing stage still pads tile inputs to 75 ps of hold slack, a
+  margin chosen while the tile's views lacked their wires. With true views it
+  is more than the few ps that flat timing needs, and costs some of the
+  cluster's hold buffers; it was left, so that the released layout is the one
+  recorded.
+- The cluster's worst sign-off hold slack is thin: +4.0 ps (flat timing at the
+  fast corner +8.1 ps).
 - Three mutants survive the cluster's mutant check, each with the run that
   settles it in `tb/README.rst`: the reset value of the pass limit reaches no
   output (`make mutant-proofs`), the inverted start is caught by the tile step
@@ -77,49 +81,47 @@ Open:
 - The SRAMs are black boxes in the cluster's GDS and DRC. Their timing rests on
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on 4 mW each, so every figure that reaches an SRAM is an estimate.
-- CI took 34 minutes in a clean clone on a shared machine, against its aim of
-  20 (see *Running*).
+- CI took 23 minutes at commit `cef6e0a` and 34 at `031eabd`, against its
+  aim of 20 (see *Running*).
 
 ## Targets and results
 
 The sign-off figures come from the release run of `make signoff` at commit
-`aa9706d` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), and
-the hand-off figures from `make handoff` on its build (`runs/handoff.txt`).
-The own checks' figures marked `03ce258` come from `make checks` on the
-project's build of that commit, whose flat timing reads the layout views'
-parasitics; the same checks at `aa9706d` are in `runs/checks.txt`. Setup is at
+`c053685` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
+own checks' figures from the same run (`runs/checks.txt`), and the hand-off
+figures from `make handoff` on its build (`runs/handoff.txt`). Setup is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at
 every corner with 8 ps. The figures marked as estimates rest on the SRAM's
 typical-only view or on its 4 mW.
 
 | Target | Specification | Tile | Cluster | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +23.5 ps | sign-off `slack` |
-| Hold at every corner | slack at least 0 | +11.5 ps | +10.0 ps | sign-off `slack` |
+| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +112.6 ps | sign-off `slack` |
+| Hold at every corner | slack at least 0 | +11.5 ps | +4.0 ps | sign-off `slack` |
 | Modes `func`, `ev_off`, `shift` | timed | pass | pass | sign-off `slack`, `sdc` |
 | Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.71%, VDD_EV 0.84%, VSS 1.32% (VDD_AON and VSS estimates) | sign-off `ir` |
-| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.88%, VDD_EV 1.22%, VSS 1.82% | `make handoff` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.89%, VDD_EV 1.22%, VSS 1.82% | `make handoff` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` |
-| Power at the workload (TT) | reported | 7.32 mW | 231.3 mW with tiles (estimate) | sign-off `power` |
-| SLVT share | at most 28% | 0.43% | 3.97% own logic, 0.65% with tiles (`03ce258`) | `make slvt-share` |
+| Power at the workload (TT) | reported | 7.32 mW | 231.6 mW with tiles (estimate) | sign-off `power` |
+| SLVT share | at most 28% | 0.43% | 3.29% own logic, 0.61% with tiles | `make slvt-share` |
 | Die area | tile at most 5,300 um2, cluster at most 200,000 um2 | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals` |
 | Tile outline and utilization | near 1.5:1 at 52% | 1.47:1, 54.4% placed | | `make check-floorplan` |
 | Channels between tiles | at most 12 um | | 11.936 um | `make check-cluster-floorplan` |
 | Routing layers | tile M1 to M6, one M6 track in three free; top M1 to M7 | pass | pass | sign-off `routing`, floorplan checks |
-| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 11,190 own logic (`03ce258`) | `make slvt-share` |
-| Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles | `make scan-shift`, `cluster-scan-shift` |
+| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 10,890 own logic | `make slvt-share` |
+| Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles: 14 of 1,318, chains 0 and 2 of 1,319 (these two invert) | `make scan-shift`, `cluster-scan-shift` |
 | Off-state simulation | no always-on output unknown | | pass, 58,245 samples with VDD_EV off | `make off-state` |
 | Isolation as the power intent names it | every tile output clamped | | 80 of 80 clamps, no cell ahead of one | `make check-handoff` |
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check` |
 | DRC and LVS | clean | pass | pass (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Flat timing with the tile netlists | slack at least 0 | | `aa9706d`: fast hold -8.0 ps (fail); `03ce258`: slow setup +86.1 ps, hold +30.3 ps; fast hold +10.0 ps | `make flat-timing` |
-| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 80.6 ps, 43.1 ps at port registers; ring 5.0 ps | `make clock-report` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +149.8 ps, slow hold +26.4 ps, fast hold +8.1 ps | `make flat-timing` |
+| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 72.4 ps, 20.5 ps at port registers; ring 4.3 ps | `make clock-report` |
 
 The cluster's cell count is that of its own standard cells, without the 24
-SRAMs and 8 tiles that the flow's stage reports count with them (11,222 at the
-final stage of `03ce258`, 10,996 at `aa9706d` in `runs/runs.csv`), and
-180,774 with the tiles' cells.
+SRAMs and 8 tiles that the flow's stage reports count with them (10,922 at the
+final stage in the row of `02680f3` in `runs/runs.csv`, whose layout the
+release run rebuilt unchanged), and 180,474 with the tiles' cells.
 
 ## Running
 
