@@ -64,8 +64,9 @@ yielding() {
   "$@"
 }
 
-# Check the locked files, and copy the kit once for both flows
+# Check the locked files and the size of every tracked text file, and copy the kit once for both flows
 step lock signoff lock
+step text-sizes python3 scripts/check_text_sizes.py
 step kit make kit
 
 # Run the groups side by side, the longest first. The two mutant runs outlast the rest
@@ -86,7 +87,7 @@ wait
 echo "ci: every step ended after $(( $(date +%s) - begin )) s"
 
 # Count the verdicts; a step without one failed
-steps=(lock kit bpc_cluster-mutants bpc_tile-mutants bpc_cluster-coverage bpc_tile-coverage
+steps=(lock text-sizes kit bpc_cluster-mutants bpc_tile-mutants bpc_cluster-coverage bpc_tile-coverage
   bpc_cluster-bench bpc_tile-bench tile-flow tile-early cluster-synthesis cluster-early step-check mutant-proofs)
 failures=()
 for name in "${steps[@]}"; do

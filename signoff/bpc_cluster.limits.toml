@@ -12,9 +12,13 @@ cells = 22000
 [limits]
 ir_drop_pct = 2.1
 
-# Each instruction SRAM counts 4 mW
+# Each instruction SRAM counts 4 mW at the heaviest draw. Sign-off adds macro_mw to the
+# power that the SRAM's own Liberty view gives. At the workload of release 1.0 that view
+# gave 3.00 to 3.10 mW per SRAM (2.69 internal, 0.18 to 0.28 on its output nets, 0.13
+# leakage), so 1.0 mW more brings each to about 4 mW. Until release 1.0 this was 4.0,
+# which counted about 7 mW per SRAM.
 [power]
-macro_mw.fakeram7_256x256 = 4.0
+macro_mw.fakeram7_256x256 = 1.0
 
 # Cluster routes signals on M1 to M7; the bump meshes are on M8 and M9
 [routing]
