@@ -286,6 +286,25 @@ words drain. With ``link_out_ready`` held high the cluster steps every cycle and
 delivers 64 gate evaluations per cycle. ``link_out_valid`` is 0 while the core
 is in reset.
 
+The words wait in a link buffer of three words. The word of a step enters the
+buffer at the end of the fourth step after it (drain steps count), and leaves
+it at the end of a cycle in which ``link_out_valid`` and ``link_out_ready`` are
+both 1. In every cycle of a run or its drain in which the sequencer has a step
+to issue (the start cycle included), it issues that step in the next cycle,
+unless the buffer holds three words, or holds two words and a step is issued in
+the current cycle. In that case the step is held: no step is issued in the next
+cycle, and the sequencer tries again in that cycle.
+
+In a steady stream the buffer holds one word, and a word enters it in every
+cycle. It therefore absorbs no gap in ``link_out_ready`` while words arrive:
+one cycle with ``link_out_valid`` at 1 and ``link_out_ready`` at 0 holds the
+step two cycles later, and a gap of n such cycles holds n steps. A gap holds no
+step while the buffer is empty (before the first word of a run, with
+``link_out_valid`` at 0), and no gap of any length does that begins in or after
+the cycle in which the last word of a run enters the buffer, which is the
+fourth drain step, since the fifth drain step is then already decided. A gap
+that begins one cycle earlier holds the fifth drain step.
+
 Ring protocol
 -------------
 
@@ -396,6 +415,9 @@ Registers
 Registers are 32 bits. Bits not listed read 0 and ignore writes. Ring registers
 are in the ring domain and answer while the core is in reset. Core registers are
 in the core domain and are reached through a request and acknowledge crossing.
+A core register read returns the value that the register holds in the core
+cycle in which the core takes the request, after the request has passed the
+core's two-stage synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +465,9 @@ in the core domain and are reached through a request and acknowledge crossing.
      - core
      - read
      - 0
-     - ``[0]`` running, ``[1]`` draining, ``[15:8]`` next step to issue,
-       ``[31:16]`` passes completed in the current or last run (saturates)
+     - ``[0]`` running, ``[1]`` draining, ``[2]`` ``link_held``, ``[15:8]``
+       next step to issue, ``[31:16]`` passes completed in the current or last
+       run (saturates)
    * - 0x14
      - ``TILE_CTRL``
      - core
@@ -476,6 +499,17 @@ from a reset until the first start and from the end of a drain until the next
 start, ``step_en`` stays 0, so the tile pipelines hold while the cluster is
 idle.
 
+``RUN_STATUS.link_held`` tells whether the link held the cluster. It is set at
+the end of every cycle in which a step is held for the link (see *Link port*),
+during the run's steps or its drain, so it reads 1 from the first cycle in
+which a held step is missing. It then stays 1 through the drain and after the
+run ends, until the start of the next run clears it at the end of the start
+cycle, in the same edge at which ``RUN_STATUS.running`` rises. A stop and the
+end of a drain leave it. When the start cycle itself holds the first step,
+because the buffer still holds three words of the last run, the hold wins and
+the bit reads 1 from the next cycle, since that step belongs to the new run.
+The core reset clears the bit, and the ring reset leaves it.
+
 ``PASS_COUNT`` and ``LAST_STEP`` are read at the start of a run and at every pass
 boundary. A program write is answered ``BUSY`` while a run or drain is in
 progress. A ``TILE_CTRL`` write is answered ``BUSY`` while running.
@@ -492,7 +526,8 @@ Resets
      - What it leaves
    * - ``rst_core_n``
      - 40 ns (5 ``clk_ring`` cycles; it must cover a ring-to-core transfer)
-     - sequencer, exchange, link buffer, core registers (``TILE_CTRL`` to 0x3),
+     - sequencer (``RUN_STATUS`` to 0, ``link_held`` too), exchange, link
+       buffer, core registers (``TILE_CTRL`` to 0x3),
        tiles (``rst`` is held while the core is in reset), program-write staging
      - SRAM contents, ring domain
    * - ``rst_ring_n``

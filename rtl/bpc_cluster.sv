@@ -70,6 +70,8 @@ module bpc_cluster
 
   logic                                  step_wish;
   logic                                  step_en;
+  logic                                  step_held;
+  logic                                  link_held;
   logic                                  instr_valid;
   logic [TILES-1:0][TILE_INSTR_BITS-1:0] tile_instr;
   logic [EXCHANGE_BITS-1:0]              ex_in;
@@ -133,7 +135,8 @@ module bpc_cluster
     .running    (running),
     .draining   (draining),
     .next_step  (next_step),
-    .passes_done(passes_done)
+    .passes_done(passes_done),
+    .link_held  (link_held)
   );
 
   // Program writes
@@ -163,6 +166,7 @@ module bpc_cluster
     .last_step      (last_step),
     .pass_count     (pass_count),
     .step_en        (step_en),
+    .step_held      (step_held),
     .step_wish      (step_wish),
     .instr_valid    (instr_valid),
     .sram_write     (sram_write),
@@ -171,7 +175,8 @@ module bpc_cluster
     .running        (running),
     .draining       (draining),
     .next_step      (next_step),
-    .passes_done    (passes_done)
+    .passes_done    (passes_done),
+    .link_held      (link_held)
   );
 
   // Instruction memories by tile and slice
@@ -223,6 +228,7 @@ module bpc_cluster
     .step_wish     (step_wish),
     .instr_valid   (instr_valid),
     .step_en       (step_en),
+    .step_held     (step_held),
     .link_out_data (link_out_data),
     .link_out_valid(link_out_valid),
     .link_out_ready(link_out_ready)

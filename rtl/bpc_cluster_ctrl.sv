@@ -22,7 +22,8 @@ module bpc_cluster_ctrl
   input  logic                 running,
   input  logic                 draining,
   input  logic [STEP_BITS-1:0] next_step,
-  input  logic [15:0]          passes_done
+  input  logic [15:0]          passes_done,
+  input  logic                 link_held
 );
 
   logic                 request_sync;
@@ -82,7 +83,7 @@ module bpc_cluster_ctrl
         read_value[15:0] = pass_count_q;
       end
       REG_RUN_STATUS: begin
-        read_value = {passes_done, next_step, 6'd0, draining, running};
+        read_value = {passes_done, next_step, 5'd0, link_held, draining, running};
       end
       REG_TILE_CTRL: begin
         read_value[2:0] = {tile_clk_en_q, tile_rst_q, clamp_en_q};

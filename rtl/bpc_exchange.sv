@@ -17,6 +17,7 @@ module bpc_exchange
   input  logic                     step_wish,
   input  logic                     instr_valid,
   output logic                     step_en,
+  output logic                     step_held,
 
   output logic [EXCHANGE_BITS-1:0] link_out_data,
   output logic                     link_out_valid,
@@ -147,6 +148,9 @@ module bpc_exchange
   end
 
   assign step_en = step_en_q;
+
+  // A step that the sequencer wants and the rule above refuses is held for the link
+  assign step_held = step_wish & (link_full_q[2] | (link_full_q[1] & step_en_q));
 
   // Exchange register and stage valids, stepped with the tiles. The gate
   // also opens in reset, so the reset reaches them while stepping is stopped.

@@ -12,6 +12,7 @@ module bpc_sequencer
   input  logic [15:0]          pass_count,
 
   input  logic                 step_en,
+  input  logic                 step_held,
   output logic                 step_wish,
   output logic                 instr_valid,
 
@@ -22,7 +23,8 @@ module bpc_sequencer
   output logic                 running,
   output logic                 draining,
   output logic [STEP_BITS-1:0] next_step,
-  output logic [15:0]          passes_done
+  output logic [15:0]          passes_done,
+  output logic                 link_held
 );
 
   logic                 issuing_q;
@@ -34,6 +36,7 @@ module bpc_sequencer
   logic [STEP_BITS-1:0] last_step_q;
   logic [15:0]          pass_limit_q;
   logic [15:0]          passes_done_q;
+  logic                 link_held_q;
 
   logic                 start;
   logic                 advance;
@@ -52,6 +55,7 @@ module bpc_sequencer
   assign instr_valid = issuing_q;
   assign next_step = step_q;
   assign passes_done = passes_done_q;
+  assign link_held = link_held_q;
 
   assign start = run_start & ~running;
   assign advance = step_en & issuing_q;
@@ -146,6 +150,18 @@ module bpc_sequencer
       passes_done_q <= '0;
     end else if (pass_end) begin
       passes_done_q <= passes_next;
+    end
+  end
+
+  // Note a step held for the link in this run or the last. A held step in
+  // the cycle of a start is the new run's, so it wins over the start's clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_held_q <= 1'b0;
+    end else if (step_held) begin
+      link_held_q <= 1'b1;
+    end else if (start) begin
+      link_held_q <= 1'b0;
     end
   end
 
