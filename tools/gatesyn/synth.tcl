@@ -33,7 +33,7 @@ set_thread_count $::env(NUM_THREADS)
 
 # Read the RTL
 set files {}
-set list [open flow/$level/rtl.f]
+set list [open $::env(RTL_LIST)]
 foreach line [split [read $list] \n] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line]} { lappend files $line }
