@@ -52,13 +52,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(notdir $(basename $@)): inputs changed"; fi
 endef
 
-RTL_FILES = $(shell grep -v '^\#' $(FLOW_DIR)/rtl.f 2>/dev/null)
+export RTL_LIST := $(FLOW_DIR)/rtl.f
+RTL_FILES = $(shell grep -v '^\#' $(RTL_LIST) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/$(LEVEL)_*.sdc) $(wildcard constraints/common_*.sdc)
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 LAYOUT_COMMON = $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(SDC_FILES) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # Synthesis
-$(STAMP_DIR)/synth.sha: $(RTL_FILES) $(FLOW_DIR)/rtl.f $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP) FORCE
+$(STAMP_DIR)/synth.sha: $(RTL_FILES) $(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP) FORCE
 	$(call stamp,$(SYNTH_EFFORT))
 
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sha
@@ -85,7 +86,12 @@ $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(FLOW_DIR)/pdn.tcl,1_
 $(eval $(call layout_stage,place,$(BUILD_DIR)/1_floorplan.odb,,2_place.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/2_place.odb,,3_cts.odb))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/3_cts.odb,,4_route.odb))
+ifeq ($(LEVEL)-$(CLUSTER_RELEASE),bpc_cluster-1.1)
+$(eval $(call layout_stage,change,$(CHANGE_INPUTS),$(CHANGE_SCRIPTS),5_final.odb))
+final: change
+else
 $(eval $(call layout_stage,final,$(BUILD_DIR)/4_route.odb,flow/lib/merge_gds.py,5_final.odb))
+endif
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/5_final.odb,,6_eco.odb))
 
 # Global placement alone, for CI
@@ -189,7 +195,7 @@ CLUSTER_RTL ?= $(shell grep -v '^\#' flow/bpc_cluster/rtl.f) sim/asap7_cells.sv
 CLUSTER_SDC ?= constraints/bpc_cluster_func.sdc
 BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv
 SRAM_MODEL := sim/fakeram7_256x256.sv
-CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs
+CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs change-paths
 
 .PHONY: checks $(CHECKS) hold-paths step-check
 
