@@ -425,6 +425,9 @@ check the tile on its own.
    * - ``LEVEL_CORNER.lib``
      - timing model at the slow, typical and fast corners, written one corner
        a session from the functional constraints
+   * - ``bpc_cluster_shift_CORNER.lib``
+     - the cluster's timing model of the shift mode at the slow, typical and
+       fast corners (see *Shift view*)
    * - ``LEVEL.v``, ``bpc_cluster.pg.v``
      - routed netlist, the cluster with the tiles as instances, and the
        cluster's netlist with supply pins
@@ -440,7 +443,10 @@ check the tile on its own.
    * - ``reports/timing_MODE_CORNER.rpt``
      - worst setup and hold paths and the slack of every budgeted port group,
        at the slow and fast corners, with VDD_EV on (``func``) and off
-       (``ev_off``)
+       (``ev_off``), and the slack and times of every budgeted port
+   * - ``reports/shift_view_CORNER.rpt``
+     - the shift view's port timing against the layout's at the slow and fast
+       corners
    * - ``reports/ir.rpt``
      - static drop of each rail at the workload and at 1.25 times it, with the
        tile's and the cluster's shares added
@@ -471,10 +477,91 @@ the report beyond the Liberty tolerance (1% of the model's figure, or 0.5 ps)
 and none reads less by more than the credit and the tolerance. In the
 functional views the two effects leave every output pessimistic at the slow
 corner. At the fast corner the link outputs are within about 2 ps either way.
-The inputs agree within 1.5 ps. No view of the shift mode is handed off. A
-trial view read the ring outputs 15 to 29 ps optimistic, because the scan
-clock's reference register shares little of the tree with them. Time the shift
-mode on the netlist and its SPEF.
+The inputs agree within 1.5 ps.
+
+Shift view
+~~~~~~~~~~
+
+``bpc_cluster_shift_CORNER.lib`` times the cluster in scan shift: ``clk_scan``
+at its 10 ns period clocks every register, ``scan_mode`` and ``scan_en`` are
+held at 1, and ``clk_core`` and ``clk_ring`` at 0, as in the shift constraints
+(``bpc_cluster_shift.sdc``). Use it to time the shift through the chains and
+the link and ring ports at your level. It is written like the functional
+views, from the final database with its extracted wires, one corner a session
+and from the shift constraints without their driving cells, and only
+``clk_scan`` has arcs in it. In shift every port has a budget of 3.0 ns in and
+out, counted from the mean arrival of ``clk_scan``.
+
+Time the view with your own on-chip variation derates on its delays, as on
+any cell. Its clock-to-output arcs carry no derate: a view written at the slow
+corner with the derates of the constraints removed has the same
+clock-to-output arcs, and only its setup and hold checks and its clock
+insertion change.
+
+``make handoff`` compares the view with the layout's own timing in the shift
+report (``reports/timing_shift_CORNER.rpt``) port by port, at the slow and
+fast corners, and writes ``reports/shift_view_CORNER.rpt``. The view is placed
+in a wrapper under the hand-off SDC of the shift mode, as an integrator would,
+and is timed twice: with the block's derates on its delays, and with its
+delays as written. For every port and check the report gives the layout's
+slack and clock reconvergence credit, the time at the port in the layout and
+in each reading of the view (an output's arrival, an input's required time),
+and the difference, which is the view's slack less the layout's, so that a
+positive difference is optimistic. The table gives the worst port of each
+group, each figure as slow / fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Layout setup slack
+     - Layout hold slack
+     - Difference, derated
+     - Difference, as written
+   * - ``link_out_data``, ``link_out_valid``
+     - +6,700.95 / +6,830.42 ps
+     - +37.04 / +12.77 ps
+     - -5.82 / -2.86 ps
+     - +27.14 / +15.60 ps
+   * - ``ring_out_data``, ``ring_out_valid``
+     - +6,720.96 / +6,844.81 ps
+     - +134.08 / +69.66 ps
+     - -52.97 / -34.03 ps
+     - -18.87 / -14.95 ps
+   * - ``scan_out``
+     - +6,401.98 / +6,637.53 ps
+     - +194.14 / +112.22 ps
+     - -5.84 / -2.86 ps
+     - +41.25 / +24.51 ps
+   * - every input
+     - +6,010.85 / +6,411.45 ps
+     - +16.73 / +7.85 ps
+     - +0.05 / +0.03 ps
+     - +0.05 / +0.03 ps
+
+Source: c053685 layout, shift view hand-off (*Cluster shift view*).
+
+Derated, the view is at most 0.05 ps optimistic at any port at either
+corner, which is inside the Liberty tolerance of 0.5 ps. At the outputs it is
+pessimistic by the reconvergence credit that the layout's path takes against
+the reference register of its budget, up to 53.6 ps at the ring outputs,
+because the view has a single clock pin. Read as written, the view puts each
+output's arrival between the layout's early and late arrival, so the link and
+scan outputs read up to 41.25 ps (slow) and 24.51 ps (fast) optimistic.
+
+The 3.0 ns budgets cover that difference in setup, where every port keeps at
+least 6,010 ps of slack. They do not cover it in hold, since the hold side of
+each budget is 0. The link outputs keep 12.77 ps of hold slack at the fast
+corner, less than the 14.73 ps that the view as written adds to it. So time
+the view derated. Where your timer leaves the model's delays as written, take
+41.3 ps (slow) and 24.5 ps (fast) off the setup and hold slack of the link and
+scan outputs.
+
+The ring inputs' hold rests on the flow's extraction, like every figure of the
+hand-off reports. Sign-off's extraction and timer read the worst of them,
+``ring_in_data[1]``, at +4.0 ps where the shift report gives +7.85 ps at the
+fast corner (*Cluster hold at the fast corner*, section *Against sign-off at
+release 1.0*).
 
 Isolation in the netlist
 ------------------------
@@ -511,12 +598,11 @@ The figures below are estimates or have not been measured.
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
        reconvergence credit on the pessimistic side (see *Hand-off views*)
-   * - shift timing from the hand-off views
-     - not possible, because the cluster's Liberty view is written from the
-       functional constraints and has no arcs of ``clk_scan``. A view of the
-       shift mode was tried and read the ring outputs optimistic. Sign-off
-       times the shift mode on the layout, the tiles and the exchange
-       register included
+   * - shift timing from the shift view
+     - within 0.05 ps on the optimistic side when the view is derated as the
+       chip's cells, and pessimistic at the outputs by the reconvergence
+       credit; up to 41.25 ps optimistic at the link and scan outputs when
+       its delays are taken as written (see *Shift view*)
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
        with ``clk_scan`` running
@@ -540,3 +626,8 @@ Sources of the figures
        drop report), worst slack (sign-off ``slack``), port slack (hand-off
        timing), clock insertion delay (clock report), chain lengths and
        inversions (scan shift), flat timing with the tile netlists
+   * - c053685 layout
+     - ``make handoff``, ``make check-handoff`` and ``make
+       check-handoff-faults`` with the shift view, on a copy of the release
+       build (*Cluster shift view*)
+     - shift view against the layout, port slack in the shift mode

@@ -31,6 +31,12 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),\
   $(call handoff_sdcs,$(level)) $(call handoff_timing,$(level))) \
   $(HANDOFF_DIR)/bpc_cluster/bpc_cluster.pg.v $(HANDOFF_DIR)/bpc_cluster/reports/off_state.log
 
+# Shift views of the cluster at every view corner, and their port timing against the layout's at
+# the corners of the timing reports
+HANDOFF_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(HANDOFF_DIR)/bpc_cluster/bpc_cluster_shift_$(corner).lib)
+HANDOFF_SHIFT_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bpc_cluster/reports/shift_view_$(corner).rpt)
+HANDOFF_FILES += $(HANDOFF_SHIFT_VIEWS) $(HANDOFF_SHIFT_REPORTS)
+
 # Gather the views, the reports and the manifest, and write the excerpt
 handoff: $(HANDOFF_FILES)
 	@python3 scripts/handoff/manifest.py --root $(HANDOFF_DIR) --target "make handoff" \
@@ -58,7 +64,7 @@ $(HANDOFF_DIR)/$(1)/reports/timing_$(2)_$(3).rpt $(if $(filter slow,$(3)),$(HAND
   $(call built,$(1),5_final.odb) $(call built,$(1),views/$(1)_$(3).spef) \
   $(if $(filter bpc_cluster,$(1)),$(call built,bpc_tile,views/bpc_tile_$(3).lib)) \
   constraints/$(1)_$(2).sdc $(wildcard constraints/common_*.sdc) $(if $(filter bpc_cluster,$(1)),$(wildcard constraints/cluster_*.sdc)) \
-  scripts/handoff/timing.tcl flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl)
+  scripts/handoff/timing.tcl scripts/handoff/wrapper.tcl flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl)
 	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_DIR)/$(1)/work
 	@echo "$(1): hand-off timing of $(2) at the $(3) corner"
 	@HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_REPORT=$(HANDOFF_DIR)/$(1)/reports/timing_$(2)_$(3).rpt \
@@ -69,6 +75,36 @@ $(HANDOFF_DIR)/$(1)/reports/timing_$(2)_$(3).rpt $(if $(filter slow,$(3)),$(HAND
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Shift view of the cluster at corner $(1), written from the final database in a session of that
+# corner alone, because a session with several corners gives every model the slow delays
+define shift_view_rule
+$(HANDOFF_DIR)/bpc_cluster/bpc_cluster_shift_$(1).lib: $(call built,bpc_cluster,5_final.odb) \
+  $(call built,bpc_tile,views/bpc_tile_$(1).lib) constraints/bpc_cluster_shift.sdc $(wildcard constraints/common_*.sdc) \
+  $(wildcard constraints/cluster_*.sdc) scripts/handoff/shift_view.tcl flow/bpc_cluster/setup.tcl $(wildcard flow/lib/*.tcl)
+	@mkdir -p $(HANDOFF_DIR)/bpc_cluster/work
+	@echo "bpc_cluster: shift view at the $(1) corner"
+	@HANDOFF_CORNER=$(1) HANDOFF_LIBRARY=$$@ $(call handoff_env,bpc_cluster) \
+	  $(call pnr_run,scripts/handoff/shift_view.tcl,$(HANDOFF_DIR)/bpc_cluster/work/shift_view_$(1).log) \
+	  || { grep -E 'handoff|ERROR|rror' $(HANDOFF_DIR)/bpc_cluster/work/shift_view_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call shift_view_rule,$(corner))))
+
+# Port timing of view $(2) in folder $(1) against timing report $(4) under constraints $(3), at
+# corner $(5); writes report $(6), scratch files to folder $(7) and the log to $(8)
+compare_view_run = COMPARE_VIEWS=$(1) COMPARE_LIBERTY=$(2) COMPARE_SDC=$(3) COMPARE_TIMING_REPORT=$(4) \
+  COMPARE_CORNER=$(5) COMPARE_REPORT=$(6) COMPARE_WORK=$(7) COMPARE_LEVEL=bpc_cluster \
+  $(call open_run,scripts/handoff/compare_view.tcl,$(8))
+
+$(HANDOFF_SHIFT_REPORTS): $(HANDOFF_DIR)/bpc_cluster/reports/shift_view_%.rpt: $(HANDOFF_DIR)/bpc_cluster/bpc_cluster_shift_%.lib \
+  $(HANDOFF_DIR)/bpc_cluster/reports/timing_shift_%.rpt $(HANDOFF_DIR)/bpc_cluster/bpc_cluster_shift.sdc \
+  $(HANDOFF_DIR)/bpc_cluster/bpc_cluster.lef $(HANDOFF_DIR)/bpc_cluster/bpc_cluster.v \
+  scripts/handoff/compare_view.tcl scripts/handoff/wrapper.tcl
+	@echo "bpc_cluster: shift view against the layout at the $* corner"
+	@$(call compare_view_run,$(HANDOFF_DIR)/bpc_cluster,$<,$(word 3,$^),$(word 2,$^),$*,$@,$(HANDOFF_DIR)/bpc_cluster/work,$(HANDOFF_DIR)/bpc_cluster/work/compare_shift_$*.log) \
+	  || { grep -E 'compare|ERROR|rror' $(HANDOFF_DIR)/bpc_cluster/work/compare_shift_$*.log; exit 1; }
+	@grep -E '^worst difference' $@
 
 # Cluster netlist with supply pins, for the power intent
 $(HANDOFF_DIR)/bpc_cluster/bpc_cluster.pg.v: $(call built,bpc_cluster,5_final.odb) scripts/handoff/supply_netlist.tcl
@@ -189,5 +225,11 @@ check-handoff-faults:
 	$(call expect_failure,hand-off with a report short of its port slacks,$(call manifest_run,handoff_section),has no section ports,$(FAULT_DIR)/handoff_section/manifest.log); \
 	$(call fault_copy,handoff_file); rm $(FAULT_DIR)/handoff_file/bpc_cluster_typical.spef; \
 	$(call expect_failure,hand-off short of a SPEF,$(call manifest_run,handoff_file),bpc_cluster_typical.spef is missing,$(FAULT_DIR)/handoff_file/manifest.log); \
+	$(call fault_copy,shift_times); rm $(FAULT_DIR)/shift_times/reports/timing_shift_fast.rpt; \
+	sed -e '/^== port times/,/^$$/d' $(CLUSTER_HANDOFF)/reports/timing_shift_fast.rpt > $(FAULT_DIR)/shift_times/reports/timing_shift_fast.rpt; \
+	$(call expect_failure,shift view compared with a report short of its port times,$(call compare_view_run,$(FAULT_DIR)/shift_times,$(FAULT_DIR)/shift_times/bpc_cluster_shift_fast.lib,$(FAULT_DIR)/shift_times/bpc_cluster_shift.sdc,$(FAULT_DIR)/shift_times/reports/timing_shift_fast.rpt,fast,$(FAULT_DIR)/shift_times/shift_view_fast.rpt,$(FAULT_DIR)/shift_times,$(FAULT_DIR)/shift_times/compare.log),has no section port times,$(FAULT_DIR)/shift_times/compare.log); \
+	$(call fault_copy,shift_corner); rm $(FAULT_DIR)/shift_corner/bpc_cluster_shift_fast.lib; \
+	cp $(CLUSTER_HANDOFF)/bpc_cluster_shift_slow.lib $(FAULT_DIR)/shift_corner/bpc_cluster_shift_fast.lib; \
+	$(call expect_failure,slow shift view given as the fast one,$(call manifest_run,shift_corner),holds library bpc_cluster_shift_slow,$(FAULT_DIR)/shift_corner/manifest.log); \
 	echo "check-handoff-faults: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -106,3 +106,69 @@ mode closer to the mean arrival and so gave the ring ports more hold as well.
 A buffer in front of each input-port end under 5 ps was tried in the routing
 stage, but the flow's own reading found no such end, since it chooses the
 reference register before extraction, so the step was taken out again.
+
+Against sign-off at release 1.0
+-------------------------------
+
+On the release layout (``c053685``) the hold reading gave +2.2 ps for
+``ring_in_data[1]`` to ``u_ring_node.collect_q[193]`` in the shift mode at the
+fast corner, and sign-off +4.0 ps for the same end. Both readings were run
+again on this one path, on copies of the release build and its sign-off run,
+changing one setting at a time. Both read sign-off's own extraction of
+the fast corner, which ``make hold-paths`` takes where it is newer than the
+layout, so the parasitics account for none of the gap. Three settings account
+for all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Slack
+     - Change
+   * - ``make hold-paths`` as run, in the layout tool's timer
+     - +2.24 ps
+     -
+   * - the budgets' reference register taken as sign-off's
+       (``u_prog_write.sram_we_q[14]`` in place of ``sram_we_q[17]``)
+     - +2.71 ps
+     - +0.47 ps
+   * - the two scan-clock inputs of each clock mux timed one at a time
+     - +5.04 ps
+     - +2.34 ps
+   * - sign-off's timer (OpenROAD) in place of the layout tool's
+     - +4.00 ps
+     - -1.04 ps
+   * - sign-off ``slack``, shift mode at the fast corner
+     - +4.00 ps
+     -
+
+Each reading takes the register nearest the mean arrival of ``clk_scan`` as
+the reference of the port budgets, and the two timers pick registers 0.47 ps
+apart. The scan clock enters each OA222 clock mux on two pins (A2 and C1). The
+layout tool times inputs of a gate that carry one signal as switching
+together, which adds 1.87 ps to the ring tree's mux (``_10815_``) on the rising
+edge, 1.97 ps with the late derate, and takes 0.26 ps off the launch through
+the core tree's mux (``_10404_``) and the buffer behind it. Sign-off's timer
+times each input alone. With the
+inputs timed alone both timers give the mux the same delay, but sign-off's
+timer gives its output a wider early and late slew (8.7 and 17.6 ps against
+10.6 and 15.1 ps), so the BUFx12 behind each mux reads about 0.5 ps faster at
+the launch and 0.5 ps slower at the capture.
+
+These changed the path by 0.00 ps in either timer: sign-off's list of
+Liberty views (its RVT views besides, the kit's compressed views in place of
+the copies), its copy of the sequential views (the clock gates' arc condition
+alone removed, where ``make hold-paths`` removes it from the power and pulse
+width groups too), the order of reading, the analysis type
+``on_chip_variation``, the SPEF read again after the constraints, the gated
+clock and recovery checks, and the database read from sign-off's DEF. The
+path takes no reconvergence credit in either reading. With the kit's own
+sequential views sign-off's timer reads +2.81 ps, because the registers behind
+the clock gates leave the mean and the reference moves to a lockup latch,
+while the layout tool reads +2.24 ps either way.
+
+The layout's own extraction, which the hand-off reports and views read, gives
+the same path +7.85 ps in the layout tool and +9.11 ps in sign-off's timer,
+5.6 and 5.1 ps more than sign-off's extraction. Its net capacitances differ
+from sign-off's by up to about 10% (17.2 against 15.6 fF on the net into
+``collect_q[193]/D``), and the reference register moves with them.

@@ -10,6 +10,7 @@ set judged_groups $::env(CHECK_GROUPS)
 set tag [dict get {slow SS fast FF typical TT} $corner]
 set platform $::env(PLATFORM_DIR)
 set failures 0
+source [file dirname [info script]]/wrapper.tcl
 puts "views: $level, mode $mode, $corner corner, from $views"
 
 proc fail {message} {
@@ -27,44 +28,6 @@ proc view {name} {
   set path $::views/$name
   if {![file exists $path]} { stop "$path is missing" }
   return $path
-}
-
-# Ports of the netlist's top module, each bit with its direction
-proc netlist_ports {netlist level} {
-  set text [open $netlist]
-  set inside 0
-  set ports {}
-  while {[gets $text line] >= 0} {
-    if {!$inside} {
-      set inside [regexp "^\\s*module $level\\s*\\(" $line]
-      continue
-    }
-    if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $line -> direction range high low name]} {
-      if {$range eq ""} {
-        dict set ports $name $direction
-      } else {
-        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { dict set ports "$name\[$bit\]" $direction }
-      }
-    } elseif {[dict size $ports] && [string trim $line] ne ""} {
-      break
-    }
-  }
-  close $text
-  if {![dict size $ports]} { stop "no port of module $level in $netlist" }
-  return $ports
-}
-
-# Sections of the hand-off timing report
-proc report_section {lines name} {
-  set start [lsearch -exact $lines "== $name"]
-  if {$start < 0} { stop "$::report_file has no section $name" }
-  set found {}
-  foreach line [lrange $lines [expr {$start + 2}] end] {
-    if {[string match "== *" $line] || $line eq ""} break
-    lappend found $line
-  }
-  if {![llength $found]} { stop "section $name of $::report_file is empty" }
-  return $found
 }
 
 # Read the views: LEF, Liberty and netlist
@@ -114,79 +77,21 @@ foreach {view_name view_ports} [list LEF $lef_ports Liberty $lib_ports] {
 if {$failures} { stop "$failures port differences between the views" }
 puts "views: netlist, LEF and Liberty agree on [dict size $ports] ports"
 
-# Write a wrapper with the block as one Liberty cell, its ports wired straight out
-set buses {}
-set scalars {}
-set bus_direction {}
-dict for {name direction} $ports {
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-    dict lappend buses $bus $bit
-    dict set bus_direction $bus $direction
-  } else {
-    dict set scalars $name $direction
-  }
-}
-set wrapper $work/${level}_wrapper.v
-set out [open $wrapper w]
-set names [concat [dict keys $scalars] [dict keys $buses]]
-puts $out "module ${level}_wrapper ([join $names {, }]);"
-dict for {name direction} $scalars { puts $out "  $direction $name;" }
-dict for {bus bits} $buses {
-  puts $out "  [dict get $bus_direction $bus] \[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] $bus;"
-}
-puts $out "  $level u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
-puts $out "endmodule"
-close $out
-read_verilog $wrapper
-link_design ${level}_wrapper
+# Write a wrapper with the block as one Liberty cell
+link_wrapper $ports $level $work/${level}_wrapper.v
 
 # Reference arrivals and port slacks from the hand-off timing report
-set text [open $report_file]
-set lines [split [read $text] \n]
-close $text
-set references {}
-foreach line [report_section $lines clocks] {
-  lassign $line clock period early late pin
-  if {$early ne "-"} { dict set references $clock [list $early $late $pin] }
-}
+set lines [report_lines $report_file]
+set references [report_references $report_file $lines]
 set expected {}
-foreach line [report_section $lines ports] {
+foreach line [report_section $report_file $lines ports] {
   if {[llength $line] != 10} { stop "unread line in section ports of $report_file: $line" }
   lassign $line port group direction clock max min setup hold setup_credit hold_credit
   dict set expected $port [list $group $direction $clock $setup $hold $setup_credit $hold_credit]
 }
 
 # Apply the block's constraints at the wrapper ports
-#
-# A budget counts from the clock's arrival at a reference register inside the block, which the
-# wrapper cannot see, so the reference is dropped and its arrival from the hand-off report is
-# added to the delay: the late one where the outside launches (input -max, output -min) and the
-# early one where it captures. Lines that name the block's inner pins, cells or library cells
-# are left out, because the timing model holds them.
-set text [open $sdc]
-set commands [split [string map [list "\\\n" " "] [read $text]] \n]
-close $text
-set applied 0
-set left_out {}
-foreach line $commands {
-  if {[regexp {^\s*(#|$)} $line] || [string match current_design* $line]} continue
-  if {[regexp {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks \{(\S+)\}\]\s+(-min|-max)(.*)$} $line -> direction value clock side rest]} {
-    if {[regexp {^(.*)-reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $rest -> before pin after]} {
-      if {![dict exists $references $clock]} { stop "the timing report gives no reference arrival of $clock" }
-      lassign [dict get $references $clock] early late
-      set launch [expr {($direction eq "input") == ($side eq "-max")}]
-      set arrival [expr {$launch ? $late : $early}]
-      set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
-      set rest "$before$after"
-    }
-    set line "set_${direction}_delay $value -clock \[get_clocks {$clock}\] $side $rest"
-  } elseif {[regexp {get_(pins|cells|nets|lib_cells)} $line]} {
-    dict incr left_out [lindex [split [string trim $line]] 0]
-    continue
-  }
-  if {[catch {uplevel #0 $line} message]} { stop "SDC line not applied: $line: $message" }
-  incr applied
-}
+lassign [apply_block_sdc $sdc $references] applied left_out
 puts "views: $applied constraints applied from $sdc, left out: [expr {[dict size $left_out] ? $left_out : {none}}]"
 
 # The model's arcs already carry the on-chip variation derates of the block's constraints,

@@ -10,9 +10,13 @@ from pathlib import Path
 
 # Sections that every report of a kind must hold, each with at least one line
 SECTIONS = {
-    "timing": ["summary", "clocks", "ports", "port groups", "setup paths", "hold paths", "end"],
+    "timing": ["summary", "clocks", "ports", "port times", "port groups", "setup paths", "hold paths", "end"],
     "ir": ["power", "drop", "total", "end"],
+    "view": ["summary", "ports", "end"],
 }
+
+# Kind of a report, by its name
+KINDS = (("timing_", "timing"), ("ir.rpt", "ir"), ("shift_view_", "view"))
 
 # What the first bytes or lines of each view must show
 CONTENT = {
@@ -57,7 +61,11 @@ def check(path):
     head = path.open(errors="replace").read(1 << 20)
     if path.suffix in CONTENT and not CONTENT[path.suffix].search(head):
         fail(f"{path} does not read as a {path.suffix[1:]} view")
-    kind = "timing" if path.name.startswith("timing_") else "ir" if path.name == "ir.rpt" else None
+    if path.suffix == ".lib":
+        match = re.search(r"^\s*library\s*\(\s*\"?(\w+)\"?\s*\)", head, re.M)
+        if not match or match[1] != path.stem:
+            fail(f"{path} holds library {match[1] if match else 'without a name'}, not {path.stem}")
+    kind = next((kind for prefix, kind in KINDS if path.name.startswith(prefix)), None)
     if kind:
         found = sections(path.read_text())
         for name in SECTIONS[kind]:
@@ -104,6 +112,11 @@ def excerpt(root, files, target, commit, changed):
             found = sections(path.read_text())
             lines.append(f"{path.relative_to(root)}: {path.read_text().splitlines()[0]}")
             lines += [f"  {line}" for line in found["power"] + found["total"]]
+            lines.append("")
+        elif path.name.startswith("shift_view_"):
+            found = sections(path.read_text())
+            lines.append(f"{path.relative_to(root)}: {path.read_text().splitlines()[0]}")
+            lines += [f"  {line}" for line in found["summary"]]
             lines.append("")
         elif path.name == "off_state.log":
             text = path.read_text().splitlines()

@@ -1,6 +1,7 @@
 # Hand-off timing of one mode at one corner
 
 source $::env(FLOW_DIR)/setup.tcl
+source scripts/handoff/wrapper.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set report_file $::env(HANDOFF_REPORT)
@@ -8,6 +9,11 @@ set spef $::env(VIEW_DIR)/${::level}_$corner.spef
 set sdc constraints/${::level}_$mode.sdc
 set database $::build/5_final.odb
 puts "handoff: $::level, mode $mode, $corner corner"
+
+proc stop {message} {
+  puts "handoff: FAIL, $message"
+  exit 1
+}
 
 # Refuse parasitics that are older than the database they annotate
 if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
@@ -118,7 +124,7 @@ puts $out "Hand-off timing of $::level, mode $mode, $corner corner"
 puts $out "database $database"
 puts $out "parasitics $spef: [string trim [lindex [split [string trim $annotation] \n] 0]]"
 puts $out "constraints $sdc, as read: $written_sdc"
-puts $out "times in ps; port budgets count from the arrival at each clock's reference pin;\nthe crpr columns give the clock reconvergence credit that each port's worst path took"
+puts $out "times in ps; port budgets count from the arrival at each clock's reference pin;\nthe crpr columns give the clock reconvergence credit that each port's worst path took;\nport times are an output's arrival and required time at the port, and an input's at its input\ndelay ahead of the driving cell, the required time being the arrival plus the setup slack or\nless the hold slack"
 
 puts $out "\n== summary"
 puts $out [check_summary setup max]
@@ -158,6 +164,15 @@ foreach port [lsort -dictionary [dict keys $budgets]] {
   }
   dict set groups $key budget "[dict get $budget max] / [dict get $budget min]"
   dict incr counts $key
+}
+
+puts $out "\n== port times"
+puts $out [format "%-20s %-7s %13s %14s %12s %13s" port dir setup_arrival setup_required hold_arrival hold_required]
+foreach port [lsort -dictionary [dict keys $budgets]] {
+  set direction [dict get $budgets $port direction]
+  lassign [port_times $port $direction max] - setup_arrival setup_required
+  lassign [port_times $port $direction min] - hold_arrival hold_required
+  puts $out [format "%-20s %-7s %13s %14s %12s %13s" $port $direction $setup_arrival $setup_required $hold_arrival $hold_required]
 }
 
 puts $out "\n== port groups"
