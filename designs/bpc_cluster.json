@@ -70,7 +70,8 @@
       "+test=power",
       "+test=collisions",
       "+test=ring",
-      "+test=run_control"
+      "+test=run_control",
+      "+test=link_held"
     ]
   },
   "spec": "doc/interface.rst",

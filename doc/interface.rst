@@ -466,8 +466,9 @@ core's two-stage synchronizer.
      - read
      - 0
      - ``[0]`` running, ``[1]`` draining, ``[2]`` ``link_held``, ``[15:8]``
-       next step to issue, ``[31:16]`` passes completed in the current or last
-       run (saturates)
+       the step issued in the current cycle, or the next step to issue in a
+       cycle that issues none, ``[31:16]`` passes completed in the current or
+       last run (saturates)
    * - 0x14
      - ``TILE_CTRL``
      - core
@@ -505,10 +506,11 @@ during the run's steps or its drain, so it reads 1 from the first cycle in
 which a held step is missing. It then stays 1 through the drain and after the
 run ends, until the start of the next run clears it at the end of the start
 cycle, in the same edge at which ``RUN_STATUS.running`` rises. A stop and the
-end of a drain leave it. When the start cycle itself holds the first step,
-because the buffer still holds three words of the last run, the hold wins and
-the bit reads 1 from the next cycle, since that step belongs to the new run.
-The core reset clears the bit, and the ring reset leaves it.
+end of a drain leave it. A start never meets a held step in one cycle: a drain
+ends with at most two words in the buffer, so the start cycle always issues
+step 0. With two words of the last run left and ``link_out_ready`` low, the
+cycle that issues step 0 holds step 1, and the bit reads 1 from the cycle
+after it. The core reset clears the bit, and the ring reset leaves it.
 
 ``PASS_COUNT`` and ``LAST_STEP`` are read at the start of a run and at every pass
 boundary. A program write is answered ``BUSY`` while a run or drain is in

@@ -33,6 +33,14 @@ package bpc_model_pkg;
   localparam int HOST_TIMEOUT_CYCLES = 64;
   localparam bit [7:0] INTERFACE_VERSION = 8'd1;
 
+  // Link buffer and drain
+  localparam int LINK_BUFFER_WORDS = 3;
+  localparam int WORD_DELAY_STEPS = 4;
+  localparam int DRAIN_STEPS = 5;
+
+  // From the start cycle to the first cycle with link_out_valid, when the buffer starts empty
+  localparam int FIRST_WORD_CYCLES = WORD_DELAY_STEPS + 2;
+
   // Slot fields
   function automatic slot_bits_t encode_slot(slot_t slot);
     slot_bits_t bits = '0;
@@ -85,9 +93,9 @@ package bpc_model_pkg;
     return value;
   endfunction
 
-  function automatic bit [31:0] run_status_value(bit running, bit draining, bit [7:0] next_step,
+  function automatic bit [31:0] run_status_value(bit running, bit draining, bit link_held, bit [7:0] next_step,
                                                  bit [15:0] passes);
-    return {passes, next_step, 6'd0, draining, running};
+    return {passes, next_step, 5'd0, link_held, draining, running};
   endfunction
 
   function automatic bit is_core_register(bit [7:0] index);
@@ -135,6 +143,7 @@ package bpc_model_pkg;
     bit [2:0] tile_ctrl;
     bit running;
     bit [15:0] passes_completed;
+    bit link_held;
 
     function new();
       clear_program();
@@ -179,6 +188,7 @@ package bpc_model_pkg;
       tile_ctrl = 3'h3;
       running = 0;
       passes_completed = 0;
+      link_held = 0;
       clear_banks();
     endfunction
 
@@ -322,7 +332,7 @@ package bpc_model_pkg;
           REG_RING_STATUS: response.data = {8'd0, dropped_count, framing_count, 7'd0, core_out_of_reset};
           REG_LAST_STEP: response.data = {24'd0, last_step};
           REG_PASS_COUNT: response.data = {16'd0, pass_count};
-          REG_RUN_STATUS: response.data = run_status_value(running, 0, 0, passes_completed);
+          REG_RUN_STATUS: response.data = run_status_value(running, 0, link_held, 0, passes_completed);
           REG_TILE_CTRL: response.data = {29'd0, tile_ctrl};
           default: response.data = 0;
         endcase
@@ -385,10 +395,115 @@ package bpc_model_pkg;
       return response;
     endfunction
 
-    // Run that ends after the given number of passes
-    function void run_finished(int passes);
+    // Run that ends after the given number of passes, with link_held as the link buffer model gives it
+    function void run_finished(int passes, bit held);
       running = 0;
       passes_completed = 16'(passes > 16'hffff ? 16'hffff : passes);
+      link_held = held;
+    endfunction
+
+  endclass
+
+  // Link buffer and step issue of one run and its drain, one core cycle at a time. Index 0 is the
+  // start cycle, in which the sequencer has step 0 to issue.
+  class bpc_link_model;
+
+    // Per cycle: state in the cycle, and link_held as a read in that cycle returns it
+    bit valid [$];
+    bit issued [$];
+    bit held [$];
+    int buffered [$];
+    int steps_issued [$];
+
+    int first_hold;
+    int holds;
+    int drain_end;
+    bit final_held;
+    string fault;
+
+    function automatic void replay(int steps, int start_words, bit held_before, bit ready [$]);
+      bit pipe [$];
+      bit issue_now;
+      bit link_held;
+      int words;
+      int to_issue;
+      int issued_count;
+
+      valid.delete();
+      issued.delete();
+      held.delete();
+      buffered.delete();
+      steps_issued.delete();
+      first_hold = -1;
+      holds = 0;
+      drain_end = -1;
+      fault = "";
+
+      // Drain steps leave the exchange path with no word in it
+      repeat (WORD_DELAY_STEPS)
+        pipe.push_back(1'b0);
+      issue_now = 0;
+      link_held = held_before;
+      words = start_words;
+      to_issue = steps + DRAIN_STEPS;
+      issued_count = 0;
+
+      foreach (ready[c]) begin
+        bit hold;
+        bit issue_next;
+        bit enter;
+        bit leave;
+        hold = 0;
+        issue_next = 0;
+        enter = 0;
+
+        // Issue of the next step, decided in this cycle
+        if (to_issue > 0) begin
+          hold = words == LINK_BUFFER_WORDS || words == LINK_BUFFER_WORDS - 1 && issue_now;
+          issue_next = !hold;
+        end
+
+        // Word of the fourth step before the one issued now
+        if (issue_now) begin
+          enter = pipe.pop_front();
+          pipe.push_back(issued_count < steps);
+          issued_count++;
+          if (to_issue == 0 && drain_end < 0)
+            drain_end = c;
+        end
+        leave = words > 0 && ready[c];
+
+        valid.push_back(words > 0);
+        issued.push_back(issue_now);
+        held.push_back(link_held);
+        buffered.push_back(words);
+        steps_issued.push_back(issued_count);
+
+        words = words + int'(enter) - int'(leave);
+        if (words > LINK_BUFFER_WORDS && fault == "")
+          fault = $sformatf("buffer of %0d words in cycle %0d", words, c);
+
+        // The start clears the bit at the end of its cycle, unless that cycle holds
+        if (hold) begin
+          holds++;
+          if (first_hold < 0)
+            first_hold = c;
+        end
+        link_held = (c == 0) ? hold : link_held | hold;
+        if (issue_next)
+          to_issue--;
+        issue_now = issue_next;
+      end
+      final_held = link_held;
+      if (drain_end < 0 && fault == "")
+        fault = $sformatf("drain not over after %0d cycles", ready.size());
+    endfunction
+
+    // Value read in a cycle, including cycles after the replay
+    function automatic bit held_in(int c);
+      if (c >= held.size())
+        return final_held;
+      return held[c < 0 ? 0 : c];
     endfunction
 
   endclass

@@ -20,6 +20,7 @@ package bpc_tb_pkg;
   localparam int READY_AFTER_VALID = 3;
   localparam int READY_STRETCH = 4;
   localparam int READY_CREDIT = 5;
+  localparam int READY_GAP = 6;
 
   localparam int PLAN_WORKLOAD = 0;
   localparam int PLAN_MIXED = 1;
@@ -50,6 +51,13 @@ package bpc_tb_pkg;
     bit [31:0] data;
     int latency;
   } reply_t;
+
+  // RUN_STATUS read during a traced run, with the core cycles of the request's end and of the answer
+  typedef struct packed {
+    int request_end;
+    int answered;
+    bit [31:0] value;
+  } status_read_t;
 
   class bpc_tb_env;
 
@@ -102,7 +110,10 @@ package bpc_tb_pkg;
       ->bus.inputs_set;
     endfunction
 
+    // A core reset ends the traced run, whose bit it clears
     function automatic void set_resets(int kind, bit level);
+      if (kind != RESET_RING && !level)
+        link_trace_on = 0;
       if (kind != RESET_RING)
         bus.rst_core_n_set = level;
       if (kind != RESET_CORE)
@@ -118,6 +129,27 @@ package bpc_tb_pkg;
     int ready_stretch;
     int ready_grant;
     int ready_taken;
+    int gap_base;
+    int gap_word;
+    int gap_cycle;
+    int gap_length;
+    bit gap_early;
+    bit gap_begun;
+    int gap_left;
+    int gap_first_cycle;
+
+    // Gap anchored to word `word` of the run that starts next, or to core cycle `cycle` if word is -1
+    function automatic void set_gap(int word, int length, bit early = 0, int cycle = -1);
+      gap_base = link_count;
+      gap_word = word;
+      gap_cycle = cycle;
+      gap_length = length;
+      gap_early = early;
+      gap_begun = 0;
+      gap_left = 0;
+      gap_first_cycle = -1;
+      ready_mode = READY_GAP;
+    endfunction
 
     task automatic link_block();
       forever begin
@@ -160,6 +192,25 @@ package bpc_tb_pkg;
             set_ready(ready_taken < ready_grant);
           end
 
+          // Ready high but for one gap, which begins in the cycle in which a given word of the run
+          // is on the link, or in a given core cycle. With gap_early, ready is also low before it.
+          READY_GAP: begin
+            #(0.3);
+            if (!gap_begun && (gap_word >= 0 ? bus.link_out_valid === 1'b1 && link_count - gap_base == gap_word
+                                             : bus.core_cycle == gap_cycle)) begin
+              gap_begun = 1;
+              gap_left = gap_length;
+              gap_first_cycle = bus.core_cycle;
+            end
+            if (gap_begun) begin
+              set_ready(gap_left == 0);
+              if (gap_left > 0)
+                gap_left--;
+            end else begin
+              set_ready(!gap_early);
+            end
+          end
+
           default:
             set_ready(1'b0);
         endcase
@@ -169,6 +220,12 @@ package bpc_tb_pkg;
     // Link monitor
     exchange_t link_expected [$];
     exchange_t link_captured [$];
+
+    // Valid and ready of every core cycle from the trace's first cycle on
+    bit link_trace_on;
+    int link_trace_first;
+    bit trace_valid [$];
+    bit trace_ready [$];
     bit link_check_on;
     bit link_capture_on;
     int link_count;
@@ -223,6 +280,12 @@ package bpc_tb_pkg;
               end
             end
           end
+        end
+        if (link_trace_on) begin
+          if (trace_valid.size() == 0)
+            link_trace_first = bus.core_cycle;
+          trace_valid.push_back(bus.link_out_valid === 1'b1);
+          trace_ready.push_back(bus.link_out_ready === 1'b1);
         end
         pending = link_check_on && bus.rst_core_n === 1'b1 && bus.link_out_valid === 1'b1
                   && bus.link_out_ready !== 1'b1;
@@ -328,11 +391,14 @@ package bpc_tb_pkg;
     endtask
 
     // Flits of a packet and its closing idle cycle, whose cycle number is returned
+    int request_end_core;
+
     task automatic ring_send(flit_queue_t flits, output int idle_cycle);
       foreach (flits[i])
         ring_drive(1'b1, flits[i]);
       ring_drive(1'b0, 32'($urandom));
       idle_cycle = bus.ring_cycle;
+      request_end_core = bus.core_cycle;
     endtask
 
     function automatic void expect_ring_quiet(string where);
@@ -470,6 +536,13 @@ package bpc_tb_pkg;
       checks++;
       if (value[1] && !value[0])
         fail($sformatf("RUN_STATUS %h shows draining without running", value));
+      if (link_trace_on) begin
+        status_read_t read;
+        read.request_end = request_end_core;
+        read.answered = bus.core_cycle;
+        read.value = value;
+        status_reads.push_back(read);
+      end
     endtask
 
     // Programs
@@ -706,6 +779,96 @@ package bpc_tb_pkg;
       write_register(REG_PASS_COUNT, 32'(passes));
     endtask
 
+    // Link trace of the run that starts next, replayed through the link buffer model at its end
+    bpc_link_model link_model;
+    status_read_t status_reads [$];
+    int start_request_core;
+    int run_start_cycle;
+    int start_latency;
+
+    function automatic void begin_link_trace();
+      trace_valid.delete();
+      trace_ready.delete();
+      status_reads.delete();
+      link_trace_on = 1;
+    endfunction
+
+    task automatic start_run();
+      begin_link_trace();
+      write_register(REG_RUN_CTRL, 32'h1);
+      start_request_core = request_end_core;
+    endtask
+
+    // A RUN_STATUS read samples the core between the end of its request and its answer
+    function automatic void judge_held_read(status_read_t read);
+      bit can_be_0;
+      bit can_be_1;
+      can_be_0 = 0;
+      can_be_1 = 0;
+      for (int c = read.request_end; c <= read.answered; c++)
+        if (link_model.held_in(c - run_start_cycle))
+          can_be_1 = 1;
+        else
+          can_be_0 = 1;
+      checks++;
+      if (read.value[2] ? !can_be_1 : !can_be_0)
+        fail($sformatf("RUN_STATUS %h read in core cycles %0d to %0d (start cycle %0d): link_held %0b, the link buffer model gives %0b there",
+                       read.value, read.request_end, read.answered, run_start_cycle, read.value[2], !read.value[2]));
+    endfunction
+
+    // Replay the traced run from its start cycle, and return link_held at its end. Unless the caller
+    // gives the start cycle, because the buffer still held words, it lies six cycles before the first
+    // word, and the buffer was empty.
+    function automatic bit settle_link(int steps, int start = -1, int start_words = 0);
+      bit ready [$];
+      int first_valid;
+      int offset;
+      link_trace_on = 0;
+      first_valid = -1;
+      foreach (trace_valid[i])
+        if (trace_valid[i] && first_valid < 0)
+          first_valid = i;
+      checks++;
+      if (start < 0 && first_valid < FIRST_WORD_CYCLES) begin
+        fail($sformatf("link trace of %0d cycles has no first word %0d cycles after its start", trace_valid.size(),
+                       FIRST_WORD_CYCLES));
+        return model.link_held;
+      end
+      if (start < 0) begin
+        offset = first_valid - FIRST_WORD_CYCLES;
+        start_latency = link_trace_first + offset - start_request_core;
+      end else begin
+        offset = start - link_trace_first;
+      end
+      checks++;
+      if (offset < 0 || offset >= trace_ready.size()) begin
+        fail($sformatf("start cycle %0d lies outside the link trace from cycle %0d", link_trace_first + offset,
+                       link_trace_first));
+        return model.link_held;
+      end
+      run_start_cycle = link_trace_first + offset;
+      for (int c = offset; c < trace_ready.size(); c++)
+        ready.push_back(trace_ready[c]);
+      link_model.replay(steps, start_words, model.link_held, ready);
+      checks++;
+      if (link_model.fault != "")
+        fail({"link buffer model: ", link_model.fault});
+
+      // Valid as the buffer gives it in every cycle from the start
+      for (int c = 0; c < link_model.valid.size(); c++) begin
+        checks++;
+        if (trace_valid[offset + c] != link_model.valid[c]) begin
+          fail($sformatf("link_out_valid %0b in core cycle %0d, %0d cycles after the start cycle, expected %0b with %0d words buffered",
+                         trace_valid[offset + c], run_start_cycle + c, c, link_model.valid[c], link_model.buffered[c]));
+          break;
+        end
+      end
+
+      foreach (status_reads[i])
+        judge_held_read(status_reads[i]);
+      return link_model.final_held;
+    endfunction
+
     function automatic void queue_words();
       foreach (model.words[i])
         link_expected.push_back(model.words[i]);
@@ -731,20 +894,22 @@ package bpc_tb_pkg;
     // A run of a known number of passes, checked word by word
     task automatic run_program(int last, int passes);
       bit [31:0] status;
+      bit held;
       int base;
       base = link_count;
       configure_run(last, passes);
       model.run(last, passes);
       queue_words();
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
       wait_run_end(status);
       wait_words(base + passes * (last + 1), 20000);
       repeat (20)
         @(posedge bus.clk_core);
       check($sformatf("words of a run of %0d passes of %0d steps", passes, last + 1), link_count - base,
             passes * (last + 1));
-      check("RUN_STATUS after the run", status, run_status_value(0, 0, 0, 16'(passes)));
-      model.run_finished(passes);
+      held = settle_link(passes * (last + 1));
+      check("RUN_STATUS after the run", status, run_status_value(0, 0, held, 0, 16'(passes)));
+      model.run_finished(passes, held);
       link_expected.delete();
     endtask
 
@@ -759,11 +924,12 @@ package bpc_tb_pkg;
       queue_words();
       open_base = link_count;
       open_last = last;
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
     endtask
 
     task automatic stop_open_run(output int passes);
       bit [31:0] status;
+      bit held;
       int pass_steps;
       int at_stop;
       pass_steps = open_last + 1;
@@ -778,11 +944,12 @@ package bpc_tb_pkg;
       check_true($sformatf("stopped run ends in a pass after %0d words (%0d passes of %0d)", at_stop, passes,
                            pass_steps),
                  passes >= 1 && passes * pass_steps <= ((at_stop + STEP_SLACK) / pass_steps + 1) * pass_steps);
-      check("RUN_STATUS after a stop", status, run_status_value(0, 0, 0, 16'(passes)));
+      held = settle_link(passes * pass_steps);
+      check("RUN_STATUS after a stop", status, run_status_value(0, 0, held, 0, 16'(passes)));
       link_expected.delete();
       model.restore_banks();
       model.run(open_last, passes);
-      model.run_finished(passes);
+      model.run_finished(passes, held);
       note($sformatf("run stopped after %0d passes", passes));
     endtask
 
@@ -823,19 +990,22 @@ package bpc_tb_pkg;
     // Run with the words captured instead of compared, for outcomes that may take either of two forms
     task automatic capture_run(int last, int passes);
       bit [31:0] status;
+      bit held;
       int base;
       base = link_count;
       link_captured.delete();
       link_capture_on = 1;
       configure_run(last, passes);
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
       wait_run_end(status);
       wait_words(base + passes * (last + 1), 20000);
       repeat (20)
         @(posedge bus.clk_core);
       link_capture_on = 0;
       check("words of a captured run", link_count - base, passes * (last + 1));
-      model.run_finished(passes);
+      held = settle_link(passes * (last + 1));
+      check("RUN_STATUS after a captured run", status, run_status_value(0, 0, held, 0, 16'(passes)));
+      model.run_finished(passes, held);
     endtask
 
     function automatic bit model_matches_capture(int last, int passes);
@@ -917,6 +1087,7 @@ package bpc_tb_pkg;
 
     // Random programs under link backpressure
     task automatic test_backpressure();
+      bit held;
       bit [31:0] first;
       bit [31:0] second;
       bit [31:0] status;
@@ -948,13 +1119,13 @@ package bpc_tb_pkg;
       configure_run(15, 2);
       model.run(15, 2);
       queue_words();
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
       repeat (600)
         @(posedge bus.clk_core);
       read_run_status(first);
       read_run_status(second);
-      check_true($sformatf("RUN_STATUS %h of a stalled run shows running, not draining, within %0d steps", first,
-                           STEP_SLACK), first[1:0] == 2'b01 && first[15:8] <= STEP_SLACK);
+      check_true($sformatf("RUN_STATUS %h of a stalled run shows running, held by the link, not draining, within %0d steps",
+                           first, STEP_SLACK), first[2:0] == 3'b101 && first[15:8] <= STEP_SLACK);
       check("RUN_STATUS of a stalled run holds", second, first);
       check("no word taken while ready is low", link_count - base, 0);
       ready_mode = READY_HIGH;
@@ -963,8 +1134,9 @@ package bpc_tb_pkg;
       repeat (20)
         @(posedge bus.clk_core);
       check("words of the stalled run", link_count - base, 32);
-      check("RUN_STATUS after the stalled run", status, run_status_value(0, 0, 0, 2));
-      model.run_finished(2);
+      held = settle_link(32);
+      check("RUN_STATUS after the stalled run", status, run_status_value(0, 0, held, 0, 2));
+      model.run_finished(2, held);
 
       note("stop while ready is random");
       plan_program(0, 12, PLAN_MIXED, 24, SHARE_UPPER);
@@ -981,6 +1153,7 @@ package bpc_tb_pkg;
     // Program reload after a stop
     task automatic test_reload();
       bit [31:0] status;
+      bit held;
       int passes;
       plan_program(0, 24, PLAN_MIXED, 32, SHARE_UPPER);
       load_plan(0, 24);
@@ -992,8 +1165,8 @@ package bpc_tb_pkg;
       repeat (300)
         @(posedge bus.clk_core);
       read_run_status(status);
-      check_true($sformatf("RUN_STATUS %h shows a run stalled in its first pass", status),
-                 status[0] && status[31:16] == 0);
+      check_true($sformatf("RUN_STATUS %h shows a run stalled in its first pass and held by the link", status),
+                 status[0] && status[2] && status[31:16] == 0);
       write_register(REG_RUN_CTRL, 32'h2);
       ready_mode = READY_HIGH;
       wait_run_end(status);
@@ -1001,11 +1174,12 @@ package bpc_tb_pkg;
       repeat (50)
         @(posedge bus.clk_core);
       check("words drained after a stop in the first pass", link_count - open_base, 24);
-      check("RUN_STATUS after a stop in the first pass", status, run_status_value(0, 0, 0, 1));
+      held = settle_link(24);
+      check("RUN_STATUS after a stop in the first pass", status, run_status_value(0, 0, held, 0, 1));
       link_expected.delete();
       model.restore_banks();
       model.run(23, 1);
-      model.run_finished(1);
+      model.run_finished(1, held);
 
       note("new program over the banks of the old one");
       plan_program(0, 16, PLAN_MIXED, 32, SHARE_UPPER);
@@ -1041,12 +1215,13 @@ package bpc_tb_pkg;
       write_register(REG_TILE_CTRL, 32'h1);
       write_register(REG_RUN_CTRL, 32'h1);
       read_run_status(status);
-      check_true($sformatf("RUN_STATUS %h still shows draining", status), status[1:0] == 2'b11);
+      check_true($sformatf("RUN_STATUS %h still shows draining, held by the link", status), status[2:0] == 3'b111);
     endtask
 
     // Run control: passes, last step, stop, start and RUN_STATUS
     task automatic test_run_control();
       bit [31:0] status;
+      bit held;
       bit [31:0] earlier;
       int base;
       int passes;
@@ -1091,14 +1266,15 @@ package bpc_tb_pkg;
       base = link_count;
       model.run(5, 2);
       queue_words();
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
       wait_run_end(status);
       wait_words(base + 12, 20000);
       repeat (20)
         @(posedge bus.clk_core);
       check("words of a run started right after a program write", link_count - base, 12);
-      check("RUN_STATUS after it", status, run_status_value(0, 0, 0, 2));
-      model.run_finished(2);
+      held = settle_link(12);
+      check("RUN_STATUS after it", status, run_status_value(0, 0, held, 0, 2));
+      model.run_finished(2, held);
 
       note("RUN_STATUS of a stalled run, and new PASS_COUNT and LAST_STEP taken at the pass boundary");
       plan_program(0, 16, PLAN_MIXED, 24, SHARE_UPPER);
@@ -1110,12 +1286,12 @@ package bpc_tb_pkg;
       last_steps.push_back(5);
       model.run_passes(last_steps);
       queue_words();
-      write_register(REG_RUN_CTRL, 32'h1);
+      start_run();
       repeat (200)
         @(posedge bus.clk_core);
       read_run_status(status);
-      check_true($sformatf("RUN_STATUS %h of a stalled first pass", status),
-                 status[1:0] == 2'b01 && status[15:8] <= STEP_SLACK && status[31:16] == 0);
+      check_true($sformatf("RUN_STATUS %h of a stalled first pass, held by the link", status),
+                 status[2:0] == 3'b101 && status[15:8] <= STEP_SLACK && status[31:16] == 0);
       write_register(REG_LAST_STEP, 32'd5);
       write_register(REG_PASS_COUNT, 32'd2);
 
@@ -1143,8 +1319,9 @@ package bpc_tb_pkg;
       repeat (20)
         @(posedge bus.clk_core);
       check("words of passes of 16 and 6 steps", link_count - base, 22);
-      check("RUN_STATUS after them", status, run_status_value(0, 0, 0, 2));
-      model.run_finished(2);
+      held = settle_link(22);
+      check("RUN_STATUS after them", status, run_status_value(0, 0, held, 0, 2));
+      model.run_finished(2, held);
       run_program(15, 1);
     endtask
 
@@ -2042,9 +2219,307 @@ package bpc_tb_pkg;
         sweep_program_transfer(kind, latency);
     endtask
 
+    // Run of `last` + 1 steps a pass whose link_held the interface gives as `expected`
+    task automatic held_run(string name, bit expected, int last = 15, int passes = 2);
+      bit [31:0] value;
+      run_program(last, passes);
+      read_register(REG_RUN_STATUS, value);
+      check($sformatf("link_held after a run with %s", name), value[2], expected);
+      note($sformatf("%s: link_held %0b, %0d steps held", name, value[2], link_model.holds));
+    endtask
+
+    // RUN_STATUS read in a known core cycle, `read_latency` cycles after the end of its request. A
+    // one-cycle gap in ready can be placed `gap_ahead` cycles before that cycle.
+    int read_latency;
+
+    task automatic timed_status_read(int gap_ahead, output bit [31:0] value, output int sample);
+      reply_t reply;
+      response_t expected;
+      int idle_cycle;
+      expected = '0;
+      expected.answered = 1;
+      expected.status = STATUS_OK;
+      expected.index = REG_RUN_STATUS;
+      expect_ring_quiet("before a timed read");
+      ring_send(flits_of(register_header(OPCODE_READ, REG_RUN_STATUS)), idle_cycle);
+      sample = request_end_core + read_latency;
+      if (gap_ahead > 0)
+        set_gap(-1, 1, 0, sample - gap_ahead);
+      ring_reply(idle_cycle, reply);
+      expected.data = reply.data;
+      check_reply("timed read of RUN_STATUS", reply, expected, RING_RESPONSE_CYCLES);
+      value = reply.data;
+    endtask
+
+    // Judge a timed read once the run is replayed. Its next step field, the step issued in the cycle
+    // or the one to issue next, confirms the sample cycle.
+    function automatic void judge_timed_read(string name, bit [31:0] value, int sample, bit expected, int pass_steps);
+      int c;
+      c = sample - run_start_cycle;
+      check($sformatf("%s: next step in RUN_STATUS %h read in cycle %0d of the run", name, value, c), value[15:8],
+            link_model.steps_issued[c - 1] % pass_steps);
+      check($sformatf("%s: link_held in cycle %0d of the run", name, c), value[2], expected);
+      check($sformatf("%s: link_held of the link buffer model", name), link_model.held[c], expected);
+    endfunction
+
+    // Latency of a RUN_STATUS read in a run with the link ready. Step 0 is issued in the cycle after
+    // the start cycle, which the first word gives, and with no step held the next step field shows
+    // step n in cycle n + 1 of the run.
+    task automatic measure_read_latency(int base);
+      bit [31:0] value;
+      int start;
+      int estimate;
+      int sample;
+      wait_words(base + 1, 2000);
+      start = -1;
+      for (int i = 0; i < trace_valid.size() && start < 0; i++)
+        if (trace_valid[i])
+          start = link_trace_first + i - FIRST_WORD_CYCLES;
+      read_run_status(value);
+      estimate = status_reads[$].request_end + start_latency;
+      sample = start + 1 + int'(value[15:8]);
+      while (sample + 32 < estimate)
+        sample += 64;
+      read_latency = sample - status_reads[$].request_end;
+      check_true($sformatf("RUN_STATUS %h read with no step held shows running and not link_held", value),
+                 value[2:0] == 3'b001);
+      note($sformatf("RUN_STATUS read %0d cycles after its request: next step %0d, %0d cycles after the start",
+                     read_latency, value[15:8], sample - start));
+    endtask
+
+    // RUN_STATUS from the first ring cycle after a reset ends, repeated until the node carries it out
+    task automatic status_after_reset(int kind, output bit [31:0] value);
+      reply_t reply;
+      response_t expected;
+      int tries;
+      bit done;
+      if (kind == RESET_RING)
+        ring_idle(2);
+      tries = 0;
+      done = 0;
+      while (!done && tries < 8) begin
+        ring_request(flits_of(register_header(OPCODE_READ, REG_RUN_STATUS)), reply);
+        tries++;
+        if (kind == RESET_CORE && reply.answered && reply.header[11:8] == STATUS_CORE_RESET)
+          continue;
+        if (kind == RESET_RING && !reply.answered)
+          continue;
+        model.core_out_of_reset = 1;
+        expected = model.register_access(OPCODE_READ, REG_RUN_STATUS, 0, 0);
+        if (kind == RESET_RING && model.running) begin
+          expected.data = reply.data;
+          check_true($sformatf("RUN_STATUS %h after a ring reset in mid-run shows the run", reply.data),
+                     reply.data[0] === 1'b1);
+        end
+        check_reply($sformatf("read RUN_STATUS %0d after the %s reset", tries, reset_name(kind)), reply, expected,
+                    RING_RESPONSE_CYCLES);
+        value = reply.data;
+        done = 1;
+      end
+      check_true($sformatf("RUN_STATUS answered within %0d reads after the %s reset", tries, reset_name(kind)), done);
+      note($sformatf("RUN_STATUS %h in read %0d after the %s reset", value, tries, reset_name(kind)));
+    endtask
+
+    // RUN_STATUS.link_held: which gaps in ready hold a step, when the bit is read, and what clears it
+    task automatic test_link_held();
+      bit [31:0] status;
+      bit [31:0] value;
+      bit [31:0] timed [3];
+      int sample [3];
+      bit held;
+      int base;
+      int passes;
+      int left;
+      plan_program(0, 64, PLAN_MIXED, 24, SHARE_UPPER);
+      load_plan(0, 64);
+      power_up();
+
+      note("gaps that the buffer absorbs");
+      ready_mode = READY_HIGH;
+      held_run("the link always ready", 0);
+      set_gap(0, 0, 1);
+      held_run("ready low until the first word, raised in its first cycle", 0);
+      set_gap(30, 40);
+      held_run("a gap of 40 cycles from the cycle in which the last word enters the buffer", 0);
+
+      note("gaps that hold a step");
+      set_gap(0, 1, 1);
+      held_run("ready low through the first cycle of the first word", 1);
+      set_gap(12, 1);
+      held_run("one cycle of valid without ready in mid-stream", 1);
+      check("that cycle holds the step two cycles later", link_model.first_hold + 1,
+            gap_first_cycle - run_start_cycle + 2);
+      set_gap(12, 5);
+      held_run("five such cycles in mid-stream", 1);
+      check("steps held by a gap of five cycles", link_model.holds, 5);
+
+      // The gap starts in the cycle of drain step 3 and holds drain step 5
+      note("gap from one cycle before the last word enters, read while the drain waits");
+      base = link_count;
+      configure_run(15, 2);
+      model.run(15, 2);
+      queue_words();
+      set_gap(29, 100000);
+      start_run();
+      wait (gap_begun);
+      wait_core_cycles(20);
+      read_run_status(status);
+      check("RUN_STATUS while drain step 5 is held", status[2:0], 3'b111);
+      ready_mode = READY_HIGH;
+      wait_run_end(status);
+      wait_words(base + 32, 20000);
+      wait_core_cycles(20);
+      held = settle_link(32);
+      check("RUN_STATUS after a run whose fifth drain step was held", status, run_status_value(0, 0, 1, 0, 2));
+      check("the first step held is the fifth drain step", link_model.steps_issued[link_model.first_hold], 32 + 4);
+      model.run_finished(2, held);
+      link_expected.delete();
+
+      note("a stop leaves the bit, a new start clears it");
+      set_gap(5, 1);
+      start_open_run(15, 64);
+      wait_core_cycles(150);
+      stop_open_run(passes);
+      read_register(REG_RUN_STATUS, value);
+      check("link_held after a stop", value[2], 1);
+
+      // Reads in known cycles of runs with the link ready: before any hold, in the cycle that holds a
+      // step, and in the first cycle in which the held step is missing
+      note("RUN_STATUS read in known cycles of a run");
+      ready_mode = READY_HIGH;
+      base = link_count;
+      configure_run(63, 8);
+      model.run(63, 8);
+      queue_words();
+      start_run();
+      measure_read_latency(base);
+      timed_status_read(0, timed[0], sample[0]);
+      timed_status_read(1, timed[1], sample[1]);
+      wait_run_end(status);
+      wait_words(base + 512, 20000);
+      wait_core_cycles(20);
+      held = settle_link(512);
+      judge_timed_read("read after the start, no step held", timed[0], sample[0], 0, 64);
+      judge_timed_read("read in the cycle that holds a step", timed[1], sample[1], 0, 64);
+      check("RUN_STATUS after it", status, run_status_value(0, 0, 1, 0, 8));
+      model.run_finished(8, held);
+      link_expected.delete();
+      note($sformatf("timed reads in cycles %0d and %0d of the run", sample[0] - run_start_cycle,
+                     sample[1] - run_start_cycle));
+
+      base = link_count;
+      write_register(REG_PASS_COUNT, 32'd4);
+      model.run(63, 4);
+      queue_words();
+      ready_mode = READY_HIGH;
+      start_run();
+      measure_read_latency(base);
+      timed_status_read(2, timed[2], sample[2]);
+      wait_run_end(status);
+      wait_words(base + 256, 20000);
+      wait_core_cycles(20);
+      held = settle_link(256);
+      judge_timed_read("read in the first cycle without the held step", timed[2], sample[2], 1, 64);
+      check("RUN_STATUS after it", status, run_status_value(0, 0, 1, 0, 4));
+      model.run_finished(4, held);
+      link_expected.delete();
+      note($sformatf("timed read in cycle %0d of the run, first step held in cycle %0d", sample[2] - run_start_cycle,
+                     link_model.first_hold));
+
+      // Ready stays low from the cycle in which the last word enters, so the run ends with words
+      // in the buffer, and the next run starts behind them
+      note("start while the buffer holds words of the last run");
+      base = link_count;
+      configure_run(15, 2);
+      model.run(15, 2);
+      queue_words();
+      set_gap(30, 100000);
+      start_run();
+      wait_run_end(status);
+      wait_core_cycles(20);
+      held = settle_link(32);
+      left = 32 - (link_count - base);
+      check("RUN_STATUS after a run that left words in the buffer", status, run_status_value(0, 0, 0, 0, 2));
+      check("words left in the buffer", left, link_model.buffered[link_model.buffered.size() - 1]);
+      model.run_finished(2, held);
+      base = link_count;
+      write_register(REG_PASS_COUNT, 32'd1);
+      model.run(15, 1);
+      queue_words();
+      start_run();
+      wait_core_cycles(60);
+      read_run_status(status);
+      check("RUN_STATUS of the run behind the old words", status[2:0], 3'b101);
+      ready_mode = READY_HIGH;
+      wait_run_end(status);
+      wait_words(base + left + 16, 20000);
+      wait_core_cycles(20);
+      held = settle_link(16, start_request_core + start_latency, left);
+      check("RUN_STATUS after the run behind the old words", status, run_status_value(0, 0, 1, 0, 1));
+      model.run_finished(1, held);
+      link_expected.delete();
+      note($sformatf("%0d words of the last run in the buffer at the start, first step held in cycle %0d", left,
+                     link_model.first_hold));
+      held_run("the link always ready after it", 0);
+
+      note("core reset in mid-run");
+      ready_mode = READY_LOW;
+      start_open_run(15, 8);
+      wait_core_cycles(200);
+      read_run_status(status);
+      check("RUN_STATUS of a run stalled by the link", status[2:0], 3'b101);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      link_expected.delete();
+      ready_mode = READY_HIGH;
+      status_after_reset(RESET_CORE, value);
+      check("link_held after a core reset in mid-run", value[2], 0);
+      wait_core_up();
+      power_up();
+
+      note("core reset while idle");
+      set_gap(12, 1);
+      held_run("one cycle of valid without ready in mid-stream", 1);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      reset_pulse(RESET_CORE, RESET_NS);
+      status_after_reset(RESET_CORE, value);
+      check("link_held after a core reset while idle", value[2], 0);
+      wait_core_up();
+      power_up();
+
+      note("ring reset while idle");
+      set_gap(12, 1);
+      held_run("one cycle of valid without ready in mid-stream", 1);
+      @(posedge bus.clk_ring);
+      #1.3;
+      model.ring_reset();
+      reset_pulse(RESET_RING, RESET_NS);
+      status_after_reset(RESET_RING, value);
+      check("link_held after a ring reset while idle", value[2], 1);
+
+      note("ring reset in mid-run");
+      held_run("the link always ready", 0);
+      ready_mode = READY_LOW;
+      start_open_run(15, 64);
+      wait_core_cycles(200);
+      @(posedge bus.clk_ring);
+      #1.3;
+      model.ring_reset();
+      reset_pulse(RESET_RING, RESET_NS);
+      status_after_reset(RESET_RING, value);
+      check("link_held after a ring reset in mid-run", value[2], 1);
+      ready_mode = READY_HIGH;
+      stop_open_run(passes);
+      read_register(REG_RUN_STATUS, value);
+      check("link_held after that run", value[2], 1);
+    endtask
+
     function new(virtual bpc_tb_if bus);
       this.bus = bus;
       model = new();
+      link_model = new();
       test_name = "";
       checks = 0;
       errors = 0;
@@ -2058,6 +2533,19 @@ package bpc_tb_pkg;
       ready_taken = 0;
       link_check_on = 0;
       link_capture_on = 0;
+      link_trace_on = 0;
+      link_trace_first = 0;
+      request_end_core = 0;
+      start_request_core = 0;
+      run_start_cycle = 0;
+      start_latency = -1;
+      read_latency = 0;
+      ready_grant = 0;
+      gap_word = -1;
+      gap_cycle = -1;
+      gap_length = 0;
+      gap_early = 0;
+      gap_begun = 0;
       link_count = 0;
       link_first_cycle = -1;
       link_last_cycle = -1;
@@ -2088,6 +2576,7 @@ package bpc_tb_pkg;
         "collisions": test_collisions();
         "ring": test_ring();
         "run_control": test_run_control();
+        "link_held": test_link_held();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
