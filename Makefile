@@ -342,7 +342,8 @@ cluster-scan-shift: $(SIM_CELLS)
 
 # Every level from a clean checkout to GDS, then sign-off with the release bars and the own
 # checks. Thread counts are pinned so that the layouts repeat. The tile's sign-off runs beside
-# the cluster's layout, which needs only the tile's views. The cluster's sign-off waits for it,
+# the cluster's layout, which needs only the tile's views and ends within a quarter of an hour,
+# so the tile takes ten cores. The cluster's sign-off waits for it,
 # because its power and levels checks read the tile's finished run.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG_DIR := build/release
@@ -353,7 +354,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@status=0; \
 	echo "bpc_tile: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile.log"; \
-	signoff run signoff/bpc_tile.toml --release $(SIGNOFF_OPTIONS) -j 5 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/bpc_tile.toml --release $(SIGNOFF_OPTIONS) -j 10 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) LEVEL=bpc_cluster NUM_THREADS=$(SIGNOFF_THREADS) final views picture || status=1; \
 	wait $$tile || status=1; \
 	if [ $$status -eq 0 ]; then \
