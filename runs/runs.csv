@@ -20,3 +20,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-24,bpc_cluster,final,39.2,0.0,10.0,0,0,1316.1,11222,03ce258
 2026-12-24,bpc_tile,final,131.9,0.0,18.7,0,0,2817.0,21198,02680f3
 2026-12-24,bpc_cluster,final,106.0,0.0,8.1,0,0,1366.0,10922,02680f3
+2026-12-24,bpc_cluster,change,105.9,0.0,8.1,0,0,1366.9,10930,c04d211

@@ -2,20 +2,20 @@ name,figure,value
 bpc_cluster,bench_evals_per_cycle,64
 bpc_cluster,bench_workload_end_ns,28167.5
 bpc_cluster,bench_workload_start_ns,27912.5
-bpc_cluster,cell_area_um2,1365.97
+bpc_cluster,cell_area_um2,1366.95
 bpc_cluster,core_area_um2,196061
 bpc_cluster,die_area_um2,200000
 bpc_cluster,excepted_endpoints,38512
 bpc_cluster,exceptions,18
-bpc_cluster,hold_slack_ns,0.004002
+bpc_cluster,hold_slack_ns,0.003682
 bpc_cluster,max_delays_ns,1
 bpc_cluster,multicycles,3
 bpc_cluster,period_ns,1
-bpc_cluster,power_mw,231.231
-bpc_cluster,setup_slack_ns,0.112618
-bpc_cluster,synth_cells,4193
-bpc_cluster,timed_endpoints,45088
-bpc_cluster,wire_length_um,889745
+bpc_cluster,power_mw,159.57
+bpc_cluster,setup_slack_ns,0.112526
+bpc_cluster,synth_cells,4202
+bpc_cluster,timed_endpoints,45094
+bpc_cluster,wire_length_um,890740
 bpc_tile,bench_evals_per_cycle,64
 bpc_tile,bench_workload_end_ns,28167.5
 bpc_tile,bench_workload_start_ns,27912.5
