@@ -11,6 +11,11 @@ register ring and scan controller. Its ports and registers are specified in
 *Boolean processor cluster interface*, and its pipeline, clocking and
 floorplan in *Boolean processor cluster plan*.
 
+These notes describe release 1.1. It is release 1.0's routed layout with one
+functional change, bit 2 of ``RUN_STATUS`` (``link_held``), put in by adding
+10 cells and removing 2, so its outline, pins and bump map are those of 1.0,
+and the tile is unchanged.
+
 Every measured figure below names the run that produced it by its commit, and
 the runs are listed under *Sources of the figures*. When a later run changes a
 figure, search this page for the old commit to find every figure of that run.
@@ -167,8 +172,10 @@ always ready) is given below at the typical corner. The current is the power
 divided by 0.7 V, and the current per bump is that divided by the rail's bump
 count, so it is a mean over the rail's bumps. VDD_EV carries the eight tiles,
 each at the power of the tile's own sign-off. VDD_AON carries the rest of the
-cluster's power, which includes 4 mW for each SRAM (96 mW in all), so it is an
-estimate, and so are the VSS figures.
+cluster's power. Each SRAM counts the power that its Liberty view gives at the
+workload (3.00 to 3.10 mW) plus 1.0 mW, which makes about the 4 mW that the
+specification gives for an SRAM. The SRAMs' power is not measured, so the
+VDD_AON and VSS figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +201,20 @@ estimate, and so are the VSS figures.
      - 8.3 mA
      - c053685, sign-off ``power`` of ``bpc_cluster``
 
+Release 1.0 took the specification's 4 mW as an addition to the power of the
+SRAM's Liberty view rather than as its whole power, so each SRAM counted about
+7 mW and the 24 counted about 72 mW more than the specification gives. The
+173.0 mW on VDD_AON and 231.6 mW for the cluster given for 1.0 were therefore
+pessimistic by about 72 mW, and so were its drops on VDD_AON and VSS at the
+workload and at 1.25 times it.
+
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
 points on the M9 straps under each bump pad and assumes the nominal voltage at
 the bumps. The tile's drop adds to the cluster's on VDD_EV and VSS, and the sum
 adds the worst point of each level, so it bounds the drop from above. The drop
 in the package and the chip's bumps is yours. The cluster's VDD_AON and VSS
-figures rest on the 4 mW per SRAM, so they are estimates.
+figures rest on the SRAMs' estimated power, so they are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +337,12 @@ The cluster never waits for ``link_out_ready`` before it raises
 ``link_out_valid``, so the link block may wait for valid before it raises
 ready.
 
+When the link block is slow to take words, the cluster holds its steps until
+they drain. Software can read ``RUN_STATUS`` (0x13) after a run to learn
+whether that happened. Bit 2 (``link_held``) is 1 when the link held at least
+one step of the last run or its drain, and the next start clears it (see the
+interface, section *Run control*).
+
 Requests address a ring node by hop count, so the copies need no identity
 strap, and the host addresses a copy by its position on the ring. Each node
 forwards a flit one ring cycle after it arrives.
@@ -342,7 +362,7 @@ flip-flop on a chain inverts the bit, and so does every inverter that repair
 put on the chain. The buffers, the lockup latches and the clamps do not. A
 chain with an odd count returns the complement of the bit shifted in. The scan
 shift simulation flushes every chain with zeros and reads the level at which
-each output rests, which gives the two inverting chains below, and it counts
+each output rests, which gives the three inverting chains below, and it counts
 each chain's length.
 
 .. list-table::
@@ -358,7 +378,7 @@ each chain's length.
      - 82
      - 1,318
      - no
-   * - 1, 3, 5, 7, 9, 11, 13, 15
+   * - 1, 3, 5, 9, 11, 13, 15
      - 1
      - 82
      - 1,318
@@ -368,8 +388,13 @@ each chain's length.
      - 83
      - 1,319
      - yes
+   * - 7
+     - 1
+     - 83
+     - 1,319
+     - yes
 
-Source: c053685, scan shift of the release build.
+Source: c04d211, scan shift of the release build.
 
 Run the scan test under the conditions below.
 
@@ -592,9 +617,10 @@ The figures below are estimates or have not been measured.
        derated by 10% in its delays and in its setup and hold times
    * - power of VDD_AON, the cluster's total power, and the current per bump
        of VDD_AON and VSS
-     - estimate, because each SRAM counts 4 mW
+     - estimate, because each SRAM counts its Liberty power plus 1.0 mW,
+       about the 4 mW of the specification, and is not measured
    * - static drop of VDD_AON and VSS in the cluster grid
-     - estimate, because each SRAM counts 4 mW
+     - estimate, because it rests on the SRAMs' estimated power
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
        reconvergence credit on the pessimistic side (see *Hand-off views*)

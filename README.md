@@ -8,7 +8,7 @@ The top level (`bpc_cluster`, on VDD_AON) holds the 24 instruction SRAMs, the
 step sequencer, the net exchange, the link interface, the register-ring node
 and the clamps on every tile output.
 
-![Routed cluster, commit c053685](doc/images/bpc_cluster_small.png)
+![Routed cluster, release 1.1](doc/images/bpc_cluster_small.png)
 
 The documents are in `doc/`: the interface (ports, registers, ring protocol,
 run control, resets, power sequence), the plan (pipeline, clocking, floorplan,
@@ -17,20 +17,62 @@ recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is stated at commit `c053685`. `make signoff` ran as one command
-in a clean clone of that commit, beside the project so that `signoff lock`
-compares and passes, with an empty build folder, and ended with exit code 0
-(`runs/2026-12-24-release-c053685.rst`). Both levels ended SIGNOFF PASS with
-the release bars: the tile (`bpc_tile`) with 28 checks
-(`runs/signoff-bpc_tile.txt`), and the cluster (`bpc_cluster`) with 31,
-`lock`, `levels`, `goals` and `record` among them
-(`runs/signoff-bpc_cluster.txt`). Every own check passed (`runs/checks.txt`),
-and `make handoff`, `make check-handoff` and `make check-handoff-faults`
-passed on the same build (`runs/handoff.txt`). The RTL is frozen at commit
-`ad305c9` (see the plan, section *RTL freeze*). Every figure below comes from
-that run and its hand-off unless it names another commit.
+Release 1.1 is release 1.0's routed cluster with one late functional change,
+`RUN_STATUS[2]` (`link_held`), put in by a scripted ECO, and with the
+corrections listed below. Its release run, `make signoff` as one command in
+a clean clone of commit `efd1979` with an empty build folder, is under way
+and is not yet recorded. What has been run on its layout so far, which the
+flow rebuilds byte for byte from committed files (the ECO's final DEF of the
+project's build equals that of a clean clone at `c04d211`):
 
-Closed:
+- A `make signoff` at `c04d211` built both layouts and passed every own check
+  (9 of 9, `make change-paths` among them), but its sign-off stopped at once,
+  since the sign-off command refuses `--record` beside the release bars.
+- The tile's sign-off on that build: SIGNOFF PASS, 28 checks (`c04d211`).
+- The cluster's `frozen` (7 of 7) and `equiv` (6 of 6) checks, and its
+  `size`, `placement`, `slack` (54 of 54), `exceptions`, `constrained`,
+  `routing` and `power` checks, in partial runs of their own on the same
+  layout, all passed; `runs/signoff.csv` holds their figures, the power with
+  the tile's sign-off in place.
+
+Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
+
+### What changed from 1.0
+
+- `RUN_STATUS[2]` (`link_held`) tells software whether the link held the
+  cluster in the current or last run (the interface, sections *Link port* and
+  *Run control*). It is the only RTL change since the freeze at `ad305c9`: a register in
+  the sequencer and one more term in the `RUN_STATUS` read. The testbench
+  models it and checks it in the new run `+test=link_held`.
+- The change went into release 1.0's routed layout by the flow's `change`
+  stage (`flow/bpc_cluster/change.tcl`): 10 cells added, 2 removed, none moved
+  or resized, and every other cell, the pins, the outline and the clock tree
+  kept, which sign-off's `frozen` check confirms against the 1.0 layout; its
+  `equiv` check proves the result against the synthesis of the new RTL
+  (`runs/2026-12-24-bpc_cluster-link-held-eco.rst`). Setup is +112.5 ps
+  (1.0: +112.6 ps) and hold +3.7 ps (1.0: +4.0 ps).
+- The locked limits now count each instruction SRAM at the power of its
+  Liberty view plus 1.0 mW, about the 4 mW of the specification. Until 1.0,
+  4.0 mW were added to the Liberty power, so each SRAM counted about 7 mW, and
+  1.0's 231.6 mW for the cluster and 173.0 mW on VDD_AON overstated the
+  specification's count by about 72 mW, as did the drops on VDD_AON and VSS.
+  The cluster's power at the workload is now 159.6 mW.
+- A shift-mode view of the cluster is handed off, with its difference from
+  the layout's timing beside each port (the integration notes, section
+  *Shift view*).
+- The testbench guide, which had grown to 17.6 MB by a faulty edit, is
+  restored, and CI fails on any tracked text file over 1 MB.
+
+### How each release is rebuilt
+
+`make LEVEL=bpc_cluster final` builds release 1.1. It first rebuilds release
+1.0 in `build/bpc_cluster_1.0/` by the same flow from today's RTL with the
+change taken out again (`flow/bpc_cluster/release-1.0.patch`), then runs the
+`change` stage on 1.0's final database. `make cluster-1.0` builds release 1.0
+alone; its synthesis, placement and final DEF equal those of the 1.0 release
+run byte for byte. `make signoff` does both from a clean checkout.
+
+### Closed
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
@@ -39,52 +81,60 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and streamed to GDS,
   with scan chains (two in the tile, sixteen in the cluster), clock gates at
   both levels, and the power intent in `upf/bpc_cluster.upf`.
-- Sign-off with the release bars in one `make signoff` at `c053685`: both
-  levels SIGNOFF PASS against the locked limits (the outline of each level as
-  a goal on die area, and the cluster's ceiling of 22,000 cells), and every
-  own check passed.
-- The tile's Liberty views carry the tile's extracted wires. Before
-  `02680f3` they were written without wires, which read hold at tile inputs
-  up to about 60 ps more optimistically than the netlist and the tile's
-  clock insertion 25 ps short; the cluster's tree is now balanced to the
-  tile's real latency (`runs/2026-12-24-bpc_tile-views-on-wires.rst`).
+- The tile's Liberty views carry the tile's extracted wires
+  (`runs/2026-12-24-bpc_tile-views-on-wires.rst`), and each corner's view is
+  written in a session of its own.
 - The isolation clamps are kept whole: each tile's ten clamps sit beside its
   output pins, no cell stands between a tile output and its clamp, and the
   release net is the isolation signal that the power intent names
   (`runs/2026-12-24-bpc_cluster-isolation-and-views.rst`).
 - `make handoff` gathers the views and reports of both levels for chip
-  integration (`runs/handoff.txt`, from the build of the release run).
+  integration, the cluster's shift view among them (`runs/handoff.txt`).
   `make check-handoff` passes on them: the cluster's views in a wrapper at
   both corners in `func` and `ev_off`, and the power intent against the
-  netlist. `make check-handoff-faults` sees each of these checks fail on 11 bad
-  inputs.
+  netlist. `make check-handoff-faults` sees each of these checks fail on
+  13 bad inputs (on a copy of the 1.0 build).
+- The hold reading of `make hold-paths` is reconciled with sign-off's at the
+  worst end (`runs/2026-12-23-bpc_cluster-hold-reading.rst`, section
+  *Against sign-off at release 1.0*).
 
-Open:
+### Open
 
-- The cluster's Liberty view has one clock-to-output table for early and late
-  paths. A view of the shift mode read the ring outputs 15 to 29 ps
-  optimistic, so no shift view is handed off, and the shift mode is timed on
-  the layout only.
+- `bpc_clock_mux` is a plain assignment, so the cell at the root of each clock
+  tree is synthesis's choice (an SLVT OA222x2 in the core and ring trees).
+  The ECO keeps 1.0's cells; the wrapper should instantiate a chosen cell at
+  the next full implementation.
+- The shift view's clock-to-output arcs carry no derate, like the functional
+  views', so an integrator's timer must derate them (the integration notes,
+  section *Shift view*). `make check-handoff` sets the derate of the views to
+  1.0, which hides this in the functional mode.
 - The routing stage still pads tile inputs to 75 ps of hold slack, a
   margin chosen while the tile's views lacked their wires. With true views it
   is more than the few ps that flat timing needs, and costs some of the
-  cluster's hold buffers; it was left, so that the released layout is the one
-  recorded.
-- The cluster's worst sign-off hold slack is thin: +4.0 ps (flat timing at the
-  fast corner +8.1 ps).
-- Three mutants survive the cluster's mutant check, each with the run that
+  cluster's hold buffers; it stays, since release 1.1 keeps 1.0's layout.
+- The cluster's worst sign-off hold slack is thin: +3.7 ps at
+  `ring_in_data[1]` in shift at the fast corner (1.0: +4.0 ps). The 0.3 ps
+  lost there come from the router's reshaping of nets beside the ECO's wires,
+  which added 0.04 to 0.07 fF to the ring tree's nets.
+- Two mutants survive the cluster's mutant check, each with the run that
   settles it in `tb/README.rst`: the reset value of the pass limit reaches no
-  output (`make mutant-proofs`), the inverted start is caught by the tile step
-  check (`make step-check`), which the mutant check cannot build, and the
-  released scan-output clamp is caught on the netlists by the off-state
-  simulation (sign-off fault `clamp_scan3_released`).
+  output (`make mutant-proofs`), and the released scan-output clamp is caught
+  on the netlists by the off-state simulation (sign-off fault
+  `clamp_scan3_released`). A hand-built mutant of the new logic, the start's
+  clear winning over a hold, survives as equivalent, since a start never
+  meets a hold; that was proved once on a scratch copy, outside the project's
+  checks.
 - The SRAMs are black boxes in the cluster's GDS and DRC. Their timing rests on
   the kit's typical-only view with a 10% derate on delays and checks, and their
-  power on 4 mW each, so every figure that reaches an SRAM is an estimate.
-- CI took 23 minutes at commit `cef6e0a` and 34 at `031eabd`, against its
-  aim of 20 (see *Running*).
+  power on their Liberty view plus 1.0 mW each, so every figure that reaches
+  an SRAM is an estimate.
+- CI took 23 minutes at commit `cef6e0a`, against its aim of 20 (see
+  *Running*); the new run adds a few seconds to each bench and mutant run.
 
 ## Targets and results
+
+The table still gives release 1.0's figures, until the release run of 1.1 is
+recorded; the figures of 1.1 measured so far are in the list above.
 
 The sign-off figures come from the release run of `make signoff` at commit
 `c053685` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
@@ -129,7 +179,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks the locked files with `signoff lock` and copies the kit. It
+It first checks the locked files with `signoff lock`, fails on any tracked
+text file over 1 MB and copies the kit. It
 then runs eight groups side by side, each sign-off run with its own output
 folder under `build/ci/signoff/`. Each level gets three sign-off runs: one for
 its lock, design and bench checks, one for coverage and one for mutants. The
@@ -152,7 +203,10 @@ tile first since the cluster uses its views):
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the stage's database in `build/<level>/`, each stage restarting from the one before and redone only when its inputs' content changes |
 | `make views` | views in `build/<level>/views/`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC |
 | `make eco` | the scripted timing ECO on the routed database |
-| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain, tile step check, mutant proofs |
+| `make LEVEL=bpc_cluster final` | release 1.1 of the cluster: release 1.0 rebuilt in `build/bpc_cluster_1.0/`, then the `change` stage, which puts the `link_held` change into its routed database |
+| `make cluster-1.0` | release 1.0 of the cluster alone, in `build/bpc_cluster_1.0/` |
+| `make change-paths` | the new flop's paths at the slow and fast corners in the functional and shift modes, failing on any miss |
+| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain, tile step check, mutant proofs, the new flop's paths |
 | `make hold-paths` | the twenty worst hold ends of the cluster in each mode at the fast corner, sorted by the model they rest on |
 | `make signoff` | every level from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level, the own checks and the hold reading; logs in `build/release/` |
 | `make handoff` | the hand-off of both levels in `build/handoff/` from the built layouts and their sign-off runs: views, the SDC of each mode, the UPF, timing of each mode at the slow and fast corners, static drop, off-state log, and a manifest |
@@ -163,7 +217,8 @@ folder outside the checkout, since a full build is several gigabytes.
 
 ## Tools
 
-The flow needs the installed `signoff` command, which is the project's
+The flow needs `patch`, which takes the link_held change out of the RTL for
+the rebuild of release 1.0, and the installed `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also says which tool runs each step. Everything that
 names those tools lives in `tools/`. The flow scripts in `flow/` and the
