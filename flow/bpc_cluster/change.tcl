@@ -205,9 +205,45 @@ for {set round 0} {[llength $waiting] && $round < 20} {incr round} {
   set waiting $next
 }
 detailed_placement
+
+# Buffer and size the new nets alone, since a cone that joins far-apart logic leaves long
+# wires behind its new gates; every other cell and net is held
+set held_cells {}
+set held_nets {}
+set new_names {}
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]]} { lappend held_cells [$inst getName] }
+}
+set open_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$iterm isOutputSignal]} {
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} { lappend held_nets [$net getName] }
+}
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+estimate_parasitics -placement
+set before_repair [llength [$block getInsts]]
+repair_design
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]] && [lsearch -exact $held [$inst getName]] < 0} {
+    lappend new_cells $inst
+    log_change "added buffer [$inst getName] ([[$inst getMaster] getName]) by the repair of the new nets"
+  }
+}
+detailed_placement
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  log_change "placed [$inst getName] at [format {%.3f %.3f} [um $x] [um $y]]"
+  log_change "placed [$inst getName] at [format {%.3f %.3f} [um $x] [um $y]] as [[$inst getMaster] getName]"
 }
 check_placement -verbose
 
