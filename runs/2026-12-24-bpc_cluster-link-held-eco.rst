@@ -66,6 +66,13 @@ reads the new length from the stage's chain list and shifts 6,144 bits
 through all 16 chains. The full list of added cells and their places is in
 ``build/bpc_cluster/reports/change.txt``.
 
+The release run at ``efd1979`` failed sign-off's slew limit on the net from
+``eco_7`` to ``eco_8`` (``runs/2026-12-24-release-1.1.rst``). Since ``2fdae86``
+the stage repairs the new nets with every other cell and net held, which adds
+two BUFx3 (``load_slew14591``, ``load_slew14592``) and makes ``eco_7`` an
+AO21x2, so 12 cells are added. The figures above and below are those of the
+layout before that repair unless marked.
+
 Sign-off of the ECO on that build, each check in a run of its own:
 
 * ``frozen``: 7 of 7 items passed (ports, pins, pin order, outline,

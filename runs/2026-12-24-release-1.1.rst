@@ -27,3 +27,99 @@ sign-off (SIGNOFF PASS, 28 checks, 1,268 s at 15 cores), then the cluster's
 ``power`` check with ``--record``, which counted each tile with the 7.317 mW
 of that run (159.57 mW), beside the figures of the partial run on the same
 layout (``efd1979``).
+
+Second attempt at efd1979
+-------------------------
+
+``make signoff`` ran as one command in a clean clone of ``efd1979``, beside
+the project, with ``build`` linked to an empty folder
+(``/var/cache/bpc/release7_build``). Its layouts equal those of the first
+attempt. Verdicts (``runs/signoff-efd1979-bpc_tile.txt``,
+``runs/signoff-efd1979-bpc_cluster.txt``)::
+
+   bpc_tile: SIGNOFF PASS bpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   bpc_cluster: SIGNOFF FAIL bpc_cluster (not signed off): 31 passed; failed: electrical; not applicable: antenna, rebuilt
+
+The cluster failed one check, for the ECO's own net::
+
+   fail slew/func/SS: 2 pins over; worst eco_8/A3 0.6489 ns (at most 0.32), eco_7/Y 0.5891 ns (at most 0.32)
+
+``eco_7`` (AO21x1) sits beside its three drivers near the link port, and its
+one load ``eco_8`` 295 um away beside the sequencer. The change stage's own
+electrical report showed the same two pins, and was not read before the run.
+Every other check passed, ``frozen`` (7 of 7), ``equiv`` (1,323 registers,
+98 outputs and 12,352 macro inputs proved), ``mutants`` (28 of 30, 20 of 20)
+and ``record`` (19 of 19, the power at 159.6 mW) among them. Static drop at
+the workload: VDD_AON 0.52% (1.0: 0.71%, which counted each SRAM at about
+7 mW), VDD_EV 0.84%, VSS 1.31%.
+
+Sign-off slack of each mode and corner against release 1.0, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup 1.0
+     - Setup 1.1
+     - Hold 1.0
+     - Hold 1.1
+   * - ``func``, ``ev_off``
+     - SS
+     - +112.6
+     - +112.5
+     - +26.6
+     - +26.4
+   * - ``func``, ``ev_off``
+     - TT
+     - +230.8
+     - +230.9
+     - +14.6
+     - +14.6
+   * - ``func``, ``ev_off``
+     - FF
+     - +296.6
+     - +295.4
+     - +8.1
+     - +8.1
+   * - ``shift``
+     - SS
+     - +897.8
+     - +897.8
+     - +11.0
+     - +9.9
+   * - ``shift``
+     - TT
+     - +932.1
+     - +932.1
+     - +7.0
+     - +7.5
+   * - ``shift``
+     - FF
+     - +949.7
+     - +949.7
+     - +4.0
+     - +3.7
+
+The worst hold end is ``ring_in_data[1]`` to ``u_ring_node.collect_q[193]`` in
+both. Its capture clock arrives 0.2 ps later in 1.1, since the router's
+reshaping of nets beside the ECO's wires added 0.04 to 0.07 fF to the ring
+tree's nets.
+
+Fix at 2fdae86
+--------------
+
+The change stage now repairs the new nets after legalizing the new cells,
+with every other cell and net held (``set_dont_touch``): the repair made
+``eco_7`` an AO21x2 and put two BUFx3 on its net. The stage's electrical
+report is clean, and its timing reads setup +106.2 ps and hold +8.1 ps. A
+partial sign-off of that layout on the project's build (``frozen``, ``equiv``,
+``electrical``, ``slack``) is given below; the whole ``make signoff`` of the
+fixed layout has not been run.
+
+On the fixed layout (project build of ``2fdae86``): ``frozen`` 7 of 7 and
+``equiv`` 6 of 6 passed in a partial sign-off run, ``make change-paths``
+passed in both modes at both corners (worst new-path hold +16.6 ps, shift at
+the fast corner; the net into ``eco_8`` now reads setup +322.6 ps into the new
+flop at the slow corner, against +240.4 ps before the repair), and the scan
+shift through all 16 chains passed.

@@ -19,21 +19,21 @@ recorded in `runs/`.
 
 Release 1.1 is release 1.0's routed cluster with one late functional change,
 `RUN_STATUS[2]` (`link_held`), put in by a scripted ECO, and with the
-corrections listed below. Its release run, `make signoff` as one command in
-a clean clone of commit `efd1979` with an empty build folder, is under way
-and is not yet recorded. What has been run on its layout so far, which the
-flow rebuilds byte for byte from committed files (the ECO's final DEF of the
-project's build equals that of a clean clone at `c04d211`):
+corrections listed below. It is not yet signed off. `make signoff` ran as one
+command in a clean clone of `efd1979`, beside the project, with an empty build
+folder (`runs/2026-12-24-release-1.1.rst`): the tile ended SIGNOFF PASS with
+28 checks, and the cluster SIGNOFF FAIL with 31 checks passed and one failed,
+`electrical`, because the ECO left a 295 um net from `eco_7` to `eco_8` with a
+slew of 0.65 ns against the 0.32 ns limit. `frozen`, `equiv`, `slack`,
+`power`, `ir`, `levels`, `goals`, `faults` and `record` (19 of 19) passed in
+that run, and so did every own check.
 
-- A `make signoff` at `c04d211` built both layouts and passed every own check
-  (9 of 9, `make change-paths` among them), but its sign-off stopped at once,
-  since the sign-off command refuses `--record` beside the release bars.
-- The tile's sign-off on that build: SIGNOFF PASS, 28 checks (`c04d211`).
-- The cluster's `frozen` (7 of 7) and `equiv` (6 of 6) checks, and its
-  `size`, `placement`, `slack` (54 of 54), `exceptions`, `constrained`,
-  `routing` and `power` checks, in partial runs of their own on the same
-  layout, all passed; `runs/signoff.csv` holds their figures, the power with
-  the tile's sign-off in place.
+The change stage now repairs the ECO's new nets with every other cell and net
+held (`2fdae86`). On that layout of the project's build, partial sign-off runs
+of `frozen` (7 of 7) and `equiv` (6 of 6) passed, as did `make change-paths`
+and the scan shift through all 16 chains; `electrical` and `slack` were
+running when this was written. The whole `make signoff` of the fixed layout
+has not been run, so release 1.1 remains to be stated.
 
 Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
 
@@ -45,11 +45,12 @@ Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
   the sequencer and one more term in the `RUN_STATUS` read. The testbench
   models it and checks it in the new run `+test=link_held`.
 - The change went into release 1.0's routed layout by the flow's `change`
-  stage (`flow/bpc_cluster/change.tcl`): 10 cells added, 2 removed, none moved
-  or resized, and every other cell, the pins, the outline and the clock tree
+  stage (`flow/bpc_cluster/change.tcl`): 12 cells added (two of them buffers
+  on the new net), 2 removed, none moved or resized, and every other cell, the pins, the outline and the clock tree
   kept, which sign-off's `frozen` check confirms against the 1.0 layout; its
   `equiv` check proves the result against the synthesis of the new RTL
-  (`runs/2026-12-24-bpc_cluster-link-held-eco.rst`). Setup is +112.5 ps
+  (`runs/2026-12-24-bpc_cluster-link-held-eco.rst`). In the run at
+  `efd1979`, before the repair of the new net, sign-off setup was +112.5 ps
   (1.0: +112.6 ps) and hold +3.7 ps (1.0: +4.0 ps).
 - The locked limits now count each instruction SRAM at the power of its
   Liberty view plus 1.0 mW, about the 4 mW of the specification. Until 1.0,
@@ -112,7 +113,7 @@ run byte for byte. `make signoff` does both from a clean checkout.
   margin chosen while the tile's views lacked their wires. With true views it
   is more than the few ps that flat timing needs, and costs some of the
   cluster's hold buffers; it stays, since release 1.1 keeps 1.0's layout.
-- The cluster's worst sign-off hold slack is thin: +3.7 ps at
+- The cluster's worst sign-off hold slack is thin: +3.7 ps (run at `efd1979`) at
   `ring_in_data[1]` in shift at the fast corner (1.0: +4.0 ps). The 0.3 ps
   lost there come from the router's reshaping of nets beside the ECO's wires,
   which added 0.04 to 0.07 fF to the ring tree's nets.
@@ -133,8 +134,9 @@ run byte for byte. `make signoff` does both from a clean checkout.
 
 ## Targets and results
 
-The table still gives release 1.0's figures, until the release run of 1.1 is
-recorded; the figures of 1.1 measured so far are in the list above.
+The table still gives release 1.0's figures, until release 1.1 is signed off;
+the figures of 1.1 measured so far are in the status above and in
+`runs/2026-12-24-release-1.1.rst`.
 
 The sign-off figures come from the release run of `make signoff` at commit
 `c053685` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
