@@ -123,3 +123,12 @@ passed in both modes at both corners (worst new-path hold +16.6 ps, shift at
 the fast corner; the net into ``eco_8`` now reads setup +322.6 ps into the new
 flop at the slow corner, against +240.4 ps before the repair), and the scan
 shift through all 16 chains passed.
+
+A partial sign-off of the fixed layout (``--only frozen,equiv,electrical,slack``,
+1,859 s) passed every item: ``frozen`` 7 of 7 (12 cells added, 2 removed, 0
+resized or moved, 45 nets rerouted), ``equiv`` 6 of 6, ``electrical`` 19 of
+19 and ``slack`` 54 of 54, with setup +113.8 ps and hold +2.9 ps
+(``ring_in_data[1]`` in shift at the fast corner; +3.7 ps before the fix, not
+traced). The record's hold figure (+3.7 ps) is within its tolerance of 2% of
+the period. The own checks of the ``efd1979`` run passed (``checks: PASS, 9
+checks``) on the layout before the fix.

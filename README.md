@@ -29,11 +29,13 @@ slew of 0.65 ns against the 0.32 ns limit. `frozen`, `equiv`, `slack`,
 that run, and so did every own check.
 
 The change stage now repairs the ECO's new nets with every other cell and net
-held (`2fdae86`). On that layout of the project's build, partial sign-off runs
-of `frozen` (7 of 7) and `equiv` (6 of 6) passed, as did `make change-paths`
-and the scan shift through all 16 chains; `electrical` and `slack` were
-running when this was written. The whole `make signoff` of the fixed layout
-has not been run, so release 1.1 remains to be stated.
+held (`2fdae86`). On that layout of the project's build, a partial sign-off
+run passed `frozen` (7 of 7; 12 cells added, 2 removed, none moved or
+resized, 45 nets rerouted), `equiv` (6 of 6), `electrical` (19 of 19) and
+`slack` (54 of 54: setup +113.8 ps, hold +2.9 ps at `ring_in_data[1]` in
+shift at the fast corner), and `make change-paths` and the scan shift through
+all 16 chains passed. The whole `make signoff` of the fixed layout has not
+been run, so release 1.1 remains to be stated.
 
 Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
 
@@ -113,10 +115,11 @@ run byte for byte. `make signoff` does both from a clean checkout.
   margin chosen while the tile's views lacked their wires. With true views it
   is more than the few ps that flat timing needs, and costs some of the
   cluster's hold buffers; it stays, since release 1.1 keeps 1.0's layout.
-- The cluster's worst sign-off hold slack is thin: +3.7 ps (run at `efd1979`) at
-  `ring_in_data[1]` in shift at the fast corner (1.0: +4.0 ps). The 0.3 ps
-  lost there come from the router's reshaping of nets beside the ECO's wires,
-  which added 0.04 to 0.07 fF to the ring tree's nets.
+- The cluster's worst sign-off hold slack is thin: +2.9 ps on the fixed
+  layout (+3.7 ps at `efd1979`, 1.0: +4.0 ps) at `ring_in_data[1]` in shift
+  at the fast corner. At `efd1979` the 0.3 ps lost came from the router's
+  reshaping of nets beside the ECO's wires, which added 0.04 to 0.07 fF to
+  the ring tree's nets; the further 0.8 ps of the fix has not been traced.
 - Two mutants survive the cluster's mutant check, each with the run that
   settles it in `tb/README.rst`: the reset value of the pass limit reaches no
   output (`make mutant-proofs`), and the released scan-output clamp is caught
