@@ -128,7 +128,20 @@ A partial sign-off of the fixed layout (``--only frozen,equiv,electrical,slack``
 1,859 s) passed every item: ``frozen`` 7 of 7 (12 cells added, 2 removed, 0
 resized or moved, 45 nets rerouted), ``equiv`` 6 of 6, ``electrical`` 19 of
 19 and ``slack`` 54 of 54, with setup +113.8 ps and hold +2.9 ps
-(``ring_in_data[1]`` in shift at the fast corner; +3.7 ps before the fix, not
-traced). The record's hold figure (+3.7 ps) is within its tolerance of 2% of
-the period. The own checks of the ``efd1979`` run passed (``checks: PASS, 9
+(``ring_in_data[1]`` in shift at the fast corner; +3.7 ps before the fix). The record's hold figure (+3.7 ps) is within its tolerance of 2% of
+the period.
+
+The 0.8 ps between the two layouts is not in the path. In the fast-corner
+shift reports of both runs (``timing/shift/FF/hold.rpt``) the port's data
+path (54.1 ps from the port to ``collect_q[193]/D``), the capture clock
+(299.5 and 299.6 ps) and the required time (309.2 ps) agree to 0.1 ps. What
+moved is the reference of the port's budget: the constraints set the input
+delay against the register clock pin nearest the mean arrival of the scan
+clock (``at_mean_arrival`` in the sign-off command's SDC helpers), which was
+``u_prog_write.sram_we_q[14]`` at 258.8 ps before the fix and
+``u_ring_node.collect_q[133]`` at 258.0 ps after it. A shift of the mean
+by a fraction of a picosecond, from the repair's cells and the wires
+rerouted beside them, is enough to make another register the nearest; the
+mean itself was not read out. The budget moves with that register; the path
+does not. The own checks of the ``efd1979`` run passed (``checks: PASS, 9
 checks``) on the layout before the fix.

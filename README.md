@@ -119,7 +119,10 @@ run byte for byte. `make signoff` does both from a clean checkout.
   layout (+3.7 ps at `efd1979`, 1.0: +4.0 ps) at `ring_in_data[1]` in shift
   at the fast corner. At `efd1979` the 0.3 ps lost came from the router's
   reshaping of nets beside the ECO's wires, which added 0.04 to 0.07 fF to
-  the ring tree's nets; the further 0.8 ps of the fix has not been traced.
+  the ring tree's nets. The further 0.8 ps of the fix is the port budget's
+  reference, the register nearest the mean clock arrival, which moved from
+  one register to another 0.8 ps earlier; the path itself is unchanged
+  (`runs/2026-12-24-release-1.1.rst`).
 - Two mutants survive the cluster's mutant check, each with the run that
   settles it in `tb/README.rst`: the reset value of the pass limit reaches no
   output (`make mutant-proofs`), and the released scan-output clamp is caught
