@@ -13,7 +13,7 @@ floorplan in *Boolean processor cluster plan*.
 
 These notes describe release 1.1. It is release 1.0's routed layout with one
 functional change, bit 2 of ``RUN_STATUS`` (``link_held``), put in by adding
-10 cells and removing 2, so its outline, pins and bump map are those of 1.0,
+12 cells and removing 2, so its outline, pins and bump map are those of 1.0,
 and the tile is unchanged.
 
 Every measured figure below names the run that produced it by its commit, and
@@ -102,39 +102,39 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +105.1 ps
-     - +19.4 ps
-     - c053685, hand-off timing
+     - +105.2 ps
+     - +19.3 ps
+     - 8938cb5, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +290.1 ps
+     - +289.9 ps
      - +32.5 ps
-     - c053685, hand-off timing
+     - 8938cb5, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,829.8 ps
-     - +14.1 ps
-     - c053685, hand-off timing
+     - +3,829.4 ps
+     - +13.9 ps
+     - 8938cb5, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,519.0 ps
+     - +4,519.1 ps
      - +67.5 ps
-     - c053685, hand-off timing
+     - 8938cb5, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,585.8 ps
-     - +10.7 ps
-     - c053685, hand-off timing
+     - +6,584.0 ps
+     - +10.6 ps
+     - 8938cb5, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,402.0 ps
-     - +112.2 ps
-     - c053685, hand-off timing
+     - +6,432.0 ps
+     - +112.3 ps
+     - 8938cb5, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +112.6 ps for setup and
-+4.0 ps for hold (c053685, sign-off ``slack``). Its own extraction reads hold a
+corner, with a worst slack over all timed paths of +113.8 ps for setup and
++2.9 ps for hold (8938cb5, sign-off ``slack``). Its own extraction reads hold a
 few ps below the hand-off reports.
 
 Supplies and bumps
@@ -189,17 +189,17 @@ VDD_AON and VSS figures are estimates.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - c053685, sign-off ``power`` of ``bpc_tile``
+     - 8938cb5, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 173.0 mW
-     - 247.2 mA
-     - 7.7 mA
-     - c053685, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - 101.0 mW
+     - 144.3 mA
+     - 4.5 mA
+     - 8938cb5, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 231.6 mW
-     - 330.8 mA
-     - 8.3 mA
-     - c053685, sign-off ``power`` of ``bpc_cluster``
+     - 159.6 mW
+     - 228.0 mA
+     - 5.7 mA
+     - 8938cb5, sign-off ``power`` of ``bpc_cluster``
 
 Release 1.0 took the specification's 4 mW as an addition to the power of the
 SRAM's Liberty view rather than as its whole power, so each SRAM counted about
@@ -233,18 +233,18 @@ figures rest on the SRAMs' estimated power, so they are estimates too.
      - 1.22%
    * - VSS
      - 0.14% (1.0 mV)
-     - 1.32% (9.2 mV), estimate
-     - 1.46%
+     - 1.31% (9.2 mV), estimate
+     - 1.45%
      - 2.4% (tile 0.3%, cluster 2.1%)
-     - 1.82%
+     - 1.81%
    * - VDD_AON
      -
-     - 0.71% (5.0 mV), estimate
-     - 0.71%
+     - 0.52% (3.7 mV), estimate
+     - 0.52%
      - 2.1%
-     - 0.89%
+     - 0.65%
 
-Source: c053685, sign-off ``ir`` of both levels and the hand-off drop report
+Source: 8938cb5, sign-off ``ir`` of both levels and the hand-off drop report
 (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
@@ -310,21 +310,21 @@ on a path from or to a port.
      - Port registers
      - Source
    * - ``clk_core``
-     - 724
-     - 407.5 to 479.9 ps
-     - 449.9 ps
-     - 204, 439.1 to 459.6 ps, at most 10.8 ps from the mean
-     - c053685, clock report
+     - 725
+     - 408.6 to 481.0 ps
+     - 451.3 ps
+     - 204, 440.6 to 460.8 ps, at most 10.7 ps from the mean
+     - 8938cb5, clock report
    * - ``clk_ring``
      - 614
-     - 363.5 to 367.8 ps
-     - 365.9 ps
-     - 417, 363.5 to 367.8 ps, at most 2.4 ps from the mean
-     - c053685, clock report
+     - 364.1 to 368.5 ps
+     - 366.6 ps
+     - 417, 364.1 to 368.5 ps, at most 2.4 ps from the mean
+     - 8938cb5, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(c053685, clock report).
+(8938cb5, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -394,7 +394,7 @@ each chain's length.
      - 1,319
      - yes
 
-Source: c04d211, scan shift of the release build.
+Source: 8938cb5, scan shift of the release build.
 
 Run the scan test under the conditions below.
 
@@ -500,9 +500,10 @@ and late paths. Two things follow for the ports' slack at your level:
 The check passes a view where no port reads more slack at the wrapper than in
 the report beyond the Liberty tolerance (1% of the model's figure, or 0.5 ps)
 and none reads less by more than the credit and the tolerance. In the
-functional views the two effects leave every output pessimistic at the slow
-corner. At the fast corner the link outputs are within about 2 ps either way.
-The inputs agree within 1.5 ps.
+functional views of this release the two effects leave every output
+pessimistic at both corners, by 5.9 to 11.5 ps at the slow corner and 3.5 to
+7.2 ps at the fast corner, and the inputs agree within 1.2 ps (8938cb5,
+``make check-handoff``).
 
 Shift view
 ~~~~~~~~~~
@@ -544,49 +545,56 @@ group, each figure as slow / fast.
      - Difference, derated
      - Difference, as written
    * - ``link_out_data``, ``link_out_valid``
-     - +6,700.95 / +6,830.42 ps
-     - +37.04 / +12.77 ps
-     - -5.82 / -2.86 ps
-     - +27.14 / +15.60 ps
+     - +6,738.37 / +6,830.25 ps
+     - +74.92 / +12.91 ps
+     - -41.78 / -2.85 ps
+     - -8.79 / +15.61 ps
    * - ``ring_out_data``, ``ring_out_valid``
-     - +6,720.96 / +6,844.81 ps
-     - +134.08 / +69.66 ps
-     - -52.97 / -34.03 ps
-     - -18.87 / -14.95 ps
+     - +6,675.74 / +6,844.96 ps
+     - +88.47 / +69.55 ps
+     - -5.81 / -34.03 ps
+     - +28.30 / -14.95 ps
    * - ``scan_out``
-     - +6,401.98 / +6,637.53 ps
-     - +194.14 / +112.22 ps
-     - -5.84 / -2.86 ps
-     - +41.25 / +24.51 ps
+     - +6,431.97 / +6,637.66 ps
+     - +224.08 / +112.30 ps
+     - -33.92 / -2.87 ps
+     - +13.18 / +24.51 ps
    * - every input
-     - +6,010.85 / +6,411.45 ps
-     - +16.73 / +7.85 ps
+     - +6,012.03 / +6,411.01 ps
+     - +18.32 / +7.72 ps
      - +0.05 / +0.03 ps
      - +0.05 / +0.03 ps
 
-Source: c053685 layout, shift view hand-off (*Cluster shift view*).
+Source: 8938cb5, shift view hand-off of the release build.
 
 Derated, the view is at most 0.05 ps optimistic at any port at either
 corner, which is inside the Liberty tolerance of 0.5 ps. At the outputs it is
 pessimistic by the reconvergence credit that the layout's path takes against
-the reference register of its budget, up to 53.6 ps at the ring outputs,
-because the view has a single clock pin. Read as written, the view puts each
-output's arrival between the layout's early and late arrival, so the link and
-scan outputs read up to 41.25 ps (slow) and 24.51 ps (fast) optimistic.
+the reference register of its budget, up to 41.8 ps (link outputs, slow) and
+34.0 ps (ring outputs, fast), because the view has a single clock pin. Which
+outputs take the credit depends on the branch of the tree that their
+registers share with the reference register, the one nearest the mean
+arrival at that corner: ``u_prog_write.staging_q[241]`` at the slow corner,
+whose branch the link and scan outputs share (credit up to 41.8 and 33.9 ps),
+and ``u_ring_node.framing_count_q[7]`` at the fast corner, whose branch the
+ring outputs share (34.0 ps). Read as written, the view puts
+each output's arrival between the layout's early and late arrival, so the
+outputs read up to 28.30 ps (slow, ring outputs) and 24.51 ps (fast, scan
+outputs) optimistic.
 
 The 3.0 ns budgets cover that difference in setup, where every port keeps at
-least 6,010 ps of slack. They do not cover it in hold, since the hold side of
-each budget is 0. The link outputs keep 12.77 ps of hold slack at the fast
-corner, less than the 14.73 ps that the view as written adds to it. So time
+least 6,012 ps of slack. They do not cover it in hold, since the hold side of
+each budget is 0. The link outputs keep 12.91 ps of hold slack at the fast
+corner, less than the 12.97 ps that the view as written adds to it. So time
 the view derated. Where your timer leaves the model's delays as written, take
-41.3 ps (slow) and 24.5 ps (fast) off the setup and hold slack of the link and
-scan outputs.
+28.3 ps (slow) and 24.5 ps (fast) off the setup and hold slack of every
+output.
 
 The ring inputs' hold rests on the flow's extraction, like every figure of the
 hand-off reports. Sign-off's extraction and timer read the worst of them,
-``ring_in_data[1]``, at +4.0 ps where the shift report gives +7.85 ps at the
+``ring_in_data[1]``, at +2.9 ps where the shift report gives +7.72 ps at the
 fast corner (*Cluster hold at the fast corner*, section *Against sign-off at
-release 1.0*).
+release 1.0*, for the difference).
 
 Isolation in the netlist
 ------------------------
@@ -627,8 +635,8 @@ The figures below are estimates or have not been measured.
    * - shift timing from the shift view
      - within 0.05 ps on the optimistic side when the view is derated as the
        chip's cells, and pessimistic at the outputs by the reconvergence
-       credit; up to 41.25 ps optimistic at the link and scan outputs when
-       its delays are taken as written (see *Shift view*)
+       credit; up to 28.30 ps (slow) and 24.51 ps (fast) optimistic at the
+       outputs when its delays are taken as written (see *Shift view*)
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
        with ``clk_scan`` running
@@ -642,18 +650,13 @@ Sources of the figures
    * - Commit
      - Run
      - Figures
-   * - c053685
+   * - 8938cb5
      - ``make signoff`` from an empty build folder in a clean clone, in which
        both levels ended SIGNOFF PASS and every own check passed (release
-       1.0), then ``make handoff``, ``make check-handoff`` and ``make
-       check-handoff-faults`` on the same build (*Release 1.0: make signoff
-       at c053685*)
+       1.1), then ``make handoff``, ``make check-handoff`` and ``make
+       check-handoff-faults`` on the same build (*Release 1.1: make
+       signoff*, section *Release run at 8938cb5*)
      - power and static drop (sign-off ``power`` and ``ir``, and the hand-off
        drop report), worst slack (sign-off ``slack``), port slack (hand-off
-       timing), clock insertion delay (clock report), chain lengths and
-       inversions (scan shift), flat timing with the tile netlists
-   * - c053685 layout
-     - ``make handoff``, ``make check-handoff`` and ``make
-       check-handoff-faults`` with the shift view, on a copy of the release
-       build (*Cluster shift view*)
-     - shift view against the layout, port slack in the shift mode
+       timing) in every mode, shift view against the layout, clock insertion
+       delay (clock report), chain lengths and inversions (scan shift)

@@ -25,8 +25,8 @@ Verdicts
 
 The cluster's sign-off started once the tile's had passed, and its power
 check counted each tile with the 7.317 mW of the tile's own run. Excerpts:
-``runs/signoff-bpc_tile.txt``, ``runs/signoff-bpc_cluster.txt`` and
-``runs/checks.txt``.
+``runs/signoff-c053685-bpc_tile.txt``, ``runs/signoff-c053685-bpc_cluster.txt`` and
+``runs/checks-c053685.txt``.
 
 Own checks
 ----------

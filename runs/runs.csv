@@ -21,3 +21,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-24,bpc_tile,final,131.9,0.0,18.7,0,0,2817.0,21198,02680f3
 2026-12-24,bpc_cluster,final,106.0,0.0,8.1,0,0,1366.0,10922,02680f3
 2026-12-24,bpc_cluster,change,105.9,0.0,8.1,0,0,1366.9,10930,c04d211
+2026-12-25,bpc_cluster,change,106.2,0.0,8.1,0,0,1367.1,10932,8938cb5

@@ -17,25 +17,23 @@ recorded in `runs/`.
 
 ## Status
 
-Release 1.1 is release 1.0's routed cluster with one late functional change,
-`RUN_STATUS[2]` (`link_held`), put in by a scripted ECO, and with the
-corrections listed below. It is not yet signed off. `make signoff` ran as one
-command in a clean clone of `efd1979`, beside the project, with an empty build
-folder (`runs/2026-12-24-release-1.1.rst`): the tile ended SIGNOFF PASS with
-28 checks, and the cluster SIGNOFF FAIL with 31 checks passed and one failed,
-`electrical`, because the ECO left a 295 um net from `eco_7` to `eco_8` with a
-slew of 0.65 ns against the 0.32 ns limit. `frozen`, `equiv`, `slack`,
-`power`, `ir`, `levels`, `goals`, `faults` and `record` (19 of 19) passed in
-that run, and so did every own check.
+Release 1.1 stands at commit `8938cb5` and is signed off. It is release 1.0's
+routed cluster with one late functional change, `RUN_STATUS[2]`
+(`link_held`), put in by a scripted ECO, and with the corrections listed
+below. `make signoff` ran as one command in a clean clone of `8938cb5`,
+beside the project, with an empty build folder, in 141 minutes, and ended
+with exit code 0 (`runs/2026-12-24-release-1.1.rst`): the tile SIGNOFF PASS
+with 28 checks, the cluster SIGNOFF PASS with 32 checks, `frozen` among them
+(12 cells added, 2 removed, none moved or resized, 45 nets rerouted, and
+ports, pins, outline, placement and clock tree kept), and every own check
+passed. `make handoff` then ran on the same build, and `make check-handoff` and
+`make check-handoff-faults` passed on it. Its layouts equal the project's build of
+`2fdae86`, and the figures below come from that run.
 
-The change stage now repairs the ECO's new nets with every other cell and net
-held (`2fdae86`). On that layout of the project's build, a partial sign-off
-run passed `frozen` (7 of 7; 12 cells added, 2 removed, none moved or
-resized, 45 nets rerouted), `equiv` (6 of 6), `electrical` (19 of 19) and
-`slack` (54 of 54: setup +113.8 ps, hold +2.9 ps at `ring_in_data[1]` in
-shift at the fast corner), and `make change-paths` and the scan shift through
-all 16 chains passed. The whole `make signoff` of the fixed layout has not
-been run, so release 1.1 remains to be stated.
+An earlier attempt at `efd1979` ended with the cluster SIGNOFF FAIL on
+`electrical` alone: the ECO had left a 295 um net from `eco_7` to `eco_8`
+with a slew of 0.65 ns against 0.32 ns. Since `2fdae86` the change stage
+repairs the new nets with every other cell and net held.
 
 Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
 
@@ -51,9 +49,10 @@ Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
   on the new net), 2 removed, none moved or resized, and every other cell, the pins, the outline and the clock tree
   kept, which sign-off's `frozen` check confirms against the 1.0 layout; its
   `equiv` check proves the result against the synthesis of the new RTL
-  (`runs/2026-12-24-bpc_cluster-link-held-eco.rst`). In the run at
-  `efd1979`, before the repair of the new net, sign-off setup was +112.5 ps
-  (1.0: +112.6 ps) and hold +3.7 ps (1.0: +4.0 ps).
+  (`runs/2026-12-24-bpc_cluster-link-held-eco.rst`). Sign-off setup is
+  +113.8 ps (1.0: +112.6 ps) and hold +2.9 ps (1.0: +4.0 ps); the new
+  paths keep at least 15.1 ps of hold and 336.2 ps of setup at either corner
+  (`make change-paths`).
 - The locked limits now count each instruction SRAM at the power of its
   Liberty view plus 1.0 mW, about the 4 mW of the specification. Until 1.0,
   4.0 mW were added to the Liberty power, so each SRAM counted about 7 mW, and
@@ -96,7 +95,7 @@ run byte for byte. `make signoff` does both from a clean checkout.
   `make check-handoff` passes on them: the cluster's views in a wrapper at
   both corners in `func` and `ev_off`, and the power intent against the
   netlist. `make check-handoff-faults` sees each of these checks fail on
-  13 bad inputs (on a copy of the 1.0 build).
+  13 bad inputs. All three passed on the release build of `8938cb5`.
 - The hold reading of `make hold-paths` is reconciled with sign-off's at the
   worst end (`runs/2026-12-23-bpc_cluster-hold-reading.rst`, section
   *Against sign-off at release 1.0*).
@@ -115,14 +114,13 @@ run byte for byte. `make signoff` does both from a clean checkout.
   margin chosen while the tile's views lacked their wires. With true views it
   is more than the few ps that flat timing needs, and costs some of the
   cluster's hold buffers; it stays, since release 1.1 keeps 1.0's layout.
-- The cluster's worst sign-off hold slack is thin: +2.9 ps on the fixed
-  layout (+3.7 ps at `efd1979`, 1.0: +4.0 ps) at `ring_in_data[1]` in shift
-  at the fast corner. At `efd1979` the 0.3 ps lost came from the router's
-  reshaping of nets beside the ECO's wires, which added 0.04 to 0.07 fF to
-  the ring tree's nets. The further 0.8 ps of the fix is the port budget's
-  reference, the register nearest the mean clock arrival, which moved from
-  one register to another 0.8 ps earlier; the path itself is unchanged
-  (`runs/2026-12-24-release-1.1.rst`).
+- The cluster's worst sign-off hold slack is thin: +2.9 ps in release 1.1
+  (1.0: +4.0 ps) at `ring_in_data[1]` in shift at the fast corner. Of the
+  1.1 ps lost, 0.3 ps came from the router's reshaping of nets beside the
+  ECO's wires, which added 0.04 to 0.07 fF to the ring tree's nets, and
+  0.8 ps is the port budget's reference, the register nearest the mean
+  clock arrival, which moved to another register 0.8 ps earlier while the
+  path stayed the same (`runs/2026-12-24-release-1.1.rst`).
 - Two mutants survive the cluster's mutant check, each with the run that
   settles it in `tb/README.rst`: the reset value of the pass limit reaches no
   output (`make mutant-proofs`), and the released scan-output clamp is caught
@@ -135,51 +133,48 @@ run byte for byte. `make signoff` does both from a clean checkout.
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on their Liberty view plus 1.0 mW each, so every figure that reaches
   an SRAM is an estimate.
-- CI took 23 minutes at commit `cef6e0a`, against its aim of 20 (see
-  *Running*); the new run adds a few seconds to each bench and mutant run.
+- CI took 25 minutes (1,471 s) at commit `8938cb5`, against its aim of 20
+  (see *Running*).
 
 ## Targets and results
 
-The table still gives release 1.0's figures, until release 1.1 is signed off;
-the figures of 1.1 measured so far are in the status above and in
-`runs/2026-12-24-release-1.1.rst`.
-
 The sign-off figures come from the release run of `make signoff` at commit
-`c053685` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
+`8938cb5` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
 own checks' figures from the same run (`runs/checks.txt`), and the hand-off
 figures from `make handoff` on its build (`runs/handoff.txt`). Setup is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at
 every corner with 8 ps. The figures marked as estimates rest on the SRAM's
-typical-only view or on its 4 mW.
+typical-only view or on the power that each SRAM is given (its Liberty
+power plus 1.0 mW).
 
 | Target | Specification | Tile | Cluster | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +112.6 ps | sign-off `slack` |
-| Hold at every corner | slack at least 0 | +11.5 ps | +4.0 ps | sign-off `slack` |
+| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +113.8 ps | sign-off `slack` |
+| Hold at every corner | slack at least 0 | +11.5 ps | +2.9 ps | sign-off `slack` |
 | Modes `func`, `ev_off`, `shift` | timed | pass | pass | sign-off `slack`, `sdc` |
-| Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.71%, VDD_EV 0.84%, VSS 1.32% (VDD_AON and VSS estimates) | sign-off `ir` |
-| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.89%, VDD_EV 1.22%, VSS 1.82% | `make handoff` |
+| Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.52%, VDD_EV 0.84%, VSS 1.31% (VDD_AON and VSS estimates) | sign-off `ir` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.65%, VDD_EV 1.22%, VSS 1.81% | `make handoff` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` |
-| Power at the workload (TT) | reported | 7.32 mW | 231.6 mW with tiles (estimate) | sign-off `power` |
-| SLVT share | at most 28% | 0.43% | 3.29% own logic, 0.61% with tiles | `make slvt-share` |
+| Power at the workload (TT) | reported | 7.32 mW | 159.6 mW with tiles (estimate) | sign-off `power` |
+| SLVT share | at most 28% | 0.43% | 3.30% own logic, 0.61% with tiles | `make slvt-share` |
 | Die area | tile at most 5,300 um2, cluster at most 200,000 um2 | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals` |
 | Tile outline and utilization | near 1.5:1 at 52% | 1.47:1, 54.4% placed | | `make check-floorplan` |
 | Channels between tiles | at most 12 um | | 11.936 um | `make check-cluster-floorplan` |
 | Routing layers | tile M1 to M6, one M6 track in three free; top M1 to M7 | pass | pass | sign-off `routing`, floorplan checks |
-| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 10,890 own logic | `make slvt-share` |
-| Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles: 14 of 1,318, chains 0 and 2 of 1,319 (these two invert) | `make scan-shift`, `cluster-scan-shift` |
+| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 10,900 own logic | `make slvt-share` |
+| Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles: 13 of 1,318, chains 0, 2 and 7 of 1,319 (these three invert) | `make scan-shift`, `cluster-scan-shift` |
 | Off-state simulation | no always-on output unknown | | pass, 58,245 samples with VDD_EV off | `make off-state` |
 | Isolation as the power intent names it | every tile output clamped | | 80 of 80 clamps, no cell ahead of one | `make check-handoff` |
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check` |
 | DRC and LVS | clean | pass | pass (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Flat timing with the tile netlists | slack at least 0 | | slow setup +149.8 ps, slow hold +26.4 ps, fast hold +8.1 ps | `make flat-timing` |
-| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 72.4 ps, 20.5 ps at port registers; ring 4.3 ps | `make clock-report` |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +150.1 ps, slow hold +26.4 ps, fast hold +8.1 ps | `make flat-timing` |
+| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 72.4 ps, 20.3 ps at port registers; ring 4.4 ps | `make clock-report` |
 
 The cluster's cell count is that of its own standard cells, without the 24
-SRAMs and 8 tiles that the flow's stage reports count with them (10,922 at the
-final stage in the row of `02680f3` in `runs/runs.csv`, whose layout the
-release run rebuilt unchanged), and 180,474 with the tiles' cells.
+SRAMs and 8 tiles that the flow's stage reports count with them (10,932 after
+the `change` stage in the row of `8938cb5` in `runs/runs.csv`), and 180,484
+with the tiles' cells.
 
 ## Running
 
