@@ -289,3 +289,13 @@ The shift view against the layout: derated, at most +0.05 ps (slow) and
 ``ring_out_data[31]`` setup) and +24.51 ps (fast, ``scan_out[7]`` setup). The
 static drop at 1.25 times the workload, both levels added: VDD_AON 0.65%,
 VDD_EV 1.22%, VSS 1.81%, against 3%.
+
+Record
+------
+
+The record's slack figures were then renewed from the release build in a run
+of its own, ``signoff run signoff/bpc_cluster.toml --only slack --record``
+(2,009 s, 8 threads), since a release run may not record: setup 0.113789 ns
+and hold 0.002913 ns, equal to the release run's. The other figures of
+``runs/signoff.csv`` are within their tolerance of the release run's
+(``record`` 19 of 19 in it) and were left as written at ``efd1979``.

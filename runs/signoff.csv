@@ -7,12 +7,12 @@ bpc_cluster,core_area_um2,196061
 bpc_cluster,die_area_um2,200000
 bpc_cluster,excepted_endpoints,38512
 bpc_cluster,exceptions,18
-bpc_cluster,hold_slack_ns,0.003682
+bpc_cluster,hold_slack_ns,0.002913
 bpc_cluster,max_delays_ns,1
 bpc_cluster,multicycles,3
 bpc_cluster,period_ns,1
 bpc_cluster,power_mw,159.57
-bpc_cluster,setup_slack_ns,0.112526
+bpc_cluster,setup_slack_ns,0.113789
 bpc_cluster,synth_cells,4202
 bpc_cluster,timed_endpoints,45094
 bpc_cluster,wire_length_um,890740
