@@ -5,10 +5,17 @@ LEVELS := bpc_tile bpc_cluster
 NUM_THREADS ?= 4
 SEED ?= 1
 
+# Speed grade: empty for releases 1.x at 1.0 GHz, 1200 for the grade at 1.2 GHz. A grade builds in
+# folders of its own (build/LEVEL_GRADE) and signs off with signoff/LEVEL_GRADE.toml.
+GRADE ?=
+G := $(if $(GRADE),_$(GRADE))
+GRADES := base 1200
+export GRADE
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export LEVEL NUM_THREADS SEED
-export BUILD_DIR := build/$(LEVEL)
+export BUILD_DIR := build/$(LEVEL)$(G)
 export KIT_DIR := build/kit
 export FLOW_DIR := flow/$(LEVEL)
 export LOG_DIR := $(BUILD_DIR)/logs
@@ -52,7 +59,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(notdir $(basename $@)): inputs changed"; fi
 endef
 
-export RTL_LIST := $(FLOW_DIR)/rtl.f
+export RTL_LIST := $(firstword $(wildcard $(FLOW_DIR)/rtl$(G).f) $(FLOW_DIR)/rtl.f)
 RTL_FILES = $(shell grep -v '^\#' $(RTL_LIST) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/$(LEVEL)_*.sdc) $(wildcard constraints/common_*.sdc)
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
@@ -86,7 +93,7 @@ $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(FLOW_DIR)/pdn.tcl,1_
 $(eval $(call layout_stage,place,$(BUILD_DIR)/1_floorplan.odb,,2_place.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/2_place.odb,,3_cts.odb))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/3_cts.odb,,4_route.odb))
-ifeq ($(LEVEL)-$(CLUSTER_RELEASE),bpc_cluster-1.1)
+ifeq ($(LEVEL)-$(CLUSTER_RELEASE)-$(GRADE),bpc_cluster-1.1-)
 $(eval $(call layout_stage,change,$(CHANGE_INPUTS),$(CHANGE_SCRIPTS),5_final.odb))
 final: change
 else

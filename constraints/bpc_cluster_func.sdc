@@ -1,7 +1,10 @@
 # Cluster, functional mode
 
+# Period and budgets of the speed grade
+source constraints/common_grade.sdc
+
 # Core and ring clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 8000 [get_ports clk_ring]
 
 # Select the functional clocks, shift off

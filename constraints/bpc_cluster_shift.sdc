@@ -1,5 +1,8 @@
 # Cluster, scan shift mode
 
+# Period of the speed grade's core clock, which bounds the reset inputs
+source constraints/common_grade.sdc
+
 # Scan clock, through both clock muxes
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 

@@ -2,13 +2,14 @@
 
 ifeq ($(LEVEL),bpc_cluster)
 
-TILE_VIEWS := build/bpc_tile/views
+export TILE_VIEW_DIR := build/bpc_tile$(G)/views
+TILE_VIEWS := $(TILE_VIEW_DIR)
 TILE_LIB := $(wildcard $(TILE_VIEWS)/bpc_tile_slow.lib)
 CLUSTER_SDC := $(wildcard constraints/cluster_*.sdc)
 
 # Release 1.1 is release 1.0's routed layout with a functional ECO. Release 1.0 is rebuilt in a
 # folder of its own from today's RTL with the change taken out again, by the same flow.
-CLUSTER_RELEASE ?= 1.1
+CLUSTER_RELEASE ?= $(if $(GRADE),2.0,1.1)
 export BASE_DIR := build/bpc_cluster_1.0
 BASE_PATCH := flow/bpc_cluster/release-1.0.patch
 CLUSTER_RTL_FILES := $(shell grep -v '^\#' flow/bpc_cluster/rtl.f)

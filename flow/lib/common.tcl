@@ -6,6 +6,9 @@ set ::kit $::env(KIT_DIR)
 set ::platform $::env(PLATFORM_DIR)
 set ::reports $::env(REPORT_DIR)
 set ::seed $::env(SEED)
+
+# Speed grade, which the constraints read; empty for releases 1.x
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set ::GRADE $::env(GRADE) }
 file mkdir $::reports
 
 # Kit views
