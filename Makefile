@@ -147,23 +147,34 @@ equivalence: $(BUILD_DIR)/2_1_gpl.odb
 	  || { tail -20 $(abspath $(LOG_DIR))/equivalence.log; exit 1; }
 	@tail -3 $(LOG_DIR)/equivalence.log
 
-# Proofs after a reset on the sequencer for mutants that survive the cluster bench. The reset
-# value of the pass limit must change no output (exit 0). The inverted start, which only the
-# tile step check sees, must change step_wish (exit 1), so that the proof is seen to fail.
+# Proofs after a reset for mutants that survive the cluster bench, each as MUTANT:UNIT:EXIT. The
+# reset value of the pass limit must change no output of the sequencer (exit 0). The inverted
+# start, which only the tile step check sees, must change step_wish (exit 1), so that the proof is
+# seen to fail. The start's clear of link_held placed ahead of a hold must change no output of the
+# sequencer joined with the exchange, which drives step_held (exit 0), and with the clear taken
+# out link_held must differ (exit 1).
 PROOF_DIR ?= $(abspath $(realpath build))/checks/mutant_proofs
-PROOF_MUTANTS := pass_limit_reset:0 start_inverted:1
+PROOF_MUTANTS := pass_limit_reset:bpc_sequencer:0 start_inverted:bpc_sequencer:1 \
+  link_held_clear_first:bpc_step_control:0 link_held_no_clear:bpc_step_control:1
+export PROOF_FILES_bpc_sequencer := rtl/bpc_pkg.sv rtl/bpc_sequencer.sv
+export PROOF_FILES_bpc_step_control := rtl/bpc_pkg.sv rtl/bpc_clock_gate.sv rtl/bpc_clamp.sv \
+  rtl/bpc_exchange.sv rtl/bpc_sequencer.sv scripts/mutants/bpc_step_control.sv
 
+# Every mutant here is an edit of the sequencer, so its copy takes the place of
+# rtl/bpc_sequencer.sv in the unit's files. A unit without that file would compare the RTL with
+# itself, so it stops the run.
 mutant-proofs: $(KIT_STAMP)
 	@mkdir -p $(PROOF_DIR)
 	@status=0; \
 	for entry in $(PROOF_MUTANTS); do \
-	  mutant=$${entry%:*}; expected=$${entry#*:}; folder=$(PROOF_DIR)/$$mutant; \
-	  echo "bpc_sequencer: mutant $$mutant against the RTL after a reset"; \
+	  IFS=: read -r mutant unit expected <<< "$$entry"; folder=$(PROOF_DIR)/$$mutant; \
+	  files=PROOF_FILES_$$unit; golden="$${!files}"; candidate="$${golden/rtl\/bpc_sequencer.sv/$(PROOF_DIR)/$$mutant.sv}"; \
+	  if [ "$$candidate" = "$$golden" ]; then echo "mutant-proofs: unit $$unit has no rtl/bpc_sequencer.sv to replace"; exit 1; fi; \
+	  echo "$$unit: mutant $$mutant against the RTL after a reset"; \
 	  python3 scripts/mutants/write_mutant.py $$mutant $(PROOF_DIR)/$$mutant.sv || exit 1; \
-	  $(EQUIV_RESET_PREPARE) $$folder bpc_sequencer "rtl/bpc_pkg.sv rtl/bpc_sequencer.sv" \
-	    "rtl/bpc_pkg.sv $(PROOF_DIR)/$$mutant.sv" || exit 1; \
-	  ($(call equiv_run,$$folder,proof.log)); result=$$?; \
-	  if [ $$result -eq $$expected ]; then echo "mutant-proofs: $$mutant PASS, exit $$result"; \
+	  $(EQUIV_RESET_PREPARE) $$folder $$unit "$$golden" "$$candidate" || exit 1; \
+	  start=$$SECONDS; ($(call equiv_run,$$folder,proof.log)); result=$$?; seconds=$$((SECONDS - start)); \
+	  if [ $$result -eq $$expected ]; then echo "mutant-proofs: $$mutant PASS, exit $$result in $$seconds s"; \
 	  else echo "mutant-proofs: $$mutant FAIL, exit $$result where $$expected was expected; see $$folder/proof.log"; status=1; fi; \
 	done; \
 	exit $$status

@@ -127,8 +127,9 @@ run byte for byte. `make signoff` does both from a clean checkout.
   on the netlists by the off-state simulation (sign-off fault
   `clamp_scan3_released`). A hand-built mutant of the new logic, the start's
   clear winning over a hold, survives as equivalent, since a start never
-  meets a hold; that was proved once on a scratch copy, outside the project's
-  checks.
+  meets a hold. `make mutant-proofs` proves it on the sequencer joined with
+  the exchange, and sees the same proof fail when the start's clear is taken
+  out.
 - The SRAMs are black boxes in the cluster's GDS and DRC. Their timing rests on
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on their Liberty view plus 1.0 mW each, so every figure that reaches
