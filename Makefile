@@ -11,6 +11,7 @@ GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
 GRADES := base 1200
 export GRADE
+export TILE_VIEW_DIR := build/bpc_tile$(G)/views
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -25,7 +26,7 @@ export VIEW_DIR := $(BUILD_DIR)/views
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts route final eco views picture ci ci-flow equivalence mutant-proofs check-floorplan scan-shift signoff clean-level FORCE
+.PHONY: all kit synth floorplan place cts route final eco views picture ci ci-flow equivalence mutant-proofs check-floorplan scan-shift signoff signoff-grade clean-level FORCE
 
 all: final
 
@@ -128,14 +129,15 @@ $(REPORT_DIR)/$(LEVEL).png: $(BUILD_DIR)/5_final.odb flow/lib/picture.tcl
 picture: $(REPORT_DIR)/$(LEVEL).png
 
 # CI: the function checks of both levels, the tile's flow through global placement and the
-# early sign-off of each level
+# early sign-off of each level, at 1.0 GHz and at the speed grade 1200
 ci:
 	bash scripts/ci.sh
 
-# CI: the tile through global placement, its proof against the RTL and its floorplan checks
+# CI: the tile through global placement, its proof against the RTL and its floorplan checks, in
+# the grade's own folders when GRADE is set
 ci-flow:
-	$(MAKE) LEVEL=bpc_tile build/bpc_tile/2_1_gpl.odb
-	$(MAKE) LEVEL=bpc_tile equivalence
+	$(MAKE) LEVEL=bpc_tile build/bpc_tile$(G)/2_1_gpl.odb
+	$(MAKE) LEVEL=bpc_tile equivalence EQUIV_DIR=$(abspath $(realpath build))/bpc_tile$(G)/equivalence
 	$(MAKE) LEVEL=bpc_tile check-floorplan
 
 EQUIV_DIR = $(abspath $(realpath build))/$(LEVEL)/equivalence
@@ -153,7 +155,7 @@ equivalence: $(BUILD_DIR)/2_1_gpl.odb
 # seen to fail. The start's clear of link_held placed ahead of a hold must change no output of the
 # sequencer joined with the exchange, which drives step_held (exit 0), and with the clear taken
 # out link_held must differ (exit 1).
-PROOF_DIR ?= $(abspath $(realpath build))/checks/mutant_proofs
+PROOF_DIR ?= $(abspath $(realpath build))/checks$(G)/mutant_proofs
 PROOF_MUTANTS := pass_limit_reset:bpc_sequencer:0 start_inverted:bpc_sequencer:1 \
   link_held_clear_first:bpc_step_control:0 link_held_no_clear:bpc_step_control:1
 export PROOF_FILES_bpc_sequencer := rtl/bpc_pkg.sv rtl/bpc_sequencer.sv
@@ -206,16 +208,19 @@ scan-shift: $(BUILD_DIR)/5_final.odb $(SIM_CELLS) scripts/scan_shift_sim.sv
 	@grep -E '^scan:|rror' $(LOG_DIR)/scan_shift.log
 
 # Own checks of what sign-off does not measure, on the final netlists and databases of both levels
-CHECK_DIR := build/checks
-TILE_NETLIST ?= build/bpc_tile/5_final.v
-CLUSTER_NETLIST ?= build/bpc_cluster/5_final.v
-CLUSTER_RTL ?= $(shell grep -v '^\#' flow/bpc_cluster/rtl.f) sim/asap7_cells.sv
+CHECK_DIR := build/checks$(G)
+TILE_NETLIST ?= build/bpc_tile$(G)/5_final.v
+CLUSTER_NETLIST ?= build/bpc_cluster$(G)/5_final.v
+CLUSTER_RTL_LIST := $(firstword $(wildcard flow/bpc_cluster/rtl$(G).f) flow/bpc_cluster/rtl.f)
+CLUSTER_RTL ?= $(shell grep -v '^\#' $(CLUSTER_RTL_LIST)) sim/asap7_cells.sv
 CLUSTER_SDC ?= constraints/bpc_cluster_func.sdc
 BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv
 SRAM_MODEL := sim/fakeram7_256x256.sv
-CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs change-paths
+# The grade has no ECO, and names its clock mux cells
+CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs \
+  $(if $(GRADE),clock-mux check-cluster-floorplan,change-paths)
 
-.PHONY: checks $(CHECKS) hold-paths step-check
+.PHONY: checks $(CHECKS) hold-paths step-check clock-mux
 
 # Run every check, then fail if any did
 checks:
@@ -226,8 +231,8 @@ checks:
 
 # Parasitics of level $(1) at corner $(3): the sign-off extraction ($(2).spef) where it is newer
 # than the layout, else the layout's own view
-level_spef = $$(spef=build/signoff/$(1)/parasitics/$(2).spef; \
-  if [ $$spef -nt build/$(1)/5_final.def ]; then echo $$spef; else echo build/$(1)/views/$(1)_$(3).spef; fi)
+level_spef = $$(spef=build/signoff/$(1)$(G)/parasitics/$(2).spef; \
+  if [ $$spef -nt build/$(1)$(G)/5_final.def ]; then echo $$spef; else echo build/$(1)$(G)/views/$(1)_$(3).spef; fi)
 
 # Off-state simulation. The tile netlist is renamed so that the rail model in the testbench
 # can take the tile's name.
@@ -314,11 +319,51 @@ hold-paths:
 	for mode in func ev_off shift; do \
 	  echo "bpc_cluster: worst hold ends in the $$mode mode at the fast corner"; \
 	  HOLD_MODE=$$mode HOLD_CORNER=fast HOLD_COUNT=$(HOLD_COUNT) HOLD_DIR=$(HOLD_DIR) HOLD_LIB_DIR=$(HOLD_DIR)/lib \
-	  HOLD_DATABASE=build/bpc_cluster/5_final.odb HOLD_SPEF=$${HOLD_SPEF:-$(call level_spef,bpc_cluster,FF,fast)} \
+	  HOLD_DATABASE=build/bpc_cluster$(G)/5_final.odb HOLD_SPEF=$${HOLD_SPEF:-$(call level_spef,bpc_cluster,FF,fast)} \
 	    $(call pnr_run,scripts/hold_paths.tcl,$(HOLD_DIR)/$$mode.log) || status=1; \
 	  grep -E '^hold|ERROR|rror' $(HOLD_DIR)/$$mode.log; \
 	done; \
 	exit $$status
+
+# Hold slack at every tile input read through the tile's view and in flat timing with the tile
+# netlist, and the gap between the two, in the functional and shift modes at both corners. A
+# reading for the routing stage's tile input margin: it fails only where it cannot measure.
+TILE_HOLD_DIR := $(CHECK_DIR)/tile_input_hold
+
+.PHONY: tile-input-hold
+
+tile-input-hold:
+	@mkdir -p $(TILE_HOLD_DIR)
+	@rm -f $(TILE_HOLD_DIR)/*.tsv $(TILE_HOLD_DIR)/*.summary
+	@: > $(TILE_HOLD_DIR)/summary.txt
+	@status=0; \
+	for corner in fast slow; do \
+	  tag=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  for mode in func shift; do \
+	    for session in view flat; do \
+	      echo "bpc_cluster: tile input hold in the $$mode mode at the $$corner corner, $$session session"; \
+	      log=$(TILE_HOLD_DIR)/$${mode}_$${corner}_$$session.log; \
+	      TILE_HOLD_SESSION=$$session TILE_HOLD_MODE=$$mode TILE_HOLD_CORNER=$$corner TILE_HOLD_DIR=$(TILE_HOLD_DIR) \
+	      TILE_HOLD_DATABASE=build/bpc_cluster$(G)/5_final.odb \
+	      TILE_HOLD_CLUSTER_NETLIST=$(CLUSTER_NETLIST) TILE_HOLD_TILE_NETLIST=$(TILE_NETLIST) \
+	      TILE_HOLD_CLUSTER_SPEF=$${TILE_HOLD_CLUSTER_SPEF:-$(call level_spef,bpc_cluster,$${tag},$${corner})} \
+	      TILE_HOLD_TILE_SPEF=$${TILE_HOLD_TILE_SPEF:-$(call level_spef,bpc_tile,$${tag},$${corner})} \
+	        $(call pnr_run,scripts/tile_input_hold.tcl,$$log); \
+	      result=$$?; \
+	      grep -E '^tile-input-hold|ERROR|rror' $$log; \
+	      if [ $$result -ne 0 ]; then \
+	        echo "tile-input-hold: $$mode $$corner $$session session ended with exit code $$result, log in $$log"; \
+	        status=1; break; \
+	      fi; \
+	    done; \
+	    cat $(TILE_HOLD_DIR)/$${mode}_$${corner}.summary >> $(TILE_HOLD_DIR)/summary.txt 2>/dev/null; \
+	  done; \
+	done; \
+	largest=$$(sed -n 's/^tile-input-hold: .* gap largest \(-\?[0-9.]*\) ps.*/\1/p' $(TILE_HOLD_DIR)/summary.txt | sort -g | tail -1); \
+	if [ $$status -ne 0 ] || [ $$(grep -c 'gap largest' $(TILE_HOLD_DIR)/summary.txt) -ne 4 ]; then \
+	  echo "tile-input-hold: FAIL, not every mode and corner was measured"; exit 1; \
+	fi; \
+	echo "tile-input-hold: largest gap $$largest ps over both modes and corners, summary in $(TILE_HOLD_DIR)/summary.txt"
 
 # SLVT share of each level and of the whole cluster
 slvt-share:
@@ -333,13 +378,41 @@ clock-report:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "$$level: clock insertion delay and skew at the slow corner"; \
-	  macros=$$(if [ $$level = bpc_cluster ]; then echo "$(KIT_DIR)/lib/fakeram7_256x256.lib build/bpc_tile/views/bpc_tile_slow.lib"; fi); \
-	  CLOCK_LEVEL=$$level CLOCK_DATABASE=build/$$level/5_final.odb CLOCK_SDC=constraints/$${level}_func.sdc \
+	  macros=$$(if [ $$level = bpc_cluster ]; then echo "$(KIT_DIR)/lib/fakeram7_256x256.lib $(TILE_VIEW_DIR)/bpc_tile_slow.lib"; fi); \
+	  CLOCK_LEVEL=$$level CLOCK_DATABASE=build/$${level}$(G)/5_final.odb CLOCK_SDC=constraints/$${level}_func.sdc \
 	  CLOCK_SPEF=$(call level_spef,$${level},SS,slow) CLOCK_MACRO_LIBS="$$macros" \
 	    $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$$level.log) || status=1; \
 	  grep -E '^clock|ERROR|rror' $(CLOCK_DIR)/$$level.log; \
 	done; \
 	exit $$status
+
+# Duty-cycle distortion of the named clock mux cells at the root of the core and ring trees, at
+# the slow and fast corners, through A1 in func and through B1 in shift, one session each. Only a
+# grade has these cells, because the releases at 1.0 GHz leave the mux to synthesis.
+# CLOCK_MUX_DATABASE takes another database, and CLOCK_MUX_PARASITICS a folder that holds SS.spef
+# and FF.spef in place of the parasitics that level_spef picks.
+CLOCK_MUX_DIR := $(CHECK_DIR)/clock_mux
+CLOCK_MUX_DATABASE ?= build/bpc_cluster$(G)/5_final.odb
+CLOCK_MUX_PARASITICS ?=
+
+clock-mux:
+	@if [ -z "$(GRADE)" ]; then echo "clock-mux: FAIL, only a speed grade names its clock mux cells"; exit 1; fi
+	@mkdir -p $(CLOCK_MUX_DIR)
+	@failed=""; \
+	for corner in slow fast; do \
+	  tag=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	  spef=$(if $(CLOCK_MUX_PARASITICS),$(CLOCK_MUX_PARASITICS)/$$tag.spef,$(call level_spef,bpc_cluster,$${tag},$${corner})); \
+	  for mode in func shift; do \
+	    echo "bpc_cluster: clock mux cells at the $$corner corner in $$mode"; \
+	    log=$(CLOCK_MUX_DIR)/$${corner}_$$mode.log; \
+	    CLOCK_MUX_CORNER=$$corner CLOCK_MUX_MODE=$$mode CLOCK_MUX_DATABASE=$(CLOCK_MUX_DATABASE) CLOCK_MUX_SPEF=$$spef \
+	      $(call pnr_run,scripts/clock_mux.tcl,$$log); \
+	    status=$$?; grep -E '^clock-mux|ERROR|rror' $$log; \
+	    [ $$status -eq 0 ] && grep -q '^clock-mux: PASS' $$log || failed="$$failed $${corner}_$$mode"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-mux: FAIL in$$failed"; exit 1; fi; \
+	echo "clock-mux: PASS, both mux cells at the slow and fast corners in func and shift"
 
 # Scan shift through the sixteen cluster chains and the tile chains they enter. A chain's length
 # is its cluster flops, without the lockup latches and the tile input listed beside them, plus
@@ -350,36 +423,61 @@ cluster-scan-shift: $(SIM_CELLS)
 	@echo "bpc_cluster: scan shift simulation of every chain through the tiles"
 	@mkdir -p $(SCAN_DIR)
 	@lengths=$$(for chain in $$(seq 0 15); do \
-	  cluster=$$(awk -v chain=$$chain '$$1 == chain && $$2 != "lockup" && $$2 !~ /\//' build/bpc_cluster/reports/scan_chains.txt | wc -l); \
-	  tile=$$(grep -c "^$$((chain % 2)) " build/bpc_tile/reports/scan_chains.txt); \
+	  cluster=$$(awk -v chain=$$chain '$$1 == chain && $$2 != "lockup" && $$2 !~ /\//' build/bpc_cluster$(G)/reports/scan_chains.txt | wc -l); \
+	  tile=$$(grep -c "^$$((chain % 2)) " build/bpc_tile$(G)/reports/scan_chains.txt); \
 	  printf '+length%s=%s ' $$chain $$((cluster + tile)); \
 	done); \
 	$(call sim_run,-D SCAN_CLUSTER scripts/scan_shift_sim.sv $(CLUSTER_NETLIST) $(TILE_NETLIST) $(SIM_CELLS) $(SRAM_MODEL),scan_shift_tb,/dev/stdout,$$lengths) \
 	  | tee $(SCAN_DIR)/cluster.log | grep --line-buffered -E '^scan:|ERROR'
 	@grep -q '^scan: PASS' $(SCAN_DIR)/cluster.log
 
-# Every level from a clean checkout to GDS, then sign-off with the release bars and the own
-# checks. Thread counts are pinned so that the layouts repeat. The tile's sign-off runs beside
-# the cluster's layout, which needs only the tile's views and ends within a quarter of an hour,
-# so the tile takes ten cores. The cluster's sign-off waits for it,
-# because its power and levels checks read the tile's finished run.
+# Ends with under 167 ps of setup slack in the 1.0 GHz sign-off of the level, read at a stage of
+# the grade (167 ps is what the grade takes from every path). A reading for the run record.
+ENDS_STAGE ?= 2_place
+ENDS_TABLE ?= build/signoff/$(LEVEL)/timing/func/SS/sta.tsv
+
+.PHONY: grade-ends
+grade-ends:
+	@test -n "$(GRADE)" || { echo "grade-ends: give GRADE"; exit 1; }
+	@echo "$(LEVEL)$(G): ends under 167 ps at 1.0 GHz, at $(ENDS_STAGE)"
+	@ENDS_STAGE=$(ENDS_STAGE) ENDS_LIMIT_PS=167 ENDS_TABLE=$(ENDS_TABLE) \
+	  $(call pnr_run,scripts/grade_ends.tcl,$(LOG_DIR)/grade_ends_$(ENDS_STAGE).log); \
+	  status=$$?; grep -E '^ends|ERROR|rror' $(LOG_DIR)/grade_ends_$(ENDS_STAGE).log; exit $$status
+
+# Every level of both grades from a clean checkout to GDS, then sign-off with the release bars
+# and the own checks. The grades run side by side, each tile before its cluster. Thread counts
+# are pinned so that the layouts repeat. A tile's sign-off runs beside its cluster's layout,
+# which needs only the tile's views, and the cluster's sign-off waits for it, because its power
+# and levels checks read the tile's finished run.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG_DIR := build/release
 SIGNOFF_OPTIONS ?=
+TILE_SIGNOFF_JOBS := 4
+CLUSTER_SIGNOFF_JOBS := 7
 
-signoff:
+signoff: kit $(SIM_CELLS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-grade GRADE= > >(sed -u 's/^/[1.1] /') 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=1200 > >(sed -u 's/^/[1200] /') 2>&1 & grade=$$!; \
+	wait $$base || status=1; \
+	wait $$grade || status=1; \
+	for log in $(SIGNOFF_LOG_DIR)/*.log; do echo "$$(basename $$log .log): $$(tail -1 $$log)"; done; \
+	exit $$status
+
+# One grade's levels, sign-off runs and own checks
+signoff-grade:
 	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) final views picture
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@status=0; \
-	echo "bpc_tile: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile.log"; \
-	signoff run signoff/bpc_tile.toml --release $(SIGNOFF_OPTIONS) -j 10 > $(SIGNOFF_LOG_DIR)/bpc_tile.log 2>&1 & tile=$$!; \
+	echo "bpc_tile$(G): sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_tile$(G).log"; \
+	signoff run signoff/bpc_tile$(G).toml --release $(SIGNOFF_OPTIONS) -j $(TILE_SIGNOFF_JOBS) > $(SIGNOFF_LOG_DIR)/bpc_tile$(G).log 2>&1 & tile=$$!; \
 	$(MAKE) LEVEL=bpc_cluster NUM_THREADS=$(SIGNOFF_THREADS) final views picture || status=1; \
 	wait $$tile || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  echo "bpc_cluster: sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_cluster.log"; \
-	  signoff run signoff/bpc_cluster.toml --release $(SIGNOFF_OPTIONS) -j 14 > $(SIGNOFF_LOG_DIR)/bpc_cluster.log 2>&1 || status=1; \
+	  echo "bpc_cluster$(G): sign-off run, log in $(SIGNOFF_LOG_DIR)/bpc_cluster$(G).log"; \
+	  signoff run signoff/bpc_cluster$(G).toml --release $(SIGNOFF_OPTIONS) -j $(CLUSTER_SIGNOFF_JOBS) > $(SIGNOFF_LOG_DIR)/bpc_cluster$(G).log 2>&1 || status=1; \
 	fi; \
-	for level in $(LEVELS); do [ -f $(SIGNOFF_LOG_DIR)/$$level.log ] && echo "$$level: $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level.log)"; done; \
+	for level in $(LEVELS); do [ -f $(SIGNOFF_LOG_DIR)/$$level$(G).log ] && echo "$$level$(G): $$(tail -1 $(SIGNOFF_LOG_DIR)/$$level$(G).log)"; done; \
 	$(MAKE) LEVEL=bpc_tile NUM_THREADS=$(SIGNOFF_THREADS) scan-shift check-floorplan || status=1; \
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) checks || status=1; \
 	$(MAKE) NUM_THREADS=$(SIGNOFF_THREADS) hold-paths || status=1; \

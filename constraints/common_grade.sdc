@@ -15,11 +15,8 @@
 #   cluster_scan_out   cluster scan_out outputs while scan is off
 #
 # The 1200 grade keeps every boundary budget but the tile's control inputs and the cluster's
-# scan outputs (the plan, section Speed grade 1200).
-set grade_table {
-  1000 {core_period 1000 tile_instr 350 tile_step_en 450 tile_rst 450 tile_ex_in 500 tile_ex_out 500 tile_scan 500 cluster_scan_out 300}
-  1200 {core_period 833 tile_instr 350 tile_step_en 420 tile_rst 400 tile_ex_in 500 tile_ex_out 500 tile_scan 500 cluster_scan_out 200}
-}
+# scan outputs (the plan, section Speed grade 1200). Synthesis reads the constraints with a
+# reader of its own, so the table keeps to plain if and set.
 if {[info exists ::GRADE]} {
   set grade $::GRADE
 } elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
@@ -27,7 +24,24 @@ if {[info exists ::GRADE]} {
 } else {
   set grade 1000
 }
-if {![dict exists $grade_table $grade]} {
+if {$grade == 1000} {
+  set core_period 1000
+  set tile_instr 350
+  set tile_step_en 450
+  set tile_rst 450
+  set tile_ex_in 500
+  set tile_ex_out 500
+  set tile_scan 500
+  set cluster_scan_out 300
+} elseif {$grade == 1200} {
+  set core_period 833
+  set tile_instr 350
+  set tile_step_en 420
+  set tile_rst 400
+  set tile_ex_in 500
+  set tile_ex_out 500
+  set tile_scan 500
+  set cluster_scan_out 200
+} else {
   error "common_grade.sdc: no speed grade $grade"
 }
-dict with grade_table $grade {}

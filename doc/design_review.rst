@@ -176,3 +176,56 @@ Found while implementing
      - moderate
      - The tile clock gates also open while the core is in reset.
      - bench ``reset_core``
+
+Speed grade 1200
+----------------
+
+The plan's section for the 1.2 GHz grade was read against the measured figures
+of release 1.1, looking for budget faults at 0.833 ns, where a path has 803 ps
+after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Tile ``rst`` and ``step_en`` to the bank clock gate enables (for
+       example ``g_slot[4].u_bank.g_group[2].u_gate.u_icg/ENA``) had +156.4 ps
+       at 1.0 GHz with a 450 ps budget, so the tile's own share was 363.6 ps.
+       The cluster's 450 ps plus that share is 813.6 ps, 10.6 ps over 803 ps.
+     - serious
+     - The tile's port budgets are set for the grade before the tile is
+       hardened, so that the cluster's and the tile's shares of each boundary
+       path add up to at most 803 ps: 420 ps on ``step_en`` and 400 ps on
+       ``rst`` (the plan, section *Speed grade 1200*).
+     - the tile's sign-off at the grade; the cluster's sign-off at the grade,
+       timed through the grade tile's views; flat timing with the grade's tile
+       netlists (``make flat-timing GRADE=1200``)
+   * - G2
+     - The grade's table left out ends that fail on the released layouts: the
+       cluster's ``scan_out`` in ``func`` (+133.5 ps with a 300 ps budget
+       becomes -33.2 ps), the sequencer path ``passes_done_q`` to
+       ``drain_left_q`` in flat timing (+150.1 ps becomes -16.6 ps) and the
+       tile's worst register path in the hand-off reading (+148.1 ps becomes
+       -18.6 ps).
+     - moderate
+     - Every end with under 167 ps of slack at 1.0 GHz is listed at the
+       grade's first placement, and the grade's ``scan_out`` budget in
+       ``func`` is derived in the plan (200 ps).
+     - the cluster's and the tile's sign-off at the grade; flat timing with
+       the grade's tile netlists
+   * - G3
+     - The link budget was scaled to 45% of the period (375 ps), which asks the
+       link block to give up 75 ps of delays that do not shrink with the
+       period. With 16 Gb/s lanes the link takes five words in six cycles, so
+       the cluster would evaluate 53.3 gates a cycle, not 64.
+     - moderate
+     - The link budget stays 450 ps at the grade, so the cluster's ready path
+       is its first closure item, and the grade is stated for 19.2 Gb/s lanes.
+     - the cluster's sign-off at the grade (slack at the link ports); the
+       workload's throughput goal of 64 evaluations a cycle

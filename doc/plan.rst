@@ -659,6 +659,129 @@ by the multicycle rule in *Program load*. The 240 address, write enable and
 chip enable pins are met by the early SRAM clocks and by hold cells, budgeted
 at 1,500 within the cluster's count.
 
+Speed grade 1200
+----------------
+
+The faster part of the chip runs the cluster at 1.2 GHz. Its inter-chip lanes
+run at 19.2 Gb/s, so the link still takes one word a cycle and the cluster
+keeps 64 evaluations a cycle. The grade is the same RTL and function, with the
+fixed latencies in cycles unchanged, implemented anew in the released outlines
+at a ``clk_core`` period of 0.833 ns. Releases 1.0 and 1.1 at 1.0 GHz are built
+beside it and do not change. ``make ... GRADE=1200`` builds the grade, and
+``signoff/bpc_tile_1200.toml`` and ``signoff/bpc_cluster_1200.toml`` sign it
+off. Every mode file of both grades takes its period and its budgets from one
+table, ``constraints/common_grade.sdc``, so the grades cannot drift apart.
+
+A path at the grade has 803 ps after the setup uncertainty, 166.7 ps less than
+at 1.0 GHz. The ring and scan clocks, hold, the SRAM hold budget and the link
+budget do not depend on the core period and stay as they are. The link block's
+clock-to-output and wire delays do not shrink with the period, so the link
+ports keep 450 ps in and out. The cluster therefore has 353 ps of each link
+path, and the ready input to the link buffer's enables is its first closure
+item.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The cluster's share of a boundary path is the tile's input or output budget,
+and the tile's own share is what its sign-off leaves inside the rest. The two
+must add up to at most 803 ps. The tile's shares at 1.0 GHz below come from the
+tile's sign-off of release 1.1 (970 ps less the budget less the slack), and the
+cluster's shares from the cluster's sign-off of release 1.1, timed through the
+tile's view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget at 1.0 GHz
+     - Tile's share
+     - Cluster's share
+     - Budget at 1.2 GHz
+     - Room for the tile
+   * - ``instr``, ``instr_valid``
+     - 350 ps
+     - 298 ps
+     - SRAM clock to output (240 ps) and wire
+     - 350 ps
+     - 453 ps
+   * - ``step_en``
+     - 450 ps
+     - 342 ps
+     - 384 ps
+     - 420 ps
+     - 383 ps
+   * - ``rst``
+     - 450 ps
+     - 364 ps
+     - 193 ps
+     - 400 ps
+     - 403 ps
+   * - ``ex_in``
+     - 500 ps
+     - 132 ps
+     - 456 ps
+     - 500 ps
+     - 303 ps
+   * - ``ex_out``
+     - 500 ps
+     - 140 ps
+     - 183 ps
+     - 500 ps
+     - 303 ps
+   * - scan ports in ``func``
+     - 500 ps
+     - 129 ps in, 213 ps out
+     - chain wiring
+     - 500 ps
+     - 303 ps
+
+At 1.0 GHz ``rst`` and ``step_en`` into the bank clock gate enables took
+364 ps of the tile, so the cluster's 450 ps would have left the sum 10.6 ps
+over 803 ps. Both budgets come down. ``step_en`` keeps about 36 ps above the
+cluster's measured share and ``rst`` over 200 ps, and the tile keeps 20 to
+40 ps inside each. The other budgets stay, because both shares fit with room.
+
+The cluster's ``scan_out`` ports in ``func`` carry the last flop of each chain
+and had a 300 ps output budget with 133.5 ps of slack at 1.0 GHz, so the path
+inside the cluster (the tile's clock to ``scan_out``, the clamp and the wire)
+took 536.5 ps. At 803 ps that leaves 266.5 ps, and the grade gives these outputs
+200 ps, which keeps about 66 ps of margin for the new layout.
+
+Clock mux cell
+~~~~~~~~~~~~~~
+
+At 1.0 GHz ``bpc_clock_mux`` was a plain assignment, and synthesis put an SLVT
+OA222x2 at the root of the core and ring trees. At the grade the wrapper
+names its cells: an AO22x2 in LVT, the flavour of the clock tree's buffers,
+with the select and its inverse (INVx1) on the two AND inputs. The select is
+static, so no glitch protection is needed. The AO22 is an AND-OR of two stages,
+and its rising and falling delays stay within a few ps of each other when it
+drives the tree's root buffer alone, which is what the tree builder gives it.
+Its drive of x2 keeps its own output edge near 15 ps. The flow keeps both
+cells as instantiated and does not copy them for the tree.
+
+``make clock-mux GRADE=1200`` reports the duty-cycle distortion of each mux
+(rising less falling delay through the cell, on the extracted layout) at the
+slow and fast corners, in ``func`` through the functional clock input and in
+``shift`` through the scan clock input. It fails above 5 ps, under 1% of the
+period, and on any other master than the named cell.
+
+Link ready path
+~~~~~~~~~~~~~~~
+
+``link_out_ready`` reaches the load enables and shift selects of the three
+64-bit link buffer entries. Its budget counts from the mean clock arrival at
+the cluster's registers. The link buffer sits beside the link and clock ports
+on the west edge, on the shortest branches of the core tree, about 35 ps before
+that mean, and with on-chip variation its early capture clock lands about
+100 ps before the late mean. At the grade one buffer in front of the clock pins
+of the link buffer and of the exchange register that loads it moves both about
+30 ps later. The exchange register moves with them, so no hold buffer has to go
+on the link buffer's data pins, which the ready path shares. The link outputs,
+which two of these registers drive, had 57 ps to spare. The tree's limit of
+5% of the period from the mean arrival for registers on port paths still holds.
+
 Size
 ----
 

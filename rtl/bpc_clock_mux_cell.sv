@@ -3,9 +3,9 @@
 // From the speed grade 1200 on, bpc_clock_mux names its cells instead of leaving the root of
 // each clock tree to synthesis. The select is static (scan_mode), so the mux needs no glitch
 // protection. AO22x2 (LVT, the clock tree's flavour) passes the clock through an AND-OR of
-// two stages whose rise and fall delays differ by under 1 ps at the slow and fast corners
-// into a light load, the root buffer of the tree (the plan, section Clocking). The
-// releases at 1.0 GHz keep the behavioural wrapper in bpc_clock_mux.sv.
+// two stages whose rise and fall delays differ by a few ps at most into a light load, the
+// root buffer of the tree, and with a sharp input edge. The releases at 1.0 GHz keep the
+// behavioural wrapper in bpc_clock_mux.sv.
 
 module bpc_clock_mux (
   input  logic clk_func,

@@ -15,7 +15,7 @@ if {![file exists $::env(CHANGE_SPEF)] || [file mtime $::env(CHANGE_SPEF)] < [fi
 read_db $::env(CHANGE_DATABASE)
 foreach lib [glob $::env(KIT_DIR)/lib/asap7sc7p5t_*_{LVT,SLVT}_${tag}_*.lib] { read_liberty $lib }
 read_liberty $::env(KIT_DIR)/lib/fakeram7_256x256.lib
-read_liberty build/bpc_tile/views/bpc_tile_${corner}.lib
+read_liberty $::env(TILE_VIEW_DIR)/bpc_tile_${corner}.lib
 read_spef $::env(CHANGE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/bpc_cluster_${mode}.sdc

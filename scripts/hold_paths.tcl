@@ -18,7 +18,7 @@ read_db $::env(HOLD_DATABASE)
 foreach lib [glob $::env(KIT_DIR)/lib/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_${tag}_*.lib] { read_liberty $lib }
 foreach lib [glob $::env(HOLD_LIB_DIR)/asap7sc7p5t_SEQ_{LVT,SLVT}_${tag}_*.lib] { read_liberty $lib }
 read_liberty $::env(KIT_DIR)/lib/fakeram7_256x256.lib
-read_liberty build/bpc_tile/views/bpc_tile_${corner}.lib
+read_liberty $::env(TILE_VIEW_DIR)/bpc_tile_${corner}.lib
 read_spef $::env(HOLD_SPEF)
 
 # Read the constraints on the extracted tree, since the port budgets count from its mean arrival

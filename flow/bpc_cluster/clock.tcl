@@ -185,6 +185,35 @@ proc tree_arrival {flops scene} {
 # domains are same-clock paths there, and the skew between the trees falls on their hold.
 # Buffers go one at a time on the scan clock input of the earlier tree's mux, which leaves
 # the functional clocks as they are, until the mean arrivals lie within the tolerance.
+# Keep the clock mux cells that the RTL names, where it names them, from the repairs. The
+# cells are freed while a buffer goes in front of their scan clock pins, which the tool
+# refuses on a kept cell.
+proc keep_clock_muxes {keep} {
+  foreach name {u_core_clk_mux.u_mux u_core_clk_mux.u_select_inv u_ring_clk_mux.u_mux u_ring_clk_mux.u_select_inv} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    $inst setDoNotTouch $keep
+    if {$keep} { puts "clock: $name ([[$inst getMaster] getName]) kept" }
+  }
+}
+
+# Put a buffer in front of the clock pins of the registers that match a pattern, on each leaf
+# net that clocks them, so that they take their clock later than the rest of the tree
+proc delay_register_clocks {pattern buffer} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
+  }
+  if {![dict size $leaves]} { error "clock: no register matches $pattern" }
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_delay -net_name clock_delay
+  }
+  puts "clock: [llength [concat {*}[dict values $leaves]]] registers of $pattern behind [dict size $leaves] delay buffers"
+}
+
 proc balance_scan_trees {scene buffer tolerance limit} {
   set block [ord::get_db_block]
   set trees {}
@@ -206,7 +235,9 @@ proc balance_scan_trees {scene buffer tolerance limit} {
         lappend pins [get_pins $early/[[$iterm getMTerm] getName]]
       }
     }
+    keep_clock_muxes 0
     insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name scan_clock_delay -net_name scan_clock_delay
+    keep_clock_muxes 1
     estimate_parasitics -placement
   }
 }

@@ -9,9 +9,10 @@ run_hook cts
 # Take the SRAMs off the tree, so that it balances the registers alone
 set sram_clocks [detach_sram_clocks]
 
-# Build the tree, with clock wires estimated on M5
+# Build the tree, with clock wires estimated on M5 and the options that the tool's hook adds
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::clock_buffers -sink_clustering_enable
+set options [expr {[info exists ::clock_tree_options] ? $::clock_tree_options : {}}]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::clock_buffers -sink_clustering_enable {*}$options
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
@@ -30,6 +31,14 @@ estimate_parasitics -placement
 
 # Balance the core and ring trees for shift mode, within 15 ps at the slow corner
 balance_scan_trees shift_slow BUFx2_ASAP7_75t_L 15 12
+
+# Clock the link buffer's registers later where the grade asks for it (see the settings)
+if {[info exists ::link_clock_delay]} {
+  foreach pattern $::link_clock_delay_registers {
+    delay_register_clocks $pattern $::link_clock_delay
+  }
+  estimate_parasitics -placement
+}
 report_clock_skew > $::reports/3_cts.skew.rpt
 report_stage 3_1_tree
 

@@ -35,6 +35,7 @@ if {$clamps != 80} { error "place: $clamps isolation clamps, expected 80" }
 # has no tree in the functional mode that the flow times
 insert_buffer -net clk_scan -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_scan_port -net_name clk_scan_port
 buffer_scan_clock_loads BUFx6f_ASAP7_75t_L 80
+keep_clock_muxes 1
 save_stage 2_1_gpl
 write_verilog $::build/2_1_gpl.v
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "gpl"} {

@@ -2,7 +2,6 @@
 
 ifeq ($(LEVEL),bpc_cluster)
 
-export TILE_VIEW_DIR := build/bpc_tile$(G)/views
 TILE_VIEWS := $(TILE_VIEW_DIR)
 TILE_LIB := $(wildcard $(TILE_VIEWS)/bpc_tile_slow.lib)
 CLUSTER_SDC := $(wildcard constraints/cluster_*.sdc)
@@ -62,10 +61,10 @@ power-sources-run:
 
 # Floorplan rules of the placed cluster
 check-cluster-floorplan:
-	$(MAKE) LEVEL=bpc_cluster build/bpc_cluster/2_place.odb
-	CHECK_DEF=build/bpc_cluster/2_place.def $(call open_run,scripts/check_cluster_floorplan.tcl,build/bpc_cluster/logs/check_cluster_floorplan.log) \
-	  || { grep -E 'FAIL|Error' build/bpc_cluster/logs/check_cluster_floorplan.log; exit 1; }
-	@grep -E '^(PASS|FAIL|check)' build/bpc_cluster/logs/check_cluster_floorplan.log
+	$(MAKE) LEVEL=bpc_cluster build/bpc_cluster$(G)/2_place.odb
+	CHECK_DEF=build/bpc_cluster$(G)/2_place.def $(call open_run,scripts/check_cluster_floorplan.tcl,build/bpc_cluster$(G)/logs/check_cluster_floorplan.log) \
+	  || { grep -E 'FAIL|Error' build/bpc_cluster$(G)/logs/check_cluster_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL|check)' build/bpc_cluster$(G)/logs/check_cluster_floorplan.log
 
 # Static drop of the cluster grid with the bump feed points (TILE_MW gives each tile's power)
 ir: build/bpc_cluster/5_final.odb

@@ -61,6 +61,22 @@ set ::tile_hold_margin 75
 set ::route_adjustment 0.25
 set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Speed grade 1200
+#
+# The link buffer's registers sit beside the link port and the clock port, on the shortest
+# branches of the core tree, about 35 ps before its mean arrival. The ready input's budget counts
+# from that mean, so one buffer in front of their clock pins (about 30 ps) goes to the ready path.
+# The valid and data outputs that two of them drive had 57 ps to spare.
+#
+# The tile's views carry its wires, and they read hold at the tile inputs within 2.5 ps of flat
+# timing with the tile's netlist (make tile-input-hold), so the tile inputs are padded to 5 ps
+# of hold slack, not to the 75 ps that releases 1.x chose while the views lacked their wires.
+if {[info exists ::GRADE]} {
+  set ::link_clock_delay BUFx4_ASAP7_75t_L
+  set ::link_clock_delay_registers {u_exchange.link_*_q*}
+  set ::tile_hold_margin 5
+}
+
 
 # Read the functional and shift constraints as two modes, each timed at the given corners.
 # Behind the tree the flow repairs hold in both, because shift mode clocks the core and ring
