@@ -12,6 +12,7 @@ G := $(if $(GRADE),_$(GRADE))
 GRADES := base 1200
 export GRADE
 export TILE_VIEW_DIR := build/bpc_tile$(G)/views
+CHECK_DIR := build/checks$(G)
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -208,7 +209,6 @@ scan-shift: $(BUILD_DIR)/5_final.odb $(SIM_CELLS) scripts/scan_shift_sim.sv
 	@grep -E '^scan:|rror' $(LOG_DIR)/scan_shift.log
 
 # Own checks of what sign-off does not measure, on the final netlists and databases of both levels
-CHECK_DIR := build/checks$(G)
 TILE_NETLIST ?= build/bpc_tile$(G)/5_final.v
 CLUSTER_NETLIST ?= build/bpc_cluster$(G)/5_final.v
 CLUSTER_RTL_LIST := $(firstword $(wildcard flow/bpc_cluster/rtl$(G).f) flow/bpc_cluster/rtl.f)
@@ -430,6 +430,18 @@ cluster-scan-shift: $(SIM_CELLS)
 	$(call sim_run,-D SCAN_CLUSTER scripts/scan_shift_sim.sv $(CLUSTER_NETLIST) $(TILE_NETLIST) $(SIM_CELLS) $(SRAM_MODEL),scan_shift_tb,/dev/stdout,$$lengths) \
 	  | tee $(SCAN_DIR)/cluster.log | grep --line-buffered -E '^scan:|ERROR'
 	@grep -q '^scan: PASS' $(SCAN_DIR)/cluster.log
+
+# Release 1.1's layouts (the tile, the rebuilt 1.0 and the cluster after the change stage)
+# against another build of the same release, given as REFERENCE (a build folder)
+.PHONY: same-layouts
+same-layouts:
+	@test -d "$(REFERENCE)" || { echo "same-layouts: give REFERENCE, a build folder of release 1.1"; exit 1; }
+	@status=0; \
+	for level in bpc_tile bpc_cluster_1.0 bpc_cluster; do \
+	  python3 scripts/same_layout.py build/$$level/5_final.def $(REFERENCE)/$$level/5_final.def \
+	    build/$$level/5_final.gds $(REFERENCE)/$$level/5_final.gds || status=1; \
+	done; \
+	exit $$status
 
 # Ends with under 167 ps of setup slack in the 1.0 GHz sign-off of the level, read at a stage of
 # the grade (167 ps is what the grade takes from every path). A reading for the run record.
