@@ -2,7 +2,9 @@
 
 .PHONY: handoff check-handoff check-handoff-faults
 
-HANDOFF_DIR := build/handoff
+# A speed grade hands off from its own builds and sign-off runs into a folder of its own
+HANDOFF_DIR := build/handoff$(G)
+HANDOFF_EXCERPT := runs/handoff$(G).txt
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEW_CORNERS := slow typical fast
 HANDOFF_MODES_bpc_tile := func shift
@@ -10,16 +12,16 @@ HANDOFF_MODES_bpc_cluster := func ev_off shift
 HANDOFF_UPF := upf/bpc_cluster.upf
 
 # Sign-off runs that hold the workload power and the static drop of each level
-IR_RUN_bpc_tile ?= build/signoff/bpc_tile
-IR_RUN_bpc_cluster ?= build/signoff/bpc_cluster
+IR_RUN_bpc_tile ?= build/signoff/bpc_tile$(G)
+IR_RUN_bpc_cluster ?= build/signoff/bpc_cluster$(G)
 
 # Name the build's files by absolute path, so that make takes them as plain files and never runs
 # the layout rules for them. The stage stamps hold the thread count, so a hand-off run with
 # another count would otherwise redo the whole layout.
-built = $(abspath build/$(1)/$(2))
+built = $(abspath build/$(1)$(G)/$(2))
 
 # Environment of a layout tool session on level $(1), writing its scratch files under the hand-off
-handoff_env = LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow/$(1) VIEW_DIR=build/$(1)/views \
+handoff_env = LEVEL=$(1) BUILD_DIR=build/$(1)$(G) FLOW_DIR=flow/$(1) VIEW_DIR=build/$(1)$(G)/views \
   REPORT_DIR=$(HANDOFF_DIR)/$(1)/work LOG_DIR=$(HANDOFF_DIR)/$(1)/work
 
 handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
@@ -39,14 +41,14 @@ HANDOFF_FILES += $(HANDOFF_SHIFT_VIEWS) $(HANDOFF_SHIFT_REPORTS)
 
 # Gather the views, the reports and the manifest, and write the excerpt
 handoff: $(HANDOFF_FILES)
-	@python3 scripts/handoff/manifest.py --root $(HANDOFF_DIR) --target "make handoff" \
-	  --excerpt runs/handoff.txt $(HANDOFF_FILES)
+	@python3 scripts/handoff/manifest.py --root $(HANDOFF_DIR) --target "make handoff$(if $(GRADE), GRADE=$(GRADE))" \
+	  --excerpt $(HANDOFF_EXCERPT) $(HANDOFF_FILES)
 
 # Views of the final layout, refused when older than the final database
 define handoff_level
 $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF_DIR)/$(1)/%: $(call built,$(1),views/%)
 	@if [ $$< -ot $(call built,$(1),5_final.odb) ]; then \
-	  echo "handoff: FAIL, $$< is older than build/$(1)/5_final.odb; make LEVEL=$(1) views first"; exit 1; fi
+	  echo "handoff: FAIL, $$< is older than build/$(1)$(G)/5_final.odb; make LEVEL=$(1)$(if $(GRADE), GRADE=$(GRADE)) views first"; exit 1; fi
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -117,19 +119,19 @@ $(HANDOFF_DIR)/bpc_cluster/bpc_cluster.pg.v: $(call built,bpc_cluster,5_final.od
 $(HANDOFF_DIR)/bpc_tile/reports/ir.rpt: scripts/handoff/ir_report.py $(call built,bpc_tile,5_final.def) \
   $(wildcard $(IR_RUN_bpc_tile)/report.json)
 	@mkdir -p $(@D)
-	@python3 scripts/handoff/ir_report.py --level bpc_tile --out $@ \
-	  --run bpc_tile=$(IR_RUN_bpc_tile) --layout bpc_tile=build/bpc_tile/5_final.def
+	@python3 scripts/handoff/ir_report.py --level bpc_tile$(if $(GRADE), --grade $(GRADE)) --out $@ \
+	  --run bpc_tile=$(IR_RUN_bpc_tile) --layout bpc_tile=build/bpc_tile$(G)/5_final.def
 
 $(HANDOFF_DIR)/bpc_cluster/reports/ir.rpt: scripts/handoff/ir_report.py $(call built,bpc_tile,5_final.def) \
   $(call built,bpc_cluster,5_final.def) $(wildcard $(IR_RUN_bpc_tile)/report.json $(IR_RUN_bpc_cluster)/report.json)
 	@mkdir -p $(@D)
-	@python3 scripts/handoff/ir_report.py --level bpc_cluster --out $@ \
-	  --run bpc_tile=$(IR_RUN_bpc_tile) --layout bpc_tile=build/bpc_tile/5_final.def \
-	  --run bpc_cluster=$(IR_RUN_bpc_cluster) --layout bpc_cluster=build/bpc_cluster/5_final.def
+	@python3 scripts/handoff/ir_report.py --level bpc_cluster$(if $(GRADE), --grade $(GRADE)) --out $@ \
+	  --run bpc_tile=$(IR_RUN_bpc_tile) --layout bpc_tile=build/bpc_tile$(G)/5_final.def \
+	  --run bpc_cluster=$(IR_RUN_bpc_cluster) --layout bpc_cluster=build/bpc_cluster$(G)/5_final.def
 
 # Off-state simulation of the final netlists (make off-state), run again only when a netlist is
 # newer than its log
-HANDOFF_OFF_STATE_LOG := build/checks/off_state/off_state.log
+HANDOFF_OFF_STATE_LOG := $(CHECK_DIR)/off_state/off_state.log
 
 $(HANDOFF_OFF_STATE_LOG): $(call built,bpc_cluster,5_final.v) $(call built,bpc_tile,5_final.v)
 	@$(MAKE) --no-print-directory off-state

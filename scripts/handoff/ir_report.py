@@ -31,11 +31,11 @@ def digest(path):
     return sha.hexdigest()
 
 
-def read_run(folder, level, layout):
+def read_run(folder, level, layout, config):
     """Drop of each rail and the power of one level's sign-off run on the current layout."""
     report = Path(folder) / "report.json"
     if not report.exists():
-        fail(f"{report} is missing: run signoff run signoff/{level}.toml --only power,ir --out {folder}")
+        fail(f"{report} is missing: run signoff run {config} --only power,ir --out {folder}")
     run = json.loads(report.read_text())
     if run.get("top") != level:
         fail(f"{report} is a run of {run.get('top')}, not {level}")
@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(RAILS))
     parser.add_argument("--run", action="append", required=True, help="LEVEL=FOLDER of a sign-off run")
     parser.add_argument("--layout", action="append", required=True, help="LEVEL=DEF that the run must have read")
+    parser.add_argument("--grade", help="speed grade, whose sign-off configurations are signoff/LEVEL_GRADE.toml")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     folders = dict(entry.split("=", 1) for entry in args.run)
@@ -80,7 +81,8 @@ def main():
     for level in levels:
         if level not in folders or level not in layouts:
             fail(f"no sign-off run or layout named for {level}")
-        runs[level] = read_run(folders[level], level, layouts[level])
+        config = f"signoff/{level}{'_' + args.grade if args.grade else ''}.toml"
+        runs[level] = read_run(folders[level], level, layouts[level], config)
         print(f"ir: {level} from {folders[level]}, {runs[level]['power']:.2f} mW")
 
     lines = [f"Static IR drop of {args.level} at the workload and at {LOAD_FACTOR} times it",
