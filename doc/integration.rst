@@ -481,29 +481,59 @@ check the tile on its own.
 ``make check-handoff`` reads the cluster's LEF, Liberty, netlist and SDC
 without its database, applies the link and ring budgets in a wrapper, and
 compares the port slacks with the timing reports in the ``func`` and
-``ev_off`` modes at the slow and fast corners. It also holds every domain,
-supply and isolation cell that the power intent names to the netlist, and
-traces every tile output to its clamp.
+``ev_off`` modes at the slow and fast corners. The wrapper is timed as your
+timer times the chip, with the on-chip variation derates of the hand-off SDC
+(0.95 early and 1.05 late) on every cell, the view included. The check also
+holds every domain, supply and isolation cell that the power intent names to
+the netlist, and traces every tile output to its clamp.
 
-The Liberty view has one clock pin and one clock-to-output table for early
-and late paths. Two things follow for the ports' slack at your level:
-
-* An output path in the layout takes the clock reconvergence credit of the
-  tree that its register shares with the reference register of its budget.
-  The view cannot take it, so it reads output slack lower by up to that
-  credit. The timing reports give the credit of each port's worst path, in
-  the columns ``setup_crpr`` and ``hold_crpr``.
-* The view's clock-to-output figure lies halfway between the early and late
-  arrivals of the launching clock. Where the credit is small, this makes the
-  view optimistic by up to half the launching clock's early-to-late spread.
+Time the Liberty views with your own on-chip variation derates on their
+delays, as on any cell. Their clock-to-output arcs carry no derate, so a view
+read as written gives every output about 5% of its arrival more slack than the
+same view derated, in setup and in hold. The view also has one clock pin and
+one clock-to-output table for early and late paths. An output path in the
+layout takes the clock reconvergence credit of the tree that its register
+shares with the reference register of its budget. The view cannot take it, so
+it reads output slack lower by that credit. The timing reports give the credit
+of each port's worst path, in the columns ``setup_crpr`` and ``hold_crpr``.
 
 The check passes a view where no port reads more slack at the wrapper than in
 the report beyond the Liberty tolerance (1% of the model's figure, or 0.5 ps)
-and none reads less by more than the credit and the tolerance. In the
-functional views of this release the two effects leave every output
-pessimistic at both corners, by 5.9 to 11.5 ps at the slow corner and 3.5 to
-7.2 ps at the fast corner, and the inputs agree within 1.2 ps (8938cb5,
-``make check-handoff``).
+and none reads less by more than the credit and the tolerance. It judges the
+derated reading and logs the reading with the view's delays as written beside
+it. The table gives both as the wrapper's slack less the layout's, over the
+link and ring ports, in which ``func`` and ``ev_off`` read the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and reading
+     - Release 1.1, slow / fast
+     - Speed grade 1200, slow / fast
+   * - outputs, derated
+     - -38.53 to -35.34 / -22.57 to -20.15 ps
+     - -29.68 to -20.53 / -20.07 to -11.75 ps
+   * - outputs, derated, plus the credit
+     - -2.19 to +1.00 / -1.54 to +0.88 ps
+     - -0.69 to -0.05 / -0.36 to +0.01 ps
+   * - outputs, as written
+     - -11.49 to -5.91 / -7.17 to -3.50 ps
+     - -9.22 to +11.37 / -8.27 to +5.58 ps
+   * - inputs, either reading
+     - -1.20 to +0.87 / -1.02 to +0.68 ps
+     - -0.06 to +0.02 / -0.03 to +0.01 ps
+
+Source: 8938cb5, hand-off of the release build, and d18bb16, hand-off of the
+speed grade's build.
+
+Derated, every port of both builds stays at least 1.99 ps inside the
+pessimistic limit, and every output at least 14.91 ps inside the optimistic
+one. Read as written, the outputs of release 1.1 still fall below the layout's
+slack, because their credit is larger than the missing derate. The speed
+grade's link outputs do not. They read up to 11.37 ps (slow) and 5.58 ps
+(fast) optimistic, which the check would fail. Where your timer leaves the
+model's delays as written, take 11.4 ps (slow) and 5.6 ps (fast) off the setup
+and hold slack of every output of the speed grade's views.
 
 Shift view
 ~~~~~~~~~~
@@ -518,9 +548,9 @@ and from the shift constraints without their driving cells, and only
 ``clk_scan`` has arcs in it. In shift every port has a budget of 3.0 ns in and
 out, counted from the mean arrival of ``clk_scan``.
 
-Time the view with your own on-chip variation derates on its delays, as on
-any cell. Its clock-to-output arcs carry no derate: a view written at the slow
-corner with the derates of the constraints removed has the same
+Time the view with your own on-chip variation derates on its delays, like
+the functional views. Its clock-to-output arcs carry no derate: a view written
+at the slow corner with the derates of the constraints removed has the same
 clock-to-output arcs, and only its setup and hold checks and its clock
 insertion change.
 
@@ -631,7 +661,10 @@ The figures below are estimates or have not been measured.
      - estimate, because it rests on the SRAMs' estimated power
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
-       reconvergence credit on the pessimistic side (see *Hand-off views*)
+       reconvergence credit on the pessimistic side when the view is derated
+       as the chip's cells; in the speed grade up to 11.37 ps (slow) and
+       5.58 ps (fast) optimistic at the outputs when its delays are taken as
+       written (see *Hand-off views*)
    * - shift timing from the shift view
      - within 0.05 ps on the optimistic side when the view is derated as the
        chip's cells, and pessimistic at the outputs by the reconvergence
@@ -660,3 +693,15 @@ Sources of the figures
        drop report), worst slack (sign-off ``slack``), port slack (hand-off
        timing) in every mode, shift view against the layout, clock insertion
        delay (clock report), chain lengths and inversions (scan shift)
+   * - 8938cb5
+     - ``make check-handoff`` and ``make check-handoff-faults`` on the
+       hand-off of the same release build, read again with the views timed
+       derated
+     - port slack read from the cluster's views, derated and as written
+   * - d18bb16
+     - ``make handoff GRADE=1200`` on the speed grade's build, for its views
+       and timing reports (not its drop report or off-state log), then ``make
+       check-handoff`` and ``make check-handoff-faults`` with the views timed
+       derated
+     - the speed grade's port slack read from the cluster's views, derated
+       and as written

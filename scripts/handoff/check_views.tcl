@@ -94,11 +94,6 @@ foreach line [report_section $report_file $lines ports] {
 lassign [apply_block_sdc $sdc $references] applied left_out
 puts "views: $applied constraints applied from $sdc, left out: [expr {[dict size $left_out] ? $left_out : {none}}]"
 
-# The model's arcs already carry the on-chip variation derates of the block's constraints,
-# so they are set to 1 on the model alone
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells $model_name]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells $model_name]
-
 # Largest insertion delay of a clock pin in the model (its max_clock_tree_path arcs), in ps
 proc clock_insertion {liberty clock_pin} {
   set text [open $liberty]
@@ -148,35 +143,83 @@ proc port_slack {port direction delay insertion} {
 # (the view is never optimistic) and none is below it by more than the credit and the
 # tolerance (it is pessimistic by no more than what the model cannot hold).
 
+# Find the model's clock insertion of every clock that the report names
+set insertions {}
+dict for {port values} $expected {
+  set clock [lindex $values 2]
+  if {![dict exists $insertions $clock]} { dict set insertions $clock [clock_insertion $liberty $clock] }
+}
+
+# Slack and tolerance of every port and check at the wrapper
+proc wrapper_slacks {expected insertions} {
+  set found {}
+  dict for {port values} $expected {
+    lassign $values group direction clock
+    foreach {check delay} {setup max hold min} {
+      dict set found $port $check [port_slack $port $direction $delay [dict get $insertions $clock]]
+    }
+  }
+  return $found
+}
+
+# Time the wrapper with the block's derates on the model too, as an integrator's timer applies
+# them to every cell, and judge that reading, because the model's clock-to-output arcs carry no
+# on-chip variation derate. The reading with the model's delays as written is only reported, to
+# show what a timer that leaves them as written would see.
+puts "views: timing the wrapper with the derates of $sdc on the model"
+set derated [wrapper_slacks $expected $insertions]
+puts "views: timing the wrapper again with the model's delays as written"
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells $model_name]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells $model_name]
+set written [wrapper_slacks $expected $insertions]
+
+# Range of a list of differences, in ps
+proc span {values} {
+  format "%+.2f to %+.2f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
 # Compare the link and ring ports with the hand-off timing report
 set table [open $work/${level}_${mode}_$corner.ports w]
-puts $table [format "%-20s %-6s %-7s %9s %9s %6s %7s %6s %9s %9s %6s %7s %6s" port group dir setup model crpr diff limit hold model crpr diff limit]
+set columns "%-20s %-6s %-7s %-5s %9s %6s %9s %8s %7s %6s %9s %8s"
+puts $table [format $columns port group dir check report crpr derated diff limit room written diff]
 set compared 0
-set insertions {}
 set spread {}
+set beyond {}
+set pessimism_room {}
+set optimism_room {}
+set written_spread {}
 set over {}
 set worst 0.0
 set worst_at none
+set written_worst 0.0
+set written_worst_at none
 dict for {port values} $expected {
   lassign $values group direction clock setup hold setup_credit hold_credit
   set judged [expr {$group in $judged_groups}]
-  set row [list $port $group $direction]
-  if {![dict exists $insertions $clock]} { dict set insertions $clock [clock_insertion $liberty $clock] }
-  foreach {check delay report credit} [list setup max $setup $setup_credit hold min $hold $hold_credit] {
-    lassign [port_slack $port $direction $delay [dict get $insertions $clock]] model_slack limit
+  foreach {check report credit} [list setup $setup $setup_credit hold $hold $hold_credit] {
+    lassign [dict get $derated $port $check] model_slack limit
+    set written_slack [lindex [dict get $written $port $check] 0]
     if {$report eq "-" || $model_slack eq "-"} {
-      lappend row $report $model_slack - - -
+      puts $table [format $columns $port $group $direction $check $report - $model_slack - - - $written_slack -]
       if {$judged && $report ne $model_slack} { fail "$port $check: $report ps in the hand-off report and $model_slack ps at the wrapper" }
       continue
     }
     if {![string is double -strict $credit]} { stop "$port $check: unread reconvergence credit '$credit' in $report_file" }
     set difference [expr {$model_slack - $report}]
-    lappend row $report $model_slack $credit [format %.2f $difference] $limit
+    set written_difference [expr {$written_slack - $report}]
+    set room [expr {min($limit - $difference, $difference + $credit + $limit)}]
+    puts $table [format $columns $port $group $direction $check $report $credit $model_slack \
+      [format %.2f $difference] $limit [format %.2f $room] $written_slack [format %.2f $written_difference]]
     if {!$judged} continue
     incr compared
     if {abs($difference) > abs($worst)} { set worst $difference; set worst_at "$port $check" }
     set key "$group $direction $check"
     dict lappend spread $key $difference
+    dict lappend beyond $key [expr {$difference + $credit}]
+    dict lappend pessimism_room $key [expr {$difference + $credit + $limit}]
+    dict lappend optimism_room $key [expr {$limit - $difference}]
+    dict lappend written_spread $key $written_difference
+    if {abs($written_difference) > abs($written_worst)} { set written_worst $written_difference; set written_worst_at "$port $check" }
     if {![dict exists $over $key]} { dict set over $key 0 }
     if {$difference > $limit} {
       dict incr over $key
@@ -188,15 +231,20 @@ dict for {port values} $expected {
         $port $check $model_slack $report $difference $credit $limit]
     }
   }
-  puts $table [format "%-20s %-6s %-7s %9s %9s %6s %7s %6s %9s %9s %6s %7s %6s" {*}$row]
 }
 close $table
 if {!$compared} { stop "no port slack compared" }
+
+# Summarize each group, the judged reading first
 dict for {key differences} $spread {
-  puts [format "views: %-20s %3d ports, wrapper minus report %+.2f to %+.2f ps, %d over the limit" $key \
-    [llength $differences] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [dict get $over $key]]
+  puts [format "views: %-20s %3d ports, derated, wrapper minus report %s, plus credit %s, limits %.2f ps (pessimistic) and %.2f ps (optimistic) away at the nearest, %d over the limit" \
+    $key [llength $differences] [span $differences] [span [dict get $beyond $key]] \
+    [tcl::mathfunc::min {*}[dict get $pessimism_room $key]] [tcl::mathfunc::min {*}[dict get $optimism_room $key]] [dict get $over $key]]
+  puts [format "views: %-20s %3d ports, as written, wrapper minus report %s, not judged" \
+    $key [llength $differences] [span [dict get $written_spread $key]]]
 }
-puts [format "views: %d port slacks compared, largest difference %.2f ps (%s)" $compared $worst $worst_at]
+puts [format "views: %d port slacks compared, largest difference %.2f ps (%s), as written %.2f ps (%s)" \
+  $compared $worst $worst_at $written_worst $written_worst_at]
 if {$failures} {
   puts "views: FAIL, $failures differences at $level $mode $corner"
   exit 1
