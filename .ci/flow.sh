@@ -18,7 +18,9 @@ fi
 export HOME=${HOME:-$(mktemp -d)}
 [ -d "$HOME" ] || export HOME=$(mktemp -d)
 
-# Run the tile through global placement, prove it against the RTL and check its floorplan
+# Run the tile through global placement, prove it against the RTL and check its floorplan, at
+# 1.0 GHz or at the speed grade given as the argument (1200)
+grade=${1:-}
 start=$(date +%s)
-make ci-flow NUM_THREADS=4
-echo "flow: tile through global placement, equivalence and floorplan checks in $(( $(date +%s) - start )) s"
+make ci-flow NUM_THREADS=4 ${grade:+GRADE=$grade}
+echo "flow: tile${grade:+ of the grade $grade} through global placement, equivalence and floorplan checks in $(( $(date +%s) - start )) s"
