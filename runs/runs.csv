@@ -22,3 +22,12 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-24,bpc_cluster,final,106.0,0.0,8.1,0,0,1366.0,10922,02680f3
 2026-12-24,bpc_cluster,change,105.9,0.0,8.1,0,0,1366.9,10930,c04d211
 2026-12-25,bpc_cluster,change,106.2,0.0,8.1,0,0,1367.1,10932,8938cb5
+2026-12-25,bpc_tile_1200,final,19.6,0.0,19.1,0,0,2885.0,23193,961a3ff
+2026-12-25,bpc_cluster_1200,final,14.7,0.0,6.5,0,0,,11358,961a3ff
+2026-12-25,bpc_cluster_1200,final,7.6,0.0,7.1,0,0,,13484,56afbc5
+2026-12-25,bpc_cluster_1200,final,7.9,0.0,6.4,0,0,,13183,56afbc5
+2026-12-25,bpc_tile_1200,place,55.4,0.0,15.5,,,2706.0,20840,70c457c
+2026-12-25,bpc_tile_1200,final,28.0,0.0,18.5,0,0,2851.6,22362,70c457c
+2026-12-25,bpc_cluster_1200,place,53.1,0.0,15.3,,,1151.0,9172,70c457c
+2026-12-25,bpc_cluster_1200,final,22.1,0.0,5.9,0,0,1386.0,11477,70c457c
+2026-12-25,bpc_cluster_1200,final,10.8,0.0,2.6,0,0,,11498,70c457c

@@ -31,3 +31,18 @@ bpc_tile,setup_slack_ns,0.15593
 bpc_tile,synth_cells,18575
 bpc_tile,timed_endpoints,10104
 bpc_tile,wire_length_um,122899
+bpc_tile_1200,bench_evals_per_cycle,64
+bpc_tile_1200,bench_workload_end_ns,28123.7
+bpc_tile_1200,bench_workload_start_ns,27911.1
+bpc_tile_1200,cell_area_um2,2851.56
+bpc_tile_1200,core_area_um2,4957.87
+bpc_tile_1200,die_area_um2,5274.72
+bpc_tile_1200,excepted_endpoints,0
+bpc_tile_1200,exceptions,2
+bpc_tile_1200,hold_slack_ns,0.014055
+bpc_tile_1200,period_ns,0.833
+bpc_tile_1200,power_mw,9.05813
+bpc_tile_1200,setup_slack_ns,0.048058
+bpc_tile_1200,synth_cells,19470
+bpc_tile_1200,timed_endpoints,10104
+bpc_tile_1200,wire_length_um,123877

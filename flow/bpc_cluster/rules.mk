@@ -75,11 +75,11 @@ ir-run:
 	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(LOG_DIR)/ir.log
 
 # Pictures of the routed cluster for the documents, full size and small for the README
-cluster-picture: build/bpc_cluster/5_final.odb
-	PICTURE_FILE=doc/images/bpc_cluster.png PICTURE_LEFS="build/bpc_tile/views/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
-	  PICTURE_RESOLUTION=0.4 BUILD_DIR=build/bpc_cluster LEVEL=bpc_cluster \
-	  $(call open_run,flow/bpc_cluster/picture.tcl,build/bpc_cluster/logs/cluster_picture.log)
-	convert doc/images/bpc_cluster.png -resize 480x doc/images/bpc_cluster_small.png
+cluster-picture: build/bpc_cluster$(G)/5_final.odb
+	PICTURE_FILE=doc/images/bpc_cluster$(G).png PICTURE_LEFS="$(TILE_VIEW_DIR)/bpc_tile.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef" \
+	  PICTURE_RESOLUTION=0.4 BUILD_DIR=build/bpc_cluster$(G) LEVEL=bpc_cluster \
+	  $(call open_run,flow/bpc_cluster/picture.tcl,build/bpc_cluster$(G)/logs/cluster_picture.log)
+	convert doc/images/bpc_cluster$(G).png -resize 480x doc/images/bpc_cluster$(G)_small.png
 
 # One repair round on the final database, written as 6_eco
 cluster-eco: build/bpc_cluster/5_final.odb
