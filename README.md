@@ -1,7 +1,8 @@
 # Boolean processor cluster
 
 The Boolean processor cluster is one of the twelve compute clusters of an
-emulation chip, in ASAP7 at 1.0 GHz. Each core cycle its eight logic-evaluation
+emulation chip, in ASAP7 at 1.0 GHz, with a faster grade at 1.2 GHz (speed
+grade 1200, release 2.0). Each core cycle its eight logic-evaluation
 tiles (`bpc_tile`, one hardened partition placed eight times on the switchable
 rail VDD_EV) evaluate 64 four-input lookup-table gates of the emulated design.
 The top level (`bpc_cluster`, on VDD_AON) holds the 24 instruction SRAMs, the
@@ -9,6 +10,7 @@ step sequencer, the net exchange, the link interface, the register-ring node
 and the clamps on every tile output.
 
 ![Routed cluster, release 1.1](doc/images/bpc_cluster_small.png)
+![Routed cluster, speed grade 1200](doc/images/bpc_cluster_1200_small.png)
 
 The documents are in `doc/`: the interface (ports, registers, ring protocol,
 run control, resets, power sequence), the plan (pipeline, clocking, floorplan,
@@ -96,24 +98,25 @@ run byte for byte. `make signoff` does both from a clean checkout.
   both corners in `func` and `ev_off`, and the power intent against the
   netlist. `make check-handoff-faults` sees each of these checks fail on
   13 bad inputs. All three passed on the release build of `8938cb5`.
+- The views' clock-to-output arcs carry no on-chip variation derate, so an
+  integrator's timer must derate them (the integration notes, sections
+  *Hand-off views* and *Shift view*). `make check-handoff` now times the views
+  with the derates on, as such a timer does, and judges that reading; it logs
+  the as-written one beside it, in which the grade's link outputs would read
+  up to 11.4 ps optimistic at the slow corner.
 - The hold reading of `make hold-paths` is reconciled with sign-off's at the
   worst end (`runs/2026-12-23-bpc_cluster-hold-reading.rst`, section
   *Against sign-off at release 1.0*).
 
 ### Open
 
-- `bpc_clock_mux` is a plain assignment, so the cell at the root of each clock
-  tree is synthesis's choice (an SLVT OA222x2 in the core and ring trees).
-  The ECO keeps 1.0's cells; the wrapper should instantiate a chosen cell at
-  the next full implementation.
-- The shift view's clock-to-output arcs carry no derate, like the functional
-  views', so an integrator's timer must derate them (the integration notes,
-  section *Shift view*). `make check-handoff` sets the derate of the views to
-  1.0, which hides this in the functional mode.
-- The routing stage still pads tile inputs to 75 ps of hold slack, a
-  margin chosen while the tile's views lacked their wires. With true views it
-  is more than the few ps that flat timing needs, and costs some of the
-  cluster's hold buffers; it stays, since release 1.1 keeps 1.0's layout.
+- In release 1.1 `bpc_clock_mux` is a plain assignment, so the cell at the
+  root of each clock tree is synthesis's choice (an SLVT OA222x2). The grade
+  names an AO22x2 there (closed at the grade); release 1.1 keeps its layout.
+- The routing stage of release 1.1 pads tile inputs to 75 ps of hold slack, a
+  margin chosen while the tile's views lacked their wires; it stays, since
+  release 1.1 keeps 1.0's layout. The grade pads to 5 ps, derived from the
+  views with wires against flat timing (`make tile-input-hold`).
 - The cluster's worst sign-off hold slack is thin: +2.9 ps in release 1.1
   (1.0: +4.0 ps) at `ring_in_data[1]` in shift at the fast corner. Of the
   1.1 ps lost, 0.3 ps came from the router's reshaping of nets beside the
@@ -134,7 +137,8 @@ run byte for byte. `make signoff` does both from a clean checkout.
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on their Liberty view plus 1.0 mW each, so every figure that reaches
   an SRAM is an estimate.
-- CI took 25 minutes (1,471 s) at commit `8938cb5`, against its aim of 20
+- CI took 25 minutes (1,471 s) at commit `8938cb5`, against its aim of 20,
+  and now covers the grade too; its last measured run was on a shared machine
   (see *Running*).
 
 ## Targets and results
@@ -183,21 +187,46 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first checks the locked files with `signoff lock`, fails on any tracked
-text file over 1 MB and copies the kit. It
-then runs eight groups side by side, each sign-off run with its own output
-folder under `build/ci/signoff/`. Each level gets three sign-off runs: one for
-its lock, design and bench checks, one for coverage and one for mutants. The
-other two groups are flow checks. The first takes the tile through global
-placement with its equivalence proof and floorplan and scan checks, then runs
-the tile's early sign-off. The second synthesizes the cluster, runs its early
-sign-off, the tile step check and the mutant proofs. The two mutant runs are
-the longest, start first and set the run time. The tile flow keeps its four
-layout threads, so the layout repeats. CI ends with a line of passed and
-failed steps. From a clean clone of commit `031eabd` it took 34 minutes with
-every step passed, on a machine shared with other jobs (load average 23 to
-29). The run takes about 290 CPU-minutes, so on 15 cores of its own it should
-take about 20 minutes.
+It first checks the locked files with `signoff lock`, which serve both
+configurations, fails on any tracked text file over 1 MB and copies the kit.
+It then runs its groups side by side, each sign-off run with its own output
+folder under `build/ci/signoff/`, and prints each step's time and processor
+time. CI ends with a line of passed and failed steps.
+
+At 1.0 GHz each level gets three sign-off runs: one for its lock, design and
+bench checks, one for coverage and one for mutants. The tile is taken through
+global placement with its equivalence proof and its floorplan, scan and
+constraint checks, and then through its early sign-off. The cluster is
+synthesized and gets its early sign-off, and the tile step check and the
+mutant proofs run on the RTL.
+
+The speed grade 1200 gets the same flow checks in `build/<level>_1200/`: the
+tile through global placement with its proof, floorplan checks and early
+sign-off, and the cluster's synthesis with its early sign-off. A clean clone
+has no tile views at either grade, so the cluster is synthesized and checked
+with the tile as a box without timing. The grade cluster's lock, design and
+bench checks run at its 0.833 ns period. The grade tile gets its design check
+alone, because its bench is the cluster bench with the tile at `dut.u_tile0`,
+ten of the cluster's eleven runs on the same RTL at the same period, which the
+grade cluster's bench runs. Coverage and mutants are not repeated for the
+grade. Its RTL is that of 1.0 GHz apart from the clock mux wrapper, two named
+cells in place of one select, and the two mutant runs alone take four fifths
+of CI's processor time. The grade's full sign-off runs both.
+
+The cluster's mutant run starts first at full priority, since it spends its
+first ten minutes or so building its mutated netlist on a few threads. The
+tile's runs one step lower and the short groups lower still. Each mutant run
+gets 24 threads, so that either can keep the 15 cores busy while the other
+ends. The tile flows keep their four layout threads, so the layouts repeat.
+
+From a clean clone of `56afbc5` with these CI changes in the working tree (not
+committed), CI took 36 minutes (2,138 s) and 320 CPU-minutes, on a machine
+shared with layout and sign-off runs (load average 9 to 76), of which it had
+about 9 cores. At 320 CPU-minutes it cannot take less than 21 minutes on 15
+cores of its own. 19 of its 21 steps passed. The grade cluster's bench failed
+in its run `link_held`, which fails at each core period tried other than
+1.0 ns (0.8, 0.833 and 0.9 ns). The grade tile's early sign-off was stopped
+from outside the run, and passed when run again alone on the same placement.
 
 Other targets, each by level (`LEVEL=bpc_tile` or `LEVEL=bpc_cluster`, the
 tile first since the cluster uses its views):
