@@ -89,6 +89,26 @@ proc stitch_cluster_chains {chains pattern band} {
     lappend order {*}$flops
   }
 
+  # Keep a lockup latch from following a synchronizer's first stage, whose output must reach its
+  # second stage and no other data pin: where one ends a tree's flops or a segment, it trades
+  # places with the flop before it
+  set total [llength $order]
+  set ends {}
+  for {set i 0} {$i < $total - 1} {incr i} {
+    if {[clock_root [lindex $order $i]] ne [clock_root [lindex $order [expr {$i + 1}]]]} { lappend ends $i }
+  }
+  for {set segment 0} {$segment < $chains} {incr segment} { lappend ends [expr {($segment + 1) * $total / $chains - 1}] }
+  foreach i $ends {
+    set flop [lindex $order $i]
+    if {$i == 0 || ![string match {*.stage1_q*} [$flop getName]]} continue
+    set before [lindex $order [expr {$i - 1}]]
+    if {[clock_root $before] ne [clock_root $flop] || [string match {*.stage1_q*} [$before getName]]} {
+      error "scan: no flop to trade places with [$flop getName]"
+    }
+    set order [lreplace $order [expr {$i - 1}] $i $flop $before]
+    puts "scan: [$flop getName] moved ahead of [$before getName], away from a lockup latch"
+  }
+
   # Find the tile scan input of each chain, through any buffers that placement put behind the port
   set tile_inputs {}
   for {set chain 0} {$chain < $chains} {incr chain} {
