@@ -39,6 +39,17 @@ proc tile_hold_ends {margin} {
       dict set ends [get_full_name [$path pin]] 1
     }
   }
+
+  # Where the grade asks for it, the first flops of the chains behind the scan inputs too
+  if {[info exists ::scan_in_hold_margin]} {
+    foreach mode {func shift} {
+      set_mode $mode
+      foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -slack_max $::scan_in_hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        dict set ends [get_full_name [$path pin]] 1
+      }
+    }
+  }
   set_mode func
   dict keys $ends
 }
