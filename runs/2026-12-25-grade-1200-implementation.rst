@@ -215,29 +215,49 @@ keep 75 ps, since their layouts do not change.
    * - Hold buffers in the cluster
      - Release 1.1
      - Grade, build 6
-   * - at tile inputs
+     - Grade, build 9 (final)
+   * - at tile inputs (and, in build 9, scan inputs)
      - 520
      - 0
+     - 4
    * - elsewhere
      - 1,177
      - 1,976
+     - 1,590
    * - of these, on chains into ``u_prog_write.staging_q``
      - 608
      - 1,259
+     - 963
 
-The other hold buffers grew with the grade's tree, most of them on the
-program-write staging register, whose lanes shift into each other under clock
-gates of different depths. That costs area and power only; it was not traced
-further.
+The grade's layout has 103 hold buffers fewer than release 1.1's in all. The
+others grew with the grade's tree, most of them on the program-write staging
+register, whose lanes shift into each other under clock gates of different
+depths. That costs area and power only; it was not traced further.
 
 The builds are rows of ``runs/runs.csv`` (level ``bpc_tile_1200`` and
 ``bpc_cluster_1200``). Builds 1 to 4 and 7 ran on working trees and are not
 kept; build 6 is the layout of ``70c457c``.
 
+Scan chains and scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole sign-off of the grade cluster (build 8, the layout of
+``8e1a755``) failed two items, each fixed in the flow and absent from
+release 1.1's chains and layout:
+
+* ``crossings``: the ring reset synchronizer's first stage ended chain 11, so
+  it fed the lockup latch in front of the tile besides its second stage. The
+  stitching now lets a synchronizer's first stage trade places with the flop
+  before it where it would end a tree's run or a segment (build 8 onwards).
+  No first stage stands there in release 1.1's chains, so they are unchanged.
+* ``slack``: hold in ``shift`` at the fast corner missed by 2.9 ps from
+  ``scan_in[14]`` to ``u_exchange.link_data2_q[4]/SI``, a chain that starts at
+  a link register behind the clock delay, where the layout's own extraction
+  read over 4 ps. The routing stage now pads the ends behind the scan inputs
+  to 15 ps at the grade (build 9, ``a0fc5a7``); two ends took a buffer.
+
 Still open
 ----------
 
-* The grade's levels have not yet had a whole sign-off run; the release run
-  gives the sign-off figures.
 * The grade cluster's bench fails its ``link_held`` run at 0.833 ns, a fault
   of the locked testbench (see the README).

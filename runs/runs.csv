@@ -31,3 +31,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-25,bpc_cluster_1200,place,53.1,0.0,15.3,,,1151.0,9172,70c457c
 2026-12-25,bpc_cluster_1200,final,22.1,0.0,5.9,0,0,1386.0,11477,70c457c
 2026-12-25,bpc_cluster_1200,final,10.8,0.0,2.6,0,0,,11498,70c457c
+2026-12-25,bpc_cluster_1200,final,20.7,0.0,4.2,0,0,1348.6,11172,8e1a755
+2026-12-25,bpc_cluster_1200,final,20.7,0.0,4.2,0,0,1348.7,11174,a0fc5a7

@@ -19,6 +19,36 @@ recorded in `runs/`.
 
 ## Status
 
+### Release 2.0, speed grade 1200
+
+The speed grade 1200 is the same RTL and function at a `clk_core` period of
+0.833 ns, for the chip's faster part, whose 19.2 Gb/s lanes keep the link at
+one word a cycle. Both levels are implemented anew in the released outlines,
+from the RTL of release 1.1 with one change: the clock mux wrapper names its
+cells (`rtl/bpc_clock_mux_cell.sv`). `make ... GRADE=1200` builds the grade in
+`build/<level>_1200/`, and `signoff/bpc_tile_1200.toml` and
+`signoff/bpc_cluster_1200.toml` sign it off against its locked limits. The
+plan's section *Speed grade 1200* derives the grade's budgets, the clock mux
+cell and the link ready path, and `runs/2026-12-25-grade-1200-implementation.rst`
+records the first placements and each closure step.
+
+@GRADE_STATE@
+
+The grade is not signed off, and cannot be with the locked testbench. Its
+run `+test=link_held` fails at 0.833 ns for a fault of the bench: the timed
+`RUN_STATUS` read that it aims two cycles behind a ready gap is placed with
+the ring read latency of 1.0 GHz, where a ring cycle is 8 core cycles, so at
+9.6 core cycles a ring cycle the read lands after the run has ended, and the
+gap holds no step. The DUT and the bench's own link buffer model then agree
+(`link_held` 0) where the test expects 1, and the synthesized and final
+netlists fail exactly as the RTL does. The run passes at 1.0 ns and fails at
+0.9, 0.833 and 0.8 ns. The bench is locked for the grade, so the fault is
+listed in `signoff/pending` (bench, gate-level simulation, coverage and
+mutants of `bpc_cluster_1200`), not mended, and the grade cluster's sign-off
+ends OPEN, never PASS, while it stands.
+
+### Release 1.1
+
 Release 1.1 stands at commit `8938cb5` and is signed off. It is release 1.0's
 routed cluster with one late functional change, `RUN_STATUS[2]`
 (`link_held`), put in by a scripted ECO, and with the corrections listed
@@ -74,7 +104,19 @@ Release 1.0 stands at commit `c053685` (`runs/2026-12-24-release-c053685.rst`).
 change taken out again (`flow/bpc_cluster/release-1.0.patch`), then runs the
 `change` stage on 1.0's final database. `make cluster-1.0` builds release 1.0
 alone; its synthesis, placement and final DEF equal those of the 1.0 release
-run byte for byte. `make signoff` does both from a clean checkout.
+run byte for byte. Release 1.1's file list keeps the behavioural clock mux
+wrapper (`rtl/bpc_clock_mux.sv`), and the grade's (`flow/bpc_cluster/rtl_1200.f`)
+names the wrapper with cells (`rtl/bpc_clock_mux_cell.sv`), so the rebuild of
+1.1 leaves the grade's wrapper change out as the rebuild of 1.0 leaves out
+`link_held`. `make same-layouts REFERENCE=<build folder>` compares release
+1.1's final DEFs byte for byte, and its GDS files record by record with their
+dates aside, with another build of it.
+
+`make LEVEL=bpc_tile GRADE=1200 final` and then `make LEVEL=bpc_cluster
+GRADE=1200 final` build release 2.0 in `build/bpc_tile_1200/` and
+`build/bpc_cluster_1200/`. `make signoff` builds and signs off both releases
+from a clean checkout, the two grades side by side and each tile before its
+cluster, then runs the own checks and the hold reading of each grade.
 
 ### Closed
 
@@ -229,7 +271,9 @@ in its run `link_held`, which fails at each core period tried other than
 from outside the run, and passed when run again alone on the same placement.
 
 Other targets, each by level (`LEVEL=bpc_tile` or `LEVEL=bpc_cluster`, the
-tile first since the cluster uses its views):
+tile first since the cluster uses its views), and by grade (`GRADE=1200` for
+release 2.0, in `build/<level>_1200/`, `build/checks_1200/` and
+`build/handoff_1200/`; without it, release 1.1):
 
 | Target | Result |
 | --- | --- |
@@ -239,9 +283,13 @@ tile first since the cluster uses its views):
 | `make LEVEL=bpc_cluster final` | release 1.1 of the cluster: release 1.0 rebuilt in `build/bpc_cluster_1.0/`, then the `change` stage, which puts the `link_held` change into its routed database |
 | `make cluster-1.0` | release 1.0 of the cluster alone, in `build/bpc_cluster_1.0/` |
 | `make change-paths` | the new flop's paths at the slow and fast corners in the functional and shift modes, failing on any miss |
-| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain, tile step check, mutant proofs, the new flop's paths |
+| `make checks` | the project's own checks: off-state simulation, four-state reset check, flat timing, SLVT share, clock report, scan shift through every chain, tile step check, mutant proofs, and the new flop's paths (release 1.1) or the clock mux cells and the cluster's floorplan rules (the grade) |
 | `make hold-paths` | the twenty worst hold ends of the cluster in each mode at the fast corner, sorted by the model they rest on |
-| `make signoff` | every level from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level, the own checks and the hold reading; logs in `build/release/` |
+| `make signoff` | every level of both releases from a clean checkout to GDS with eight layout threads, then the sign-off command with the release bars at each level, the own checks and the hold reading of each grade; logs in `build/release/` |
+| `make clock-mux GRADE=1200` | the grade's clock mux cells: their master, and their duty-cycle distortion at the slow and fast corners in `func` and `shift`, failing above 5 ps |
+| `make tile-input-hold` | every tile input's hold slack through the tile's view and in flat timing with the tile's netlist, and the gap between them, at both corners in `func` and `shift` |
+| `make grade-ends GRADE=1200` | the ends with under 167 ps of setup slack in a 1.0 GHz sign-off run (`ENDS_TABLE`), read at a stage of the grade (`ENDS_STAGE`, placement by default) |
+| `make same-layouts REFERENCE=<folder>` | release 1.1's layouts against another build of them |
 | `make handoff` | the hand-off of both levels in `build/handoff/` from the built layouts and their sign-off runs: views, the SDC of each mode, the UPF, timing of each mode at the slow and fast corners, static drop, off-state log, and a manifest |
 | `make check-handoff`, `check-handoff-faults` | the cluster's views read as an integrator would, the power intent held to the netlist, and each of these checks on bad inputs |
 
