@@ -32,7 +32,31 @@ plan's section *Speed grade 1200* derives the grade's budgets, the clock mux
 cell and the link ready path, and `runs/2026-12-25-grade-1200-implementation.rst`
 records the first placements and each closure step.
 
-@GRADE_STATE@
+Where the grade stands, at commit `a0fc5a7`:
+
+- The grade tile is signed off: its whole sign-off run on the project's build
+  ended SIGNOFF PASS with 27 checks (`runs/signoff-bpc_tile_1200.txt`): setup
+  +48.1 ps and hold +14.1 ps at 0.833 ns, 9.06 mW at the workload. In the
+  release run at `8e1a755` (same tile layout) it ended SIGNOFF PASS with 28
+  checks, the lock and the record compared.
+- The grade cluster's first whole sign-off (build 8, the layout of `8e1a755`)
+  failed two items besides the listed bench fault: `crossings`, where a
+  synchronizer's first stage ended a scan chain, and hold in `shift` at the
+  fast corner, -2.9 ps at a chain's first flop behind `scan_in[14]`. Both are
+  fixed in the flow at `8e1a755` and `a0fc5a7`
+  (`runs/2026-12-25-grade-1200-implementation.rst`), and the fixed layout's
+  whole sign-off run is recorded below once it ends.
+- Every own check passes on the grade's final layout of `a0fc5a7` (`make
+  checks GRADE=1200`, 10 of 10): off-state simulation, four-state reset on
+  RTL and netlist, flat timing (slow setup +38.1 ps, slow hold +16.5 ps, fast
+  hold +4.2 ps), SLVT share (3.66% tile, 7.92% cluster own logic), clock
+  report, scan shift through all 16 chains, tile step check, mutant proofs,
+  clock mux cells (duty-cycle distortion within 1.6 ps) and the cluster's
+  floorplan rules.
+- Release 1.1's layouts, rebuilt in the release run at `8e1a755`, equal those
+  of `8938cb5` (`make same-layouts`: the tile, the rebuilt 1.0 and the
+  cluster after the change stage, DEFs byte for byte and GDS record by
+  record, dates aside).
 
 The grade is not signed off, and cannot be with the locked testbench. Its
 run `+test=link_held` fails at 0.833 ns for a fault of the bench: the timed
