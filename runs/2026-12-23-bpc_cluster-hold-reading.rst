@@ -172,3 +172,48 @@ the same path +7.85 ps in the layout tool and +9.11 ps in sign-off's timer,
 5.6 and 5.1 ps more than sign-off's extraction. Its net capacitances differ
 from sign-off's by up to about 10% (17.2 against 15.6 fF on the net into
 ``collect_q[193]/D``), and the reference register moves with them.
+
+Speed grade 1200
+----------------
+
+The grade uses the same shift constraints, so its worst hold end in each mode
+and corner is read from the grade cluster's sign-off. The first whole run
+(build 8, the layout of ``8e1a755``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``func``
+     - +19.0 ps
+     - +9.0 ps
+     - +2.6 ps
+   * - ``ev_off``
+     - +19.0 ps
+     - +9.0 ps
+     - +2.6 ps
+   * - ``shift``
+     - +19.0 ps
+     - +7.1 ps
+     - -2.9 ps
+
+The ``shift`` miss at the fast corner, from ``scan_in[14]`` to the first flop
+of its chain, ``u_exchange.link_data2_q[4]/SI``, is traced in the grade's run
+record (section *Scan chains and scan inputs*) and fixed in the routing stage.
+
+The ``func`` and ``ev_off`` end at the fast corner is the scan path from
+``u_ring_node.hold_q[41]`` to ``u_ring_node.collect_q[9]/SI``: the first flop's
+output wired straight to the next one's scan input, 29.5 ps of clock to output
+and no gate between. The two flops hang on different leaves of the ring tree,
+and the capture clock arrives 25.4 ps after the launch clock, of which about
+17 ps is the 5% derate on each side of the tree's 170 ps insertion delay and
+about 8 ps the leaves' own skew. With 8 ps of uncertainty, 12.9 ps of
+reconvergence credit and a hold time of 6.6 ps the path keeps +2.6 ps. The
+flow's hold repair stops at a margin of -0.5 ps in the layout's own
+extraction, which reads such short paths a few ps better than sign-off's, so
+ends of this kind come out between 0 and 5 ps. The scan enable is held at 0 in
+``func`` and ``ev_off``, so the path carries no function there, but its hold
+check stands.
