@@ -209,6 +209,34 @@ cluster, then runs the own checks and the hold reading of each grade.
 
 ## Targets and results
 
+### Release 2.0, speed grade 1200
+
+The tile's sign-off figures come from its whole sign-off run on the
+project's build of the grade (`runs/signoff-bpc_tile_1200.txt`; the release
+run at `8e1a755` passed on the same layout), and the own checks' figures from
+`make checks GRADE=1200` on the project's build of `a0fc5a7`. The cluster's
+sign-off run on that layout had not ended when these figures were taken.
+Corners, uncertainty and derates are those of release 1.1.
+
+| Target | Specification | Tile | Cluster | Source |
+| --- | --- | --- | --- | --- |
+| Setup at SS with OCV, 1.2 GHz | slack at least 0 | +48.1 ps | +20.7 ps in the flow's own timing | sign-off `slack`; flow report |
+| Hold at every corner | slack at least 0 | +14.1 ps | +4.2 ps in the flow's own timing | sign-off `slack`; flow report |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +38.1 ps, slow hold +16.5 ps, fast hold +4.2 ps | `make flat-timing GRADE=1200` |
+| Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` at 0.833 ns |
+| Power at the workload (TT) | reported | 9.06 mW | | sign-off `power` |
+| SLVT share | at most 28% | 3.66% | 7.92% own logic, 3.91% with tiles | `make slvt-share` |
+| Die area | the released outlines | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals`; floorplan |
+| Standard cells as placed | tile ceiling 42,000; cluster ceiling 22,000 | 22,362 | 11,142 own logic | `make slvt-share` |
+| Full scan | every flop on a chain | 2 chains | 16 chains through the tiles, 1,318 or 1,319 long | `make cluster-scan-shift GRADE=1200` |
+| Off-state simulation | no always-on output unknown | | pass, 58,245 samples with VDD_EV off | `make off-state GRADE=1200` |
+| Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check GRADE=1200` |
+| Clock mux cells | named cell, duty-cycle distortion reported | | AO22x2, at most 1.6 ps | `make clock-mux GRADE=1200` |
+| Clock skew at the slow corner | reported | 11.1 ps, insertion 175.3 to 186.4 ps | core 93.1 ps, 32.9 ps at port registers; ring 6.1 ps | `make clock-report GRADE=1200` |
+| Tile-input hold, view against flat timing | reported | | at most 2.5 ps apart | `make tile-input-hold GRADE=1200` |
+
+### Release 1.1
+
 The sign-off figures come from the release run of `make signoff` at commit
 `8938cb5` (`runs/signoff-bpc_tile.txt`, `runs/signoff-bpc_cluster.txt`), the
 own checks' figures from the same run (`runs/checks.txt`), and the hand-off
