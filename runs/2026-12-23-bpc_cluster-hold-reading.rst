@@ -200,7 +200,12 @@ and corner is read from the grade cluster's sign-off. The first whole run
      - +7.1 ps
      - -2.9 ps
 
-The ``shift`` miss at the fast corner, from ``scan_in[14]`` to the first flop
+On the final layout (build 9, ``a0fc5a7``) the whole run's ``slack`` check
+passed 54 of 54 items. Its worst hold end is +2.6 ps at the fast corner in
+every mode, +9.0 ps at the typical and +19.0 ps at the slow corner, and the
+``shift`` end behind ``scan_in[14]`` no longer leads.
+
+The ``shift`` miss of build 8 at the fast corner, from ``scan_in[14]`` to the first flop
 of its chain, ``u_exchange.link_data2_q[4]/SI``, is traced in the grade's run
 record (section *Scan chains and scan inputs*) and fixed in the routing stage.
 
