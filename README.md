@@ -39,13 +39,28 @@ Where the grade stands, at commit `a0fc5a7`:
   +48.1 ps and hold +14.1 ps at 0.833 ns, 9.06 mW at the workload. In the
   release run at `8e1a755` (same tile layout) it ended SIGNOFF PASS with 28
   checks, the lock and the record compared.
-- The grade cluster's first whole sign-off (build 8, the layout of `8e1a755`)
-  failed two items besides the listed bench fault: `crossings`, where a
-  synchronizer's first stage ended a scan chain, and hold in `shift` at the
-  fast corner, -2.9 ps at a chain's first flop behind `scan_in[14]`. Both are
-  fixed in the flow at `8e1a755` and `a0fc5a7`
-  (`runs/2026-12-25-grade-1200-implementation.rst`), and the fixed layout's
-  whole sign-off run is recorded below once it ends.
+- The grade cluster's first whole sign-off (build 8) failed two items
+  besides the listed bench fault: `crossings`, where a synchronizer's first
+  stage ended a scan chain, and hold in `shift` at the fast corner, -2.9 ps at
+  a chain's first flop behind `scan_in[14]`. Both are fixed in the flow at
+  `8e1a755` and `a0fc5a7` (`runs/2026-12-25-grade-1200-implementation.rst`).
+  The whole sign-off of the final layout of `a0fc5a7` on the project's build
+  passed every check but the listed bench fault (bench, gate-level
+  simulation, coverage, mutants) and `levels`: setup +23.9 ps, hold +2.6 ps,
+  `crossings`, `electrical`, `clocks`, `drc`, `lvs` and `ir` passed. Its
+  `levels` failed because the grade tile's view GDS had been copied before a
+  rebuild of the tile that rewrote only the GDS's dates; with the view copied
+  again, `levels` and `power` passed in a run of their own. The release run
+  below gives 192.8 mW at the workload, against about 191 mW in the plan.
+- The release run at `8e1a755` (`runs/2026-12-25-release-8e1a755.rst`) did not
+  state either release. Both tiles ended SIGNOFF PASS with 28 checks, the
+  lock and the record compared, and every own check of both grades passed. The
+  cluster of release 1.1 lost its sign-off to the out-of-memory killer, beside
+  a third whole sign-off that ran on the project's build at the same time, and
+  the grade cluster failed on the listed bench fault (which the release bars
+  do not accept), the scan-input hold end fixed at `a0fc5a7`, and its record,
+  which that third run was writing. A release run of the final commit, with
+  no sign-off beside it, is still to be made.
 - Every own check passes on the grade's final layout of `a0fc5a7` (`make
   checks GRADE=1200`, 10 of 10): off-state simulation, four-state reset on
   RTL and netlist, flat timing (slow setup +38.1 ps, slow hold +16.5 ps, fast
