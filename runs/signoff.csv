@@ -16,6 +16,23 @@ bpc_cluster,setup_slack_ns,0.113789
 bpc_cluster,synth_cells,4202
 bpc_cluster,timed_endpoints,45094
 bpc_cluster,wire_length_um,890740
+bpc_cluster_1200,bench_evals_per_cycle,64
+bpc_cluster_1200,bench_workload_end_ns,28123.7
+bpc_cluster_1200,bench_workload_start_ns,27911.1
+bpc_cluster_1200,cell_area_um2,1348.75
+bpc_cluster_1200,core_area_um2,196061
+bpc_cluster_1200,die_area_um2,200000
+bpc_cluster_1200,excepted_endpoints,38512
+bpc_cluster_1200,exceptions,18
+bpc_cluster_1200,hold_slack_ns,0.002575
+bpc_cluster_1200,max_delays_ns,1.833
+bpc_cluster_1200,multicycles,3
+bpc_cluster_1200,period_ns,0.833
+bpc_cluster_1200,power_mw,192.763
+bpc_cluster_1200,setup_slack_ns,0.023856
+bpc_cluster_1200,synth_cells,4215
+bpc_cluster_1200,timed_endpoints,45094
+bpc_cluster_1200,wire_length_um,914619
 bpc_tile,bench_evals_per_cycle,64
 bpc_tile,bench_workload_end_ns,28167.5
 bpc_tile,bench_workload_start_ns,27912.5

@@ -240,7 +240,8 @@ Corners, uncertainty and derates are those of release 1.1.
 | Hold at every corner | slack at least 0 | +14.1 ps | +2.6 ps, a scan path in the ring node at the fast corner | sign-off `slack` |
 | Flat timing with the tile netlists | slack at least 0 | | slow setup +38.1 ps, slow hold +16.5 ps, fast hold +4.2 ps | `make flat-timing GRADE=1200` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` at 0.833 ns |
-| Power at the workload (TT) | reported | 9.06 mW | | sign-off `power` |
+| Power at the workload (TT) | reported | 9.06 mW | 192.8 mW with tiles (estimate; release run at `8e1a755`) | sign-off `power` |
+| Static IR drop at the workload | tile 0.3%, cluster 2.1% | VDD_EV 0.190%, VSS 0.179% | VDD_AON 0.52%, VDD_EV 1.04%, VSS 1.62% (release run at `8e1a755`) | sign-off `ir` |
 | SLVT share | at most 28% | 3.66% | 7.92% own logic, 3.91% with tiles | `make slvt-share` |
 | Die area | the released outlines | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals`; floorplan |
 | Standard cells as placed | tile ceiling 42,000; cluster ceiling 22,000 | 22,362 | 11,142 own logic | `make slvt-share` |
