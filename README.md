@@ -252,7 +252,7 @@ Corners, uncertainty and derates are those of release 1.1.
 | Clock skew at the slow corner | reported | 11.1 ps, insertion 175.3 to 186.4 ps | core 93.1 ps, 32.9 ps at port registers; ring 6.1 ps | `make clock-report GRADE=1200` |
 | Tile-input hold, view against flat timing | reported | | at most 2.5 ps apart | `make tile-input-hold GRADE=1200` |
 | Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.65%, VDD_EV 1.54%, VSS 2.25% (release run at `8e1a755`) | `make handoff GRADE=1200` (`runs/handoff_1200.txt`) |
-| Hand-off views read as an integrator would | pass | | `make check-handoff GRADE=1200` 5 of 5 on the release build of `8e1a755` | `make check-handoff` |
+| Hand-off views read as an integrator would | pass | | `make check-handoff GRADE=1200` 5 of 5 and `check-handoff-faults` 13 of 13 on the release build of `8e1a755` | `make check-handoff` |
 
 ### Release 1.1
 
