@@ -221,6 +221,13 @@ cluster, then runs the own checks and the hold reading of each grade.
 - CI took 25 minutes (1,471 s) at commit `8938cb5`, against its aim of 20,
   and now covers the grade too; its last measured run was on a shared machine
   (see *Running*).
+- Release 2.0 is not stated. A release run of the final commit, with no other
+  sign-off beside it, is still to be made; the run at `8e1a755` lost release
+  1.1's cluster sign-off to the out-of-memory killer and predates the grade's
+  scan-input hold fix. Even then the grade cluster cannot pass the release
+  bars while the locked testbench's `link_held` run fails at 0.833 ns.
+- At the grade the cluster has 963 hold buffers on the program-write staging
+  register's chains, against 608 in release 1.1; the cause is not traced.
 
 ## Targets and results
 
@@ -340,6 +347,9 @@ cores of its own. 19 of its 21 steps passed. The grade cluster's bench failed
 in its run `link_held`, which fails at each core period tried other than
 1.0 ns (0.8, 0.833 and 0.9 ns). The grade tile's early sign-off was stopped
 from outside the run, and passed when run again alone on the same placement.
+Since then `signoff/pending` lists that run as a fault of the locked
+testbench, so the step ends OPEN and passes; CI has not been run again in full
+since, so its time at the grade on a machine of its own is not measured.
 
 Other targets, each by level (`LEVEL=bpc_tile` or `LEVEL=bpc_cluster`, the
 tile first since the cluster uses its views), and by grade (`GRADE=1200` for
