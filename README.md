@@ -218,9 +218,8 @@ cluster, then runs the own checks and the hold reading of each grade.
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on their Liberty view plus 1.0 mW each, so every figure that reaches
   an SRAM is an estimate.
-- CI took 25 minutes (1,471 s) at commit `8938cb5`, against its aim of 20,
-  and now covers the grade too; its last measured run was on a shared machine
-  (see *Running*).
+- CI takes 22.5 minutes (1,350 s at `2bae891`, 25 minutes at `8938cb5`)
+  against its aim of 20, now with the grade covered (see *Running*).
 - Release 2.0 is not stated. A release run of the final commit, with no other
   sign-off beside it, is still to be made; the run at `8e1a755` lost release
   1.1's cluster sign-off to the out-of-memory killer and predates the grade's
@@ -348,8 +347,10 @@ in its run `link_held`, which fails at each core period tried other than
 1.0 ns (0.8, 0.833 and 0.9 ns). The grade tile's early sign-off was stopped
 from outside the run, and passed when run again alone on the same placement.
 Since then `signoff/pending` lists that run as a fault of the locked
-testbench, so the step ends OPEN and passes; CI has not been run again in full
-since, so its time at the grade on a machine of its own is not measured.
+testbench, so the step ends OPEN and passes. From a clean clone of `2bae891`
+with an empty HOME, on the machine with nothing else running, CI passed all
+21 steps in 22.5 minutes (1,350 s) and 317 CPU-minutes; the two mutant runs
+ended last, after about 1,340 s.
 
 Other targets, each by level (`LEVEL=bpc_tile` or `LEVEL=bpc_cluster`, the
 tile first since the cluster uses its views), and by grade (`GRADE=1200` for
