@@ -67,7 +67,8 @@ module bpc_cluster_ctrl
   assign active = running || draining;
   assign tiles_ready = tile_clk_en_q && !tile_rst_q && !clamp_en_q;
 
-  // Decode the register map
+  // Decode the core registers
+  // The ring node answers unknown indices itself and passes only these five.
   always_comb begin
     status = STATUS_OK;
     read_value = '0;
@@ -90,9 +91,7 @@ module bpc_cluster_ctrl
         if (reg_write && active)
           status = STATUS_BUSY;
       end
-      default: begin
-        status = STATUS_BAD_REQUEST;
-      end
+      default: ;
     endcase
   end
 

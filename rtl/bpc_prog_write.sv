@@ -88,14 +88,15 @@ module bpc_prog_write
     end
   end
 
-  // Acknowledge after the write or the refusal
+  // Keep the refusal for the ring node
+  // busy_q has no reset, because the ring node can sample it after a core reset that follows the
+  // acknowledge, before its own reset synchronizer shows that reset.
   always_ff @(posedge clk) begin
-    if (rst)
-      busy_q <= 1'b0;
-    else if (accept)
+    if (accept)
       busy_q <= running;
   end
 
+  // Acknowledge after the write or the refusal
   always_ff @(posedge clk) begin
     if (rst)
       prog_ack_q <= 1'b0;

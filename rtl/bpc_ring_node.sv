@@ -37,11 +37,13 @@ module bpc_ring_node
     PACKET_DROP
   } packet_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HANDLER_RECEIVE,
     HANDLER_WAIT,
+    HANDLER_LEAD,
     HANDLER_HEADER,
-    HANDLER_DATA
+    HANDLER_DATA,
+    HANDLER_TRAIL
   } handler_t;
 
   logic                          core_reset_sync;
@@ -52,6 +54,7 @@ module bpc_ring_node
   packet_t                       packet_next;
   handler_t                      handler_q;
   logic                          sending;
+  logic                          responding;
   logic                          in_request;
   logic                          in_for_node;
   logic                          take_header;
@@ -69,6 +72,8 @@ module bpc_ring_node
   logic                          words_q;
   logic                          framing_error;
   logic                          ring_register;
+  logic                          core_register;
+  logic                          known_index;
   logic                          clear_counts;
 
   logic [32*(FLITS_PER_WORD-1)-1:0] collect_q;
@@ -120,12 +125,17 @@ module bpc_ring_node
   assign in_for_node = in_request && (ring_in_data[27:22] == 6'd0);
   assign sending = (handler_q == HANDLER_HEADER) || (handler_q == HANDLER_DATA);
 
+  // Keep ring_out idle for one cycle on each side of a response
+  // Flits that arrive in those cycles are dropped with the rest of their packets, so the response
+  // never joins a packet that passes before or after it.
+  assign responding = sending || (handler_q == HANDLER_LEAD) || (handler_q == HANDLER_TRAIL);
+
   // Track packet framing
   always_comb begin
     packet_next = packet_q;
     if (!ring_in_valid)
       packet_next = PACKET_IDLE;
-    else if (sending)
+    else if (responding)
       packet_next = PACKET_DROP;
     else if (packet_q == PACKET_IDLE) begin
       if (!in_for_node)
@@ -184,6 +194,7 @@ module bpc_ring_node
   end
 
   assign ring_register = request_index_q[7:1] == 7'd0;
+  assign core_register = (request_index_q >= REG_RUN_CTRL) && (request_index_q <= REG_TILE_CTRL);
   assign clear_counts = request_end && write_q && !framing_error && (request_index_q == REG_RING_STATUS);
 
   // Shift in the first seven flits of a word
@@ -245,7 +256,7 @@ module bpc_ring_node
     if (rst)
       core_pending_q <= 1'b0;
     else if (request_end)
-      core_pending_q <= (write_q || read_q) && !framing_error && !ring_register;
+      core_pending_q <= (write_q || read_q) && !framing_error && core_register;
     else if (issue)
       core_pending_q <= 1'b0;
   end
@@ -262,10 +273,16 @@ module bpc_ring_node
         end
         HANDLER_WAIT: begin
           if (transfer_idle && !core_pending_q)
-            handler_q <= HANDLER_HEADER;
+            handler_q <= HANDLER_LEAD;
+        end
+        HANDLER_LEAD: begin
+          handler_q <= HANDLER_HEADER;
         end
         HANDLER_HEADER: begin
           handler_q <= HANDLER_DATA;
+        end
+        HANDLER_DATA: begin
+          handler_q <= HANDLER_TRAIL;
         end
         default: begin
           handler_q <= HANDLER_RECEIVE;
@@ -274,11 +291,14 @@ module bpc_ring_node
     end
   end
 
-  // Refuse unknown opcodes and slice 3
+  // Refuse unknown opcodes, register indices and slice 3
+  // The map is decoded here, so that a core reset never turns an unknown index into CORE_RESET.
+  assign known_index = (ring_in_data[7:1] == 7'd0) || ((ring_in_data[7:0] >= REG_RUN_CTRL) && (ring_in_data[7:0] <= REG_TILE_CTRL));
+
   always_comb begin
     case (ring_in_data[31:28])
       OPCODE_WRITE, OPCODE_READ:
-        header_status = STATUS_OK;
+        header_status = known_index ? STATUS_OK : STATUS_BAD_REQUEST;
       OPCODE_PROGRAM:
         header_status = (ring_in_data[9:8] == 2'd3) ? STATUS_BAD_REQUEST : STATUS_OK;
       default:

@@ -93,7 +93,7 @@ reason = "the synchronized core reset, a level that the ring node synchronizes a
 scheme = "qualified"
 from = ["u_ctrl.reg_status_q", "u_prog_write.busy_q"]
 to = ["u_ring_node.status_q"]
-reason = "held by the core while its acknowledge is high; the ring node loads them only on the synchronized acknowledge"
+reason = "loaded by the core when it accepts a request and kept, with no reset, until it accepts the next, which the ring node sends only after it has seen this acknowledge fall; a core reset therefore never changes them while the ring node can sample them, and the ring node loads them only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
