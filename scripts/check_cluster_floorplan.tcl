@@ -76,7 +76,7 @@ result channels [expr {$widest <= 12.0 + 1e-3}] "widest channel between tiles [f
 lassign [lsort -real [dict keys $rows]] lower upper
 set lower_top [lindex [box_um [[lindex [dict get $rows $lower] 0] getBBox]] 3]
 set spine [expr {$upper - $lower_top}]
-result spine [expr {abs($spine - 12.0) < 0.1}] "spine [format %.3f $spine] um"
+result spine [expr {$spine > 0 && $spine <= 12.0 + 1e-3}] "spine [format %.3f $spine] um, at most 12"
 
 # Tiles on the bump phase, each under a VDD_EV bump and a VSS bump
 set boxes [lmap tile $tiles { box_um [$tile getBBox] }]

@@ -61,9 +61,10 @@ foreach tile [tiles] {
   set index [tile_index $tile]
   set x [expr {$first_x + ($index % 4) * $tile_step}]
   # Keep the M4 pins on the M4 tracks (0.012 + k * 0.048 um), and in the upper row also the
-  # tile's reserved M6 tracks on the cluster's M6 tracks
+  # tile's reserved M6 tracks on the cluster's M6 tracks. Round the upper row down, so that
+  # the spine stays within 12 um.
   if {$index < 4} {
-    set y [snap [expr {$die_height / 2 + $spine / 2}] 0.192]
+    set y [snap [expr {$die_height / 2 + $spine / 2}] 0.192 0.0 floor]
     set orientation R0
   } else {
     set top [snap [expr {$die_height / 2 - $spine / 2}] 0.048 0.024]
