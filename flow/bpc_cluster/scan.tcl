@@ -39,14 +39,15 @@ proc add_lockup {flop name {place {}}} {
   return $out
 }
 
-# Tile input pin that a net reaches, directly or through buffers and inverters
+# Tile input pin that a net reaches, directly or through buffers and inverters (timing-driven
+# placement may put clock inverters there too)
 proc tile_input_of {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {$master eq "bpc_tile"} { return $iterm }
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[regexp {^(CK)?(BUF|INV)} $master]} {
       set found [tile_input_of [output_net $inst]]
       if {$found ne ""} { return $found }
     }
@@ -62,7 +63,7 @@ proc cut_tile_input {iterm} {
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} break
+    if {![regexp {^(CK)?(BUF|INV)} $master]} break
     set upstream [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
