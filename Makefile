@@ -95,12 +95,7 @@ $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(FLOW_DIR)/pdn.tcl,1_
 $(eval $(call layout_stage,place,$(BUILD_DIR)/1_floorplan.odb,,2_place.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/2_place.odb,,3_cts.odb))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/3_cts.odb,,4_route.odb))
-ifeq ($(LEVEL)-$(CLUSTER_RELEASE)-$(GRADE),bpc_cluster-1.1-)
-$(eval $(call layout_stage,change,$(CHANGE_INPUTS),$(CHANGE_SCRIPTS),5_final.odb))
-final: change
-else
 $(eval $(call layout_stage,final,$(BUILD_DIR)/4_route.odb,flow/lib/merge_gds.py,5_final.odb))
-endif
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/5_final.odb,,6_eco.odb))
 
 # Global placement alone, for CI
@@ -216,9 +211,9 @@ CLUSTER_RTL ?= $(shell grep -v '^\#' $(CLUSTER_RTL_LIST)) sim/asap7_cells.sv
 CLUSTER_SDC ?= constraints/bpc_cluster_func.sdc
 BENCH_PACKAGES := rtl/bpc_pkg.sv tb/bpc_model_pkg.sv tb/bpc_tb_if.sv tb/bpc_tb_pkg.sv
 SRAM_MODEL := sim/fakeram7_256x256.sv
-# The grade has no ECO, and names its clock mux cells
+# The grade names its clock mux cells
 CHECKS := off-state reset-check flat-timing slvt-share clock-report cluster-scan-shift step-check mutant-proofs \
-  $(if $(GRADE),clock-mux check-cluster-floorplan,change-paths)
+  check-cluster-floorplan $(if $(GRADE),clock-mux)
 
 .PHONY: checks $(CHECKS) hold-paths step-check clock-mux
 
@@ -431,13 +426,13 @@ cluster-scan-shift: $(SIM_CELLS)
 	  | tee $(SCAN_DIR)/cluster.log | grep --line-buffered -E '^scan:|ERROR'
 	@grep -q '^scan: PASS' $(SCAN_DIR)/cluster.log
 
-# Release 1.1's layouts (the tile, the rebuilt 1.0 and the cluster after the change stage)
-# against another build of the same release, given as REFERENCE (a build folder)
+# The final layouts of both levels of a grade against another build of them, given as REFERENCE
+# (a build folder)
 .PHONY: same-layouts
 same-layouts:
-	@test -d "$(REFERENCE)" || { echo "same-layouts: give REFERENCE, a build folder of release 1.1"; exit 1; }
+	@test -d "$(REFERENCE)" || { echo "same-layouts: give REFERENCE, a build folder"; exit 1; }
 	@status=0; \
-	for level in bpc_tile bpc_cluster_1.0 bpc_cluster; do \
+	for level in bpc_tile$(G) bpc_cluster$(G); do \
 	  python3 scripts/same_layout.py build/$$level/5_final.def $(REFERENCE)/$$level/5_final.def \
 	    build/$$level/5_final.gds $(REFERENCE)/$$level/5_final.gds || status=1; \
 	done; \

@@ -139,10 +139,3 @@ build = "python3 scripts/faults/clamp_scan3_released.py"
 command = "make off-state"
 says = "scan_out=000X"
 needs = ["build/bpc_cluster/5_final.v", "build/bpc_tile/5_final.v", "build/kit/cells_sim.v"]
-
-# Release 1.1 is release 1.0's routed layout with the link_held change put in by a functional ECO
-[frozen]
-start = "build/bpc_cluster_1.0/5_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_11207_", "_11208_", "u_sequencer.link_held_q$_SDFFE_PP0P_"]
-reason = "_11207_ (AO332x1) and _11208_ (AO32x1) formed the old next state of u_ctrl.reg_rdata_q[2], whose RUN_STATUS read now takes link_held, and were removed once the new cone drove that input; u_sequencer.link_held_q is the new register, a scan flop on the clock leaf of u_sequencer.drain_left_q[0]"

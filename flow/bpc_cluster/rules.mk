@@ -6,28 +6,6 @@ TILE_VIEWS := $(TILE_VIEW_DIR)
 TILE_LIB := $(wildcard $(TILE_VIEWS)/bpc_tile_slow.lib)
 CLUSTER_SDC := $(wildcard constraints/cluster_*.sdc)
 
-# Release 1.1 is release 1.0's routed layout with a functional ECO. Release 1.0 is rebuilt in a
-# folder of its own from today's RTL with the change taken out again, by the same flow.
-CLUSTER_RELEASE ?= $(if $(GRADE),2.0,1.1)
-export BASE_DIR := build/bpc_cluster_1.0
-BASE_PATCH := flow/bpc_cluster/release-1.0.patch
-CLUSTER_RTL_FILES := $(shell grep -v '^\#' flow/bpc_cluster/rtl.f)
-
-CHANGE_INPUTS := $(BASE_DIR)/5_final.odb $(BASE_DIR)/synth.v $(BASE_DIR)/reports/scan_chains.txt $(BUILD_DIR)/synth.v
-CHANGE_SCRIPTS := $(FLOW_DIR)/change_cones.py flow/lib/merge_gds.py
-
-$(BASE_DIR)/rtl.f: flow/bpc_cluster/rtl.f $(CLUSTER_RTL_FILES) $(BASE_PATCH)
-	@rm -rf $(BASE_DIR)/rtl
-	@mkdir -p $(BASE_DIR)/rtl
-	@cp $(CLUSTER_RTL_FILES) $(BASE_DIR)/rtl/
-	patch -s -p1 -d $(BASE_DIR) < $(BASE_PATCH)
-	@sed -e 's|^rtl/|$(BASE_DIR)/rtl/|' flow/bpc_cluster/rtl.f > $@
-
-ifeq ($(CLUSTER_RELEASE),1.1)
-$(BASE_DIR)/5_final.odb $(BASE_DIR)/synth.v $(BASE_DIR)/reports/scan_chains.txt &: $(BASE_DIR)/rtl.f FORCE
-	$(MAKE) --no-print-directory LEVEL=bpc_cluster BUILD_DIR=$(BASE_DIR) RTL_LIST=$(BASE_DIR)/rtl.f CLUSTER_RELEASE=1.0 final
-endif
-
 # Synthesize the tile as a box, timed by its own view once the tile is placed
 export SYNTH_BLACKBOXES := bpc_tile
 export SYNTH_EXTRA_LIBS := $(KIT_DIR)/lib/fakeram7_256x256.lib $(TILE_LIB)
@@ -35,7 +13,7 @@ $(BUILD_DIR)/stamps/synth.sha: $(CLUSTER_SDC) $(TILE_LIB)
 
 # Every layout stage reads the tile's abstract, the bump map and the cluster's own constraints
 CLUSTER_LAYOUT := $(CLUSTER_SDC) $(FLOW_DIR)/bumps.tcl $(TILE_VIEWS)/bpc_tile.lef $(wildcard $(TILE_VIEWS)/bpc_tile_*.lib)
-$(foreach stage,floorplan place cts route final change,$(eval $(BUILD_DIR)/stamps/$(stage).sha: $(CLUSTER_LAYOUT)))
+$(foreach stage,floorplan place cts route final,$(eval $(BUILD_DIR)/stamps/$(stage).sha: $(CLUSTER_LAYOUT)))
 $(BUILD_DIR)/stamps/place.sha $(BUILD_DIR)/stamps/cts.sha: $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock.tcl
 $(BUILD_DIR)/stamps/floorplan.sha: upf/bpc_cluster.upf $(FLOW_DIR)/pdn.tcl
 
@@ -45,11 +23,7 @@ export PICTURE_RESOLUTION ?= 0.4
 
 endif
 
-.PHONY: cluster-1.0 change-paths power-sources power-sources-run check-cluster-floorplan ir ir-run cluster-picture cluster-eco cluster-eco-run
-
-# Release 1.0's layout, the start of release 1.1
-cluster-1.0:
-	$(MAKE) LEVEL=bpc_cluster build/bpc_cluster_1.0/5_final.odb
+.PHONY: power-sources power-sources-run check-cluster-floorplan ir ir-run cluster-picture cluster-eco cluster-eco-run
 
 # Feed points of the cluster's drop analysis, from the bump map and the built grid
 power-sources: build/bpc_cluster/1_floorplan.odb
@@ -89,18 +63,3 @@ cluster-eco-run:
 	$(call pnr_run,$(FLOW_DIR)/eco.tcl,$(LOG_DIR)/6_eco.log)
 	@grep -h '^bpc_cluster 6_' $(LOG_DIR)/6_eco.log
 
-# Timing of the paths that the link_held ECO added, in the functional and shift modes at the slow
-# and fast corners, one session each
-CHANGE_DIR := build/checks/change_paths
-
-change-paths:
-	@mkdir -p $(CHANGE_DIR)
-	@status=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  tag=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
-	  CHANGE_MODE=$$mode CHANGE_CORNER=$$corner CHANGE_DIR=$(CHANGE_DIR) CHANGE_DATABASE=build/bpc_cluster/5_final.odb \
-	  CHANGE_SPEF=$(call level_spef,bpc_cluster,$${tag},$${corner}) \
-	    $(call pnr_run,scripts/change_paths.tcl,$(CHANGE_DIR)/$${mode}_$$corner.log) || status=1; \
-	  grep -E '^change-paths|ERROR|rror' $(CHANGE_DIR)/$${mode}_$$corner.log; \
-	done; done; \
-	exit $$status
