@@ -349,9 +349,10 @@ Header flit:
      - ``[17:10]`` tile mask, ``[9:8]`` SRAM slice (0 to 2), ``[7:0]`` first step
      - 8 per word, least significant flit first, at least one word. Word j goes
        to step (first step + j) mod 256 of slice ``slice`` of every tile whose
-       mask bit is set
+       mask bit is set. Slice 3 is answered ``BAD_REQUEST`` and writes nothing
    * - response
-     - ``[11:8]`` status, ``[7:0]`` register index or first step of the request
+     - ``[11:8]`` status, ``[7:0]`` bits ``[7:0]`` of the request's header. The
+       other bits of a response header, ``hops`` included, are 0
      - exactly 1: the read value, or 0
 
 Response status:
@@ -368,8 +369,7 @@ Response status:
    * - 1
      - ``CORE_RESET``
      - a core register access or program write while the core is in reset, or cut
-       by a core reset. Nothing changed, except that a transfer already taken by
-       the core before its reset may have completed whole
+       by a core reset. *Resets* gives what the access changed
    * - 2
      - ``BUSY``
      - a program write, a ``TILE_CTRL`` write or a start that the state does not
@@ -380,23 +380,33 @@ Response status:
        complete words of a program write before the cut stay written
    * - 4
      - ``BAD_REQUEST``
-     - unknown opcode or register index; nothing changed
+     - unknown opcode, register index or SRAM slice; nothing changed
 
-The addressed node answers every request with one response packet (header and
-one data flit). It sends the response once the request has ended (the idle cycle
-after its last flit) and the access is complete, including any crossing into the
-core domain. A response to a core register access follows within 40 ``clk_ring``
-cycles of the end of the request, and to a program write within 40 cycles of the
-end of its last word.
+A badly framed request is answered ``FRAMING`` whatever else is wrong with it.
+An unknown opcode has no framing rule and is answered ``BAD_REQUEST``.
+
+The addressed node answers every request that it takes with one response packet
+(header and one data flit). It sends the response once the request has ended
+(the idle cycle after its last flit) and the access is complete, including any
+crossing into the core domain. A response to a program write follows within 40
+``clk_ring`` cycles of the end of its last word, and a response to any other
+request within 40 cycles of its end.
 
 The host keeps one request outstanding on the ring at a time: it sends the next
 request only after the response, or after 64 ``clk_ring`` cycles without one. A
-node sends its response as soon as it is ready. If a packet for another node is
-passing at that moment, or arrives while the response goes out, the flits of that
-packet from then on are dropped, never forwarded in part, and each one is counted
-in ``RING_STATUS``. The packet's destination then sees a cut packet and answers
-``FRAMING``. The same holds for a request that reaches the node while it still
-handles an earlier one. Flits discarded after a reset are not counted.
+node sends its response as soon as it is ready, with an idle cycle on
+``ring_out`` before its header and after its data flit. Edges here are rising
+edges of ``clk_ring``. A flit at edge n on ``ring_in`` is the one sampled at
+edge n, and on ``ring_out`` the one driven after edge n, so a forwarded flit
+keeps its number. If the response header goes out at edge h, ``ring_out`` is idle
+at edges h-1 and h+2. Flits that arrive at edges h-1 to h+2 are dropped together
+with the rest of the packets they belong to. A packet whose header arrives at
+edge h+3 or later, after an idle cycle on ``ring_in``, is taken or forwarded as
+usual. The destination of a request that was forwarded only in part sees a
+shorter packet and answers it by the framing rules below. A request that reaches
+the node while it still handles an earlier one is dropped whole and gets no
+response. Every dropped flit is counted in ``RING_STATUS``, except flits
+discarded after a reset.
 
 Framing and reset:
 
@@ -441,7 +451,7 @@ core's two-stage synchronizer.
      - read, write clears the counts
      - 0
      - ``[0]`` core out of reset, ``[15:8]`` packets answered with ``FRAMING``,
-       ``[23:16]`` flits dropped by a response (both saturate at 255)
+       ``[23:16]`` flits dropped (both saturate at 255)
    * - 0x10
      - ``RUN_CTRL``
      - core
@@ -465,16 +475,27 @@ core's two-stage synchronizer.
      - core
      - read
      - 0
-     - ``[0]`` running, ``[1]`` draining, ``[2]`` ``link_held``, ``[15:8]``
-       the step issued in the current cycle, or the next step to issue in a
-       cycle that issues none, ``[31:16]`` passes completed in the current or
-       last run (saturates)
+     - * ``[0]`` running
+       * ``[1]`` draining, 1 from the cycle after the last step is issued to
+         the fifth drain step, held cycles included
+       * ``[2]`` ``link_held``
+       * ``[15:8]`` the step issued in the current cycle, or the next step to
+         issue in a cycle that issues none, and 0 during the drain and while
+         idle
+       * ``[31:16]`` passes completed in the current or last run (saturates).
+         A pass counts from the cycle after the one that issues its last step
    * - 0x14
      - ``TILE_CTRL``
      - core
      - read, write
      - 0x3
      - ``[0]`` ``clamp_en``, ``[1]`` ``tile_rst``, ``[2]`` ``tile_clk_en``
+
+A write to a read-only register (``NODE_INFO``, ``RUN_STATUS``) is answered
+``OK`` and changes nothing. The ring node answers a read or write of an index
+that names no register (anything but 0x00, 0x01 and 0x10 to 0x14) with
+``BAD_REQUEST``, whether or not the core is in reset, and never passes it to the
+core.
 
 Run control
 -----------
@@ -486,12 +507,12 @@ on). Otherwise the write is answered with ``BUSY`` and nothing starts. A start
 while running is ignored and answered ``OK``.
 
 The run ends after ``PASS_COUNT`` passes, or after the pass in which
-``RUN_CTRL.stop`` is written (a stop while idle is ignored). The cluster then
-drains: it steps the pipeline five more cycles with no-op words, so that every
-issued step has written its banks and its exchange word is in the link buffer,
-and the exchange path holds zeros. ``RUN_STATUS.running`` falls when the drain
-ends. The bank contents stay, so the next run continues the emulation from
-them.
+``RUN_CTRL.stop`` is written. A stop while idle is ignored, also when it is
+written together with a start. The cluster then drains: it steps the pipeline
+five more cycles with no-op words, so that every issued step has written its
+banks and its exchange word is in the link buffer, and the exchange path holds
+zeros. ``RUN_STATUS.running`` falls when the drain ends. The bank contents stay,
+so the next run continues the emulation from them.
 
 The tiles see a run on their ``step_en`` and ``instr_valid`` ports. Every step
 of a run is a cycle with both at 1, and each of the five drain steps is a cycle
@@ -513,8 +534,13 @@ cycle that issues step 0 holds step 1, and the bit reads 1 from the cycle
 after it. The core reset clears the bit, and the ring reset leaves it.
 
 ``PASS_COUNT`` and ``LAST_STEP`` are read at the start of a run and at every pass
-boundary. A program write is answered ``BUSY`` while a run or drain is in
-progress. A ``TILE_CTRL`` write is answered ``BUSY`` while running.
+boundary. The values read at the start of a pass apply to that pass.
+``LAST_STEP`` is its last step, and the run ends after it if ``PASS_COUNT`` is
+not 0 and the passes completed then reach it or more.
+
+A program write is answered ``BUSY`` while a run or drain is in progress. The
+state as the core takes the first word decides, and a refused write writes no
+word. A ``TILE_CTRL`` write is answered ``BUSY`` while running.
 
 Resets
 ------
@@ -537,9 +563,14 @@ Resets
      - ring node, its counters and any packet in progress
      - core domain, SRAMs, a run in progress
    * - ``TILE_CTRL.tile_rst``
-     - one core cycle with ``tile_clk_en`` set
+     - one core cycle with ``tile_clk_en`` set. Clearing ``tile_rst`` in the
+       write that sets ``tile_clk_en`` still clears the tiles
      - tile pipelines and banks
      - everything in the cluster
+
+Each reset acts from the third edge of its own clock after its pin falls, so
+``link_out_valid`` is 0 from the third ``clk_core`` edge and ``ring_out_valid``
+from the third ``clk_ring`` edge.
 
 ``RING_STATUS[0]`` shows the core reset as the ring node sees it. It falls
 within 3 ``clk_ring`` cycles of ``rst_core_n`` falling and rises within 4
@@ -547,11 +578,17 @@ within 3 ``clk_ring`` cycles of ``rst_core_n`` falling and rises within 4
 program write is answered ``CORE_RESET`` and changes nothing. Once it is 1, every
 access is carried out. An access in the first ``clk_ring`` cycle after the core
 reset ends therefore gets either outcome, and the testbench accepts either, but
-never a partial one. A
-core reset during a ring-to-core transfer ends it with ``CORE_RESET`` and the
-access either happened completely or not at all. A ring reset during such a
-transfer sends no response. The core completes or drops the access as a whole.
-A ring reset during a program write keeps the words completed before it.
+never a partial one.
+
+A core register access or program write is answered ``CORE_RESET`` when
+``rst_core_n`` is low from 3 ``clk_ring`` cycles before the end of the request.
+The exception is a program write with a word that the core refused, which is
+answered ``BUSY`` if ``rst_core_n`` falls 2 or more ``clk_ring`` cycles after
+that word's last flit. A core reset that begins later may leave the core's own
+answer, and the access then happened completely or not at all. A ring reset
+during a ring-to-core transfer sends no response, and the core completes or
+drops the access as a whole. A program write cut by a core or ring reset keeps
+the words written before it.
 
 Power-down and power-up
 -----------------------

@@ -442,11 +442,10 @@ this, a reset with the pipeline stopped would leave the pipeline and banks at
 their power-up values, and the first run would write random data into the
 banks.
 
-``TILE_CTRL`` resets with the tile clocks off and ``tile_rst`` set, so a core
-reset holds the tiles' ``rst`` high but clears them only when their clocks
-start. After any core reset you therefore write ``TILE_CTRL`` as in the
-power-up sequence, which turns the clocks on with ``tile_rst`` still set,
-before you release the tiles.
+The tile clock gates also open while the core is in reset, so a core reset
+clears the tiles even though ``TILE_CTRL`` resets to 0x3, with the tile clocks
+off and ``tile_rst`` set. A start needs ``TILE_CTRL`` at 0x4, so after any core
+reset you write 0x7, 0x5 and 0x4 as in the power-up sequence.
 
 Power domains
 -------------
@@ -859,7 +858,7 @@ The write data assertion of *Program load* runs in all simulations.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that last changed ``rtl/``, which is
-``ad305c9``. After freeze, an RTL change needs a reason from a sign-off
+The RTL is frozen at the commit that last changed ``rtl/`` (``git log -1
+rtl``). After freeze, an RTL change needs a reason from a sign-off
 report, a review or a failing test, and that reason is given in its commit and
 in the run record that asks for it.
