@@ -71,7 +71,10 @@
       "+test=collisions",
       "+test=ring",
       "+test=run_control",
-      "+test=link_held"
+      "+test=link_held",
+      "+test=response_gap",
+      "+test=unknown_index",
+      "+test=refused_write_reset"
     ]
   },
   "spec": "doc/interface.rst",

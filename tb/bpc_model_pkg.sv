@@ -127,6 +127,80 @@ package bpc_model_pkg;
     return {flit[31:28], flit[27:22] - 6'd1, flit[21:0]};
   endfunction
 
+  // One ring cycle of ring_in or ring_out: valid and data
+  typedef bit [32:0] ring_slot_t;
+
+  // Ring output around one response of the node, from the idle cycle that ends the request on.
+  // The response header leaves in cycle `header_cycle`, and ring_out is idle in the cycle before it and
+  // in the cycle after its data flit. Flits that arrive in those four cycles are dropped with the rest
+  // of their packets. A packet for this node is dropped while the request is handled and taken from
+  // the third cycle after the data flit on.
+  class bpc_ring_model;
+
+    ring_slot_t expected [$];
+    int dropped;
+    int taken;
+
+    function automatic void respond(int first, ring_slot_t stream [$], int header_cycle, bit [31:0] response_header,
+                                    bit [31:0] response_data);
+      int last;
+      bit forwarding;
+      bit dropping;
+      bit taking;
+      expected.delete();
+      dropped = 0;
+      taken = 0;
+      forwarding = 0;
+      dropping = 0;
+      taking = 0;
+      last = first + stream.size();
+      if (last < header_cycle + 3)
+        last = header_cycle + 3;
+
+      for (int c = first; c < last; c++) begin
+        ring_slot_t flit;
+        ring_slot_t out;
+        bit window;
+        flit = (c - first < stream.size()) ? stream[c - first] : '0;
+        window = c >= header_cycle - 1 && c <= header_cycle + 2;
+        out = '0;
+
+        // Classify the flit by the packet it belongs to
+        if (!flit[32]) begin
+          forwarding = 0;
+          dropping = 0;
+          taking = 0;
+        end else if (!forwarding && !dropping && !taking) begin
+          bit for_node;
+          for_node = flit[31:28] != OPCODE_RESPONSE && flit[27:22] == 6'd0;
+          if (window || for_node && c < header_cycle + 3)
+            dropping = 1;
+          else if (for_node) begin
+            taking = 1;
+            taken++;
+          end else begin
+            forwarding = 1;
+            out = {1'b1, forwarded_header(flit[31:0])};
+          end
+        end else if (forwarding && window) begin
+          forwarding = 0;
+          dropping = 1;
+        end else if (forwarding) begin
+          out = flit;
+        end
+        if (flit[32] && dropping)
+          dropped++;
+
+        if (c == header_cycle)
+          out = {1'b1, response_header};
+        if (c == header_cycle + 1)
+          out = {1'b1, response_data};
+        expected.push_back(out);
+      end
+    endfunction
+
+  endclass
+
   class bpc_model;
 
     word_t program_word [TILES][STEPS];

@@ -1246,7 +1246,7 @@ package bpc_tb_pkg;
       check("RUN_STATUS after a stop while idle", status, earlier);
 
       note("start while running is ignored, stop ends the pass");
-      start_open_run(7, 64);
+      start_open_run(7, 96);
       repeat (60)
         @(posedge bus.clk_core);
       write_register(REG_RUN_CTRL, 32'h1);
@@ -1549,7 +1549,8 @@ package bpc_tb_pkg;
       if (response.size() == 2)
         check("flits forwarded before the response", forwarded, 65 - dropped);
       if (response.size() == 2 && forwarded != 0)
-        check_true("every forwarded flit left before the response", last_forwarded < response[0].cycle);
+        check_true($sformatf("every forwarded flit left before the idle cycle ahead of the response (%0d, %0d)",
+                             last_forwarded, response[0].cycle), last_forwarded < response[0].cycle - 1);
       if (response.size() == 2) begin
         response_t idle_status;
         idle_status = model.register_access(OPCODE_READ, REG_RUN_STATUS, 0, 0);
@@ -1755,6 +1756,392 @@ package bpc_tb_pkg;
       write_register(REG_RUN_CTRL, 32'h1);
       stop_open_run(passes);
       run_program(7, 2);
+    endtask
+
+    // Response among other traffic: a read for this node, then `traffic` from `offset` cycles after the
+    // read's idle cycle. The response header is found on ring_out, and every ring_out cycle from the idle
+    // cycle on is judged against the ring model around it, then the drop count.
+    bpc_ring_model ring_model;
+
+    function automatic string slot_name(ring_slot_t slot);
+      string name;
+      name = "idle";
+      if (slot[32])
+        name = $sformatf("%h", slot[31:0]);
+      return name;
+    endfunction
+
+    function automatic ring_slot_t ring_flit(bit [31:0] data);
+      return {1'b1, data};
+    endfunction
+
+    // Packet of a header and random data flits
+    function automatic void add_packet(ref ring_slot_t traffic [$], input bit [31:0] first, input int data_flits);
+      traffic.push_back(ring_flit(first));
+      repeat (data_flits)
+        traffic.push_back(ring_flit($urandom));
+    endfunction
+
+    task automatic response_case(string name, bit [7:0] index, int offset, ring_slot_t traffic [$],
+                                 output int first, output int header_cycle);
+      response_t answer;
+      ring_slot_t stream [$];
+      bit [31:0] response_header;
+      bit [31:0] value;
+      int last;
+      int dropped_total;
+
+      answer = model.register_access(OPCODE_READ, index, 0, 0);
+      response_header = header(OPCODE_RESPONSE, 6'd0, {10'd0, answer.status, index});
+      expect_ring_quiet({name, ": before the request"});
+
+      // Request, its idle cycle, then the traffic
+      stream.push_back('0);
+      for (int i = 1; i < offset; i++)
+        stream.push_back('0);
+      foreach (traffic[i])
+        stream.push_back(traffic[i]);
+      ring_drive(1'b1, register_header(OPCODE_READ, index));
+      first = bus.ring_cycle + 2;
+      foreach (stream[i])
+        ring_drive(stream[i][32], stream[i][32] ? stream[i][31:0] : 32'($urandom));
+
+      // Wait for the response header
+      header_cycle = -1;
+      while (header_cycle < 0 && bus.ring_cycle <= first + HOST_TIMEOUT_CYCLES) begin
+        ring_idle(1);
+        foreach (ring_log[i])
+          if (header_cycle < 0 && ring_log[i].data[31:22] == {OPCODE_RESPONSE, 6'd0}
+              && ring_log[i].data[7:0] == index)
+            header_cycle = ring_log[i].cycle;
+      end
+      checks++;
+      if (header_cycle < 0) begin
+        fail($sformatf("%s: no response within %0d ring cycles", name, HOST_TIMEOUT_CYCLES));
+        ring_log.delete();
+        return;
+      end
+      check_true($sformatf("%s: response %0d ring cycles after the request", name, header_cycle - first),
+                 header_cycle - first <= RING_RESPONSE_CYCLES);
+
+      // Judge ring_out from the request's idle cycle on
+      ring_model.respond(first, stream, header_cycle, response_header, answer.data);
+      last = first + ring_model.expected.size() - 1;
+      while (bus.ring_cycle <= last + 3)
+        ring_idle(1);
+      if (traffic.size() == 0)
+        note($sformatf("%s: request idle in %0d, response header out in %0d", name, first, header_cycle));
+      else
+        note($sformatf("%s: request idle in %0d, traffic in %0d to %0d, response header out in %0d, %0d dropped",
+                       name, first, first + offset, first + offset + traffic.size() - 1, header_cycle,
+                       ring_model.dropped));
+      while (ring_log.size() != 0 && ring_log[0].cycle < first) begin
+        flit_t flit;
+        flit = ring_log.pop_front();
+        fail($sformatf("%s: ring_out %h in cycle %0d, before the request ended", name, flit.data, flit.cycle));
+      end
+      foreach (ring_model.expected[i]) begin
+        ring_slot_t expected;
+        ring_slot_t actual;
+        expected = ring_model.expected[i];
+        actual = '0;
+        if (ring_log.size() != 0 && ring_log[0].cycle == first + i)
+          actual = ring_flit(ring_log.pop_front().data);
+
+        // Bits [21:12] of the response header are not judged
+        if (first + i == header_cycle) begin
+          expected[21:12] = '0;
+          actual[21:12] = '0;
+        end
+        checks++;
+        if (actual !== expected)
+          fail($sformatf("%s: ring_out in cycle %0d (response header in %0d): expected %s, actual %s", name,
+                         first + i, header_cycle, slot_name(expected), slot_name(actual)));
+      end
+      if (ring_model.taken == 0)
+        expect_ring_quiet({name, ": after the response"});
+
+      // Drop count, cleared before it nears saturation
+      dropped_total = int'(model.dropped_count) + ring_model.dropped;
+      model.dropped_count = 8'(dropped_total > 255 ? 255 : dropped_total);
+      if (ring_model.taken == 0) begin
+        read_register(REG_RING_STATUS, value);
+        if (model.dropped_count > 200)
+          write_register(REG_RING_STATUS, 32'h0);
+      end
+    endtask
+
+    // Sweep of one packet over the cycles around the response, placed by the response time on a quiet
+    // ring. A point hits the mark when the packet's first flit, or its last with `mark_end`, arrives
+    // `mark` cycles after the response header.
+    task automatic response_sweep(string name, bit [7:0] index, bit [31:0] packet_header, int data_flits,
+                                  int quiet_offset, int from, int to, int mark, bit mark_end, output bit hit);
+      ring_slot_t traffic [$];
+      int first;
+      int header_cycle;
+      hit = 0;
+      for (int position = from; position <= to; position++) begin
+        int offset;
+        int end_cycle;
+        traffic.delete();
+        add_packet(traffic, packet_header, data_flits);
+        offset = quiet_offset + position;
+        if (offset < 1)
+          continue;
+        response_case($sformatf("%s, %0d cycles from the quiet response time", name, position), index, offset,
+                      traffic, first, header_cycle);
+        end_cycle = first + offset + (mark_end ? data_flits : 0);
+        if (end_cycle - header_cycle == mark)
+          hit = 1;
+      end
+    endtask
+
+    task automatic test_response_gap();
+      ring_slot_t traffic [$];
+      reply_t reply;
+      int node_offset;
+      int status_offset;
+      int first;
+      int header_cycle;
+      bit hit;
+
+      note("response time on a quiet ring");
+      write_register(REG_RING_STATUS, 32'h0);
+      response_case("NODE_INFO on a quiet ring", REG_NODE_INFO, 1, traffic, first, header_cycle);
+      node_offset = header_cycle - first;
+      response_case("RUN_STATUS on a quiet ring", REG_RUN_STATUS, 1, traffic, first, header_cycle);
+      status_offset = header_cycle - first;
+      note($sformatf("response headers %0d (NODE_INFO) and %0d (RUN_STATUS) cycles after the request's idle cycle",
+                     node_offset, status_offset));
+
+      note("packet passing when the response is ready");
+      add_packet(traffic, register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd3), 40);
+      response_case("write for a node 3 hops on, 40 data flits", REG_NODE_INFO, 1, traffic, first, header_cycle);
+      check_true($sformatf("the packet's header arrives in %0d, before the idle cycle %0d ahead of the response",
+                           first + 1, header_cycle - 1), first + 1 < header_cycle - 1);
+
+      note("whole packet just forwarded ahead of a response");
+      response_sweep("write for a node 4 hops on with 4 data flits, its last flit",
+                     REG_RUN_STATUS, register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd4), 4, status_offset - 4, -4, 1,
+                     -2, 1, hit);
+      check_true("a packet's last flit arrived two cycles before the response header", hit);
+
+      note("packets arriving while the response goes out");
+      response_sweep("response of another node", REG_NODE_INFO, 32'h81d0_0045, 1,
+                     node_offset, 1 - node_offset, 4, 1, 0, hit);
+      check_true("a response of another node arrived in the two cycles after the response header", hit);
+      response_sweep("program write for a node 2 hops on with 5 data flits",
+                     REG_NODE_INFO, program_header(8'h0f, 2'd1, 8'd7, 6'd2), 5, node_offset, 1 - node_offset, 4,
+                     3, 0, hit);
+      check_true("a program write for another node arrived in the third cycle after the response header", hit);
+      response_sweep("read for a node 1 hop on with 2 data flits, after RUN_STATUS", REG_RUN_STATUS,
+                     register_header(OPCODE_READ, REG_RUN_STATUS, 6'd1), 2, status_offset, -2, 4, 2, 0, hit);
+      check_true("a read for another node arrived in the cycle after the response's data flit", hit);
+
+      note("request for this node right after the response");
+      traffic.delete();
+      traffic.push_back(ring_flit(register_header(OPCODE_READ, REG_NODE_INFO)));
+      response_case("read of NODE_INFO at the third cycle after the response", REG_NODE_INFO, node_offset + 3,
+                    traffic, first, header_cycle);
+      check("read of NODE_INFO taken after the response", ring_model.taken, 1);
+      check("cycle of the second read after the first response header", first + node_offset + 3 - header_cycle, 3);
+      ring_reply(first + node_offset + 3, reply);
+      check_reply("read of NODE_INFO taken after the response", reply,
+                  model.register_access(OPCODE_READ, REG_NODE_INFO, 0, 0), RING_RESPONSE_CYCLES);
+      expect_register(REG_RING_STATUS);
+    endtask
+
+    // Unknown register indices are refused with BAD_REQUEST whatever the core reset
+    task automatic unknown_accesses(bit [7:0] unknown [$]);
+      foreach (unknown[i]) begin
+        expect_register(unknown[i]);
+        write_register(unknown[i], (i % 2 == 0) ? 32'hffff_ffff : $urandom);
+      end
+    endtask
+
+    task automatic known_accesses(bit read_back);
+      bit [7:0] known [$];
+      known = '{REG_NODE_INFO, REG_RING_STATUS, REG_RUN_CTRL, REG_LAST_STEP, REG_PASS_COUNT, REG_RUN_STATUS,
+                REG_TILE_CTRL};
+      foreach (known[i])
+        expect_register(known[i]);
+      write_register(REG_NODE_INFO, 32'h0);
+      write_register(REG_RING_STATUS, 32'h0);
+      write_register(REG_RUN_CTRL, 32'h2);
+      write_register(REG_LAST_STEP, 32'h33);
+      write_register(REG_PASS_COUNT, 32'h44);
+      write_register(REG_RUN_STATUS, 32'hffff_ffff);
+      write_register(REG_TILE_CTRL, 32'h7);
+      if (read_back)
+        foreach (known[i])
+          expect_register(known[i]);
+    endtask
+
+    task automatic test_unknown_index();
+      bit [7:0] unknown [$];
+      reply_t reply;
+      response_t expected;
+
+      unknown = '{8'h02, 8'h80, 8'h03, 8'h0f, 8'h15, 8'h1f, 8'h20, 8'h41, 8'h7f, 8'h81, 8'h90, 8'h91, 8'h94, 8'hc0,
+                  8'hfe, 8'hff};
+
+      note("unknown and known registers with the core held in reset");
+      set_resets(RESET_CORE, 1'b0);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      ring_idle(6);
+      unknown_accesses(unknown);
+      known_accesses(0);
+
+      // Framing is judged ahead of the index
+      expected = model.register_access(OPCODE_WRITE, 8'h80, 0, 0);
+      ring_request(flits_of(register_header(OPCODE_WRITE, 8'h80)), reply);
+      check_reply("write of register 80 with no data flit in reset", reply, expected, RING_RESPONSE_CYCLES);
+
+      note("the same out of reset");
+      set_resets(RESET_CORE, 1'b1);
+      wait_core_up();
+      unknown_accesses(unknown);
+      known_accesses(1);
+      expected = model.register_access(OPCODE_READ, 8'h15, 1, 0);
+      ring_request(flits_of(register_header(OPCODE_READ, 8'h15), 2, 32'h0), reply);
+      check_reply("read of register 15 with a data flit", reply, expected, RING_RESPONSE_CYCLES);
+
+      note("unknown registers while running");
+      plan_program(0, 8, PLAN_MIXED, 24, SHARE_ALL);
+      load_plan(0, 8);
+      write_register(REG_TILE_CTRL, 32'h7);
+      write_register(REG_TILE_CTRL, 32'h5);
+      write_register(REG_TILE_CTRL, 32'h4);
+      ready_mode = READY_HIGH;
+      start_open_run(7, 100);
+      expect_register(8'h93);
+      write_register(8'h90, 32'h2);
+      write_register(8'h94, 32'h3);
+      begin
+        int passes;
+        stop_open_run(passes);
+      end
+      expect_register(REG_LAST_STEP);
+      expect_register(REG_TILE_CTRL);
+    endtask
+
+    // A program write refused by a run, with a core reset that starts `delay_ns` after the ring edge that
+    // samples its last flit
+    bit refused_reset_done;
+
+    task automatic refused_write_case(real delay_ns, slice_queue_t data, exchange_t run_words [$]);
+      response_t expected;
+      reply_t reply;
+      flit_queue_t flits;
+      int idle_cycle;
+      string name;
+      name = $sformatf("program write with a core reset %0.3f ns after its last flit", delay_ns);
+
+      // Run of six steps a pass until the reset, from cleared banks
+      write_register(REG_LAST_STEP, 32'd5);
+      link_expected = run_words;
+      start_run();
+      wait_core_cycles(30);
+
+      // Last flit sampled at the next edge, the reset timed from it
+      expected = model.program_access(8'hff, 0, 5, data, 8);
+      flits = program_flits(8'hff, 0, 5, data);
+      expect_ring_quiet("before the refused program write");
+      foreach (flits[i])
+        ring_drive(1'b1, flits[i]);
+      refused_reset_done = 0;
+      fork
+        begin
+          @(posedge bus.clk_ring);
+          #(delay_ns);
+          reset_pulse(RESET_CORE, RESET_NS);
+          refused_reset_done = 1;
+        end
+      join_none
+      ring_drive(1'b0, 32'($urandom));
+      idle_cycle = bus.ring_cycle;
+      ring_reply(idle_cycle, reply);
+      wait (refused_reset_done);
+      model.core_reset();
+      model.core_out_of_reset = 0;
+      link_expected.delete();
+
+      // BUSY from the run, or CORE_RESET from the reset that cuts the transfer
+      if (reply.answered && reply.header[11:8] == STATUS_CORE_RESET)
+        expected.status = STATUS_CORE_RESET;
+      check_reply(name, reply, expected, RING_RESPONSE_CYCLES);
+      last_reply = reply;
+      note($sformatf("%s: %s in ring cycle %0d", name, answer_name(reply), idle_cycle + reply.latency));
+
+      // The node sees the core out of reset within four ring cycles, and the next write checks it
+      wait (bus.rst_core_n === 1'b1);
+      ring_idle(4);
+      model.core_out_of_reset = 1;
+    endtask
+
+    task automatic test_refused_write_reset();
+      slice_queue_t data;
+      slice_queue_t kept;
+      exchange_t written_words [$];
+      exchange_t run_words [$];
+      real period_ns;
+      real last_ns;
+      int cases;
+      int busy;
+      bit differs;
+
+      plan_program(0, 6, PLAN_MIXED, 24, SHARE_ALL);
+      load_plan(0, 6);
+
+      // Refused word that the run would show if it were written
+      kept = plan_slices(0, 0, 5, 1);
+      do begin
+        data.delete();
+        data.push_back(slice_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}));
+        model.save_banks();
+        model.write_program(8'hff, 0, 5, data);
+        model.run(5, 1);
+        written_words = model.words;
+        model.restore_banks();
+        model.write_program(8'hff, 0, 5, kept);
+        model.run(5, 1);
+        model.restore_banks();
+        differs = written_words.size() != model.words.size();
+        foreach (written_words[i])
+          if (i < model.words.size() && written_words[i] != model.words[i])
+            differs = 1;
+      end while (!differs);
+      model.run(5, 60);
+      run_words = model.words;
+      model.clear_banks();
+
+      @(posedge bus.clk_core);
+      period_ns = $realtime;
+      @(posedge bus.clk_core);
+      period_ns = $realtime - period_ns;
+      last_ns = 3 * RING_PERIOD_NS + 4.0;
+      note($sformatf("core resets from 0.4 ns to %0.1f ns after the last flit, one a core cycle of %0.3f ns",
+                     last_ns, period_ns));
+
+      power_up();
+      write_register(REG_PASS_COUNT, 32'h0);
+      ready_mode = READY_HIGH;
+      cases = 0;
+      busy = 0;
+      for (int k = 0; 0.4 + k * period_ns <= last_ns; k++) begin
+        if (cases > 0)
+          write_register(REG_TILE_CTRL, 32'h4);
+        refused_write_case(0.4 + k * period_ns, data, run_words);
+        cases++;
+        if (last_reply.header[11:8] == STATUS_BUSY)
+          busy++;
+      end
+      note($sformatf("%0d cases, %0d answered BUSY and %0d CORE_RESET", cases, busy, cases - busy));
+
+      note("no refused word in the program");
+      power_up();
+      run_program(5, 1);
     endtask
 
     // Core reset alone
@@ -2520,6 +2907,7 @@ package bpc_tb_pkg;
       this.bus = bus;
       model = new();
       link_model = new();
+      ring_model = new();
       test_name = "";
       checks = 0;
       errors = 0;
@@ -2577,6 +2965,9 @@ package bpc_tb_pkg;
         "ring": test_ring();
         "run_control": test_run_control();
         "link_held": test_link_held();
+        "response_gap": test_response_gap();
+        "unknown_index": test_unknown_index();
+        "refused_write_reset": test_refused_write_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
