@@ -72,14 +72,16 @@ set ::filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 # timing with the tile's netlist (make tile-input-hold), so the tile inputs are padded to 5 ps
 # of hold slack, not to the 75 ps that releases 1.x chose while the views lacked their wires.
 #
-# The scan inputs' hold at the first flop of each chain reads 5 to 7 ps worse in sign-off's
-# extraction than in the layout's own, and more where the chain starts at a delayed link
-# register (-2.9 ps in sign-off where the flow read over +4), so those ends are padded to 15 ps.
+# The scan inputs' budgets count from a reference register that the flow chooses over both
+# corners at once and sign-off at each corner alone. In shift mode at the fast corner the flow's
+# reference is clocked about 45 ps later, so a chain's first flop read +27.3 ps of hold in the
+# flow and -1.0 ps in sign-off where the chain starts at a delayed link register. Those ends are
+# padded to 40 ps in the flow's reading.
 if {[info exists ::GRADE]} {
   set ::link_clock_delay BUFx4_ASAP7_75t_L
   set ::link_clock_delay_registers {u_exchange.link_*_q*}
   set ::tile_hold_margin 5
-  set ::scan_in_hold_margin 15
+  set ::scan_in_hold_margin 40
 }
 
 
