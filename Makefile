@@ -464,7 +464,7 @@ CLUSTER_SIGNOFF_JOBS := 7
 
 signoff: kit $(SIM_CELLS)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-grade GRADE= > >(sed -u 's/^/[1.1] /') 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-grade GRADE= > >(sed -u 's/^/[1.2] /') 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1200 > >(sed -u 's/^/[1200] /') 2>&1 & grade=$$!; \
 	wait $$base || status=1; \
 	wait $$grade || status=1; \
