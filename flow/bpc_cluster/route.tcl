@@ -81,4 +81,33 @@ if {[sta::worst_slack_cmd min] < 0 || [llength $tile_ends]} {
   global_route -end_incremental
   detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
+
+# Nets named in the router's violation report
+proc violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
+  }
+  close $file
+  dict keys $nets
+}
+
+# Route again, from their global routes, the nets of any violation that the router could not
+# close. It keeps to the wires it has and retries the same few shapes, which a fresh start of
+# those nets avoids.
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violation_nets $::reports/4_route.drc.rpt]
+  if {![llength $nets]} break
+  puts "route: round $round, [llength $nets] nets with violations routed again: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "route: no net $name in the database" }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/4_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+puts "route: [llength [violation_nets $::reports/4_route.drc.rpt]] nets with violations left"
 save_stage 4_route
