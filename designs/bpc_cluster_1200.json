@@ -71,10 +71,7 @@
       "+test=collisions",
       "+test=ring",
       "+test=run_control",
-      "+test=link_held",
-      "+test=response_gap",
-      "+test=unknown_index",
-      "+test=refused_write_reset"
+      "+test=link_held"
     ]
   },
   "spec": "doc/interface.rst",

@@ -168,7 +168,7 @@ Found while implementing
      - serious
      - The rest of a packet that a response cuts is dropped whole and counted, so
        the destination sees a cut packet and answers ``FRAMING``.
-     - bench ``ring``, ``response_gap``
+     - bench ``ring``, whose last cases time a response among other packets
    * - I4
      - A core reset clears ``TILE_CTRL`` to clocks off, so the tile reset that it
        holds reaches no tile flip-flop, and old bank contents survive a core

@@ -2959,10 +2959,17 @@ package bpc_tb_pkg;
         "reload": test_reload();
         "reset_core": test_reset_core();
         "reset_ring": test_reset_ring();
-        "reset_transfer": test_reset_transfer();
+        "reset_transfer": begin
+          test_reset_transfer();
+          test_refused_write_reset();
+        end
         "power": test_power();
         "collisions": test_collisions();
-        "ring": test_ring();
+        "ring": begin
+          test_ring();
+          test_response_gap();
+          test_unknown_index();
+        end
         "run_control": test_run_control();
         "link_held": test_link_held();
         "response_gap": test_response_gap();
