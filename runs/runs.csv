@@ -33,3 +33,9 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-25,bpc_cluster_1200,final,10.8,0.0,2.6,0,0,,11498,70c457c
 2026-12-25,bpc_cluster_1200,final,20.7,0.0,4.2,0,0,1348.6,11172,8e1a755
 2026-12-25,bpc_cluster_1200,final,20.7,0.0,4.2,0,0,1348.7,11174,a0fc5a7
+2026-12-25,bpc_cluster,place,70.3,0.0,15.4,,,,9280,3d3a137
+2026-12-25,bpc_cluster,final,40.3,0.0,2.6,0,1,,12264,3d3a137
+2026-12-25,bpc_cluster,final,40.3,0.0,2.6,0,0,,12264,9ef34b5
+2026-12-25,bpc_cluster_1200,place,63.3,0.0,15.4,,,,9079,5e772cf
+2026-12-25,bpc_cluster_1200,final,29.3,0.0,6.5,0,0,,13532,5e772cf
+2026-12-25,bpc_cluster_1200,final,29.3,0.0,6.5,0,0,,13536,bafee36
