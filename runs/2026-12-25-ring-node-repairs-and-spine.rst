@@ -117,3 +117,56 @@ routing stage now does so for the nets of any violation that it leaves
      - 13,536
 
 Cell counts include the 24 SRAMs and 8 tiles.
+
+Sign-off
+--------
+
+Whole sign-off runs with ``--record`` on the project's build: the tiles at
+``9477cb3`` on their unchanged layouts, the clusters at ``272a7a1`` on the
+layouts of ``9ef34b5`` (1.0 GHz) and ``bafee36`` (grade). Excerpts are in
+``runs/signoff-*.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+   * - ``bpc_tile``
+     - SIGNOFF PASS, 27 checks
+     - +155.9 ps
+     - +11.5 ps
+     - 7.32 mW
+   * - ``bpc_cluster``
+     - SIGNOFF PASS, 30 checks
+     - +57.6 ps
+     - +2.1 ps
+     - 159.5 mW
+   * - ``bpc_tile_1200``
+     - SIGNOFF PASS, 27 checks
+     - +48.1 ps
+     - +14.1 ps
+     - 9.06 mW
+   * - ``bpc_cluster_1200``
+     - SIGNOFF OPEN, 26 checks passed
+     - +23.3 ps
+     - +3.8 ps
+     - 192.8 mW
+
+The grade cluster is open on bench, gate-level simulation, coverage and
+mutants alone, for the listed fault of the bench's ``link_held`` run at
+0.833 ns, which now reads in core cycle 306 of its run. ``make checks``
+passed 9 of 9 at 1.0 GHz and 10 of 10 at the grade on the same build, and
+``make handoff``, ``make check-handoff`` (5 of 5) and ``make
+check-handoff-faults`` (13 of 13) passed at both grades.
+
+The 1.0 GHz cluster's setup slack fell from +113.8 ps in release 1.1 to
++57.6 ps. Its worst path, from ``link_out_ready`` to
+``u_exchange.link_data1_q[1]``, passes three buffers that the routing stage's
+hold repair inserted (about 96 ps at the slow corner); which hold ends they
+serve was not traced.
+
+Not run: a release run (``make signoff`` in a clean clone with an empty
+build folder) of these layouts had not ended when this record was written.
