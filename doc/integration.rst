@@ -11,10 +11,10 @@ register ring and scan controller. Its ports and registers are specified in
 *Boolean processor cluster interface*, and its pipeline, clocking and
 floorplan in *Boolean processor cluster plan*.
 
-These notes describe release 1.1. It is release 1.0's routed layout with one
-functional change, bit 2 of ``RUN_STATUS`` (``link_held``), put in by adding
-12 cells and removing 2, so its outline, pins and bump map are those of 1.0,
-and the tile is unchanged.
+These notes describe release 1.2, which replaces release 1.1 with the same
+outline, bump map and pins, and whose ring node leaves ``ring_out`` idle for
+one cycle on each side of a response (see the interface, section *Ring
+protocol*).
 
 Every measured figure below names the run that produced it by its commit, and
 the runs are listed under *Sources of the figures*. When a later run changes a
@@ -102,40 +102,42 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +105.2 ps
-     - +19.3 ps
-     - 8938cb5, hand-off timing
+     - +44.1 ps
+     - +28.0 ps
+     - 272a7a1, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +289.9 ps
-     - +32.5 ps
-     - 8938cb5, hand-off timing
+     - +279.5 ps
+     - +41.0 ps
+     - 272a7a1, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,829.4 ps
-     - +13.9 ps
-     - 8938cb5, hand-off timing
+     - +3,586.6 ps
+     - +42.5 ps
+     - 272a7a1, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,519.1 ps
-     - +67.5 ps
-     - 8938cb5, hand-off timing
+     - +4,590.5 ps
+     - +52.1 ps
+     - 272a7a1, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,584.0 ps
-     - +10.6 ps
-     - 8938cb5, hand-off timing
+     - +6,535.8 ps
+     - +36.3 ps
+     - 272a7a1, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,432.0 ps
-     - +112.3 ps
-     - 8938cb5, hand-off timing
+     - +6,449.6 ps
+     - +110.5 ps
+     - 272a7a1, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +113.8 ps for setup and
-+2.9 ps for hold (8938cb5, sign-off ``slack``). Its own extraction reads hold a
-few ps below the hand-off reports.
+corner, with a worst slack over all timed paths of +57.6 ps for setup and
++2.1 ps for hold (272a7a1, sign-off ``slack``). Sign-off extracts and times
+the layout on its own, and on the same two paths the hand-off reports read
++44.1 ps (from ``link_out_ready``, slow corner) and +2.65 ps (a scan path
+inside the ring node, fast corner).
 
 Supplies and bumps
 ------------------
@@ -189,24 +191,17 @@ VDD_AON and VSS figures are estimates.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - 8938cb5, sign-off ``power`` of ``bpc_tile``
+     - 9477cb3, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 101.0 mW
-     - 144.3 mA
+     - 100.9 mW
+     - 144.2 mA
      - 4.5 mA
-     - 8938cb5, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - 272a7a1, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 159.6 mW
-     - 228.0 mA
+     - 159.5 mW
+     - 227.8 mA
      - 5.7 mA
-     - 8938cb5, sign-off ``power`` of ``bpc_cluster``
-
-Release 1.0 took the specification's 4 mW as an addition to the power of the
-SRAM's Liberty view rather than as its whole power, so each SRAM counted about
-7 mW and the 24 counted about 72 mW more than the specification gives. The
-173.0 mW on VDD_AON and 231.6 mW for the cluster given for 1.0 were therefore
-pessimistic by about 72 mW, and so were its drops on VDD_AON and VSS at the
-workload and at 1.25 times it.
+     - 272a7a1, sign-off ``power`` of ``bpc_cluster``
 
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
@@ -230,7 +225,7 @@ figures rest on the SRAMs' estimated power, so they are estimates too.
      - 0.84% (5.9 mV)
      - 0.98%
      - 2.4% (tile 0.3%, cluster 2.1%)
-     - 1.22%
+     - 1.23%
    * - VSS
      - 0.14% (1.0 mV)
      - 1.31% (9.2 mV), estimate
@@ -239,13 +234,13 @@ figures rest on the SRAMs' estimated power, so they are estimates too.
      - 1.81%
    * - VDD_AON
      -
-     - 0.52% (3.7 mV), estimate
-     - 0.52%
+     - 0.44% (3.1 mV), estimate
+     - 0.44%
      - 2.1%
-     - 0.65%
+     - 0.55%
 
-Source: 8938cb5, sign-off ``ir`` of both levels and the hand-off drop report
-(``reports/ir.rpt``).
+Source: 9477cb3, sign-off ``ir`` of ``bpc_tile``, and 272a7a1, sign-off ``ir``
+of ``bpc_cluster`` and the hand-off drop report (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
 ring and the link port.
@@ -311,20 +306,20 @@ on a path from or to a port.
      - Source
    * - ``clk_core``
      - 725
-     - 408.6 to 481.0 ps
-     - 451.3 ps
-     - 204, 440.6 to 460.8 ps, at most 10.7 ps from the mean
-     - 8938cb5, clock report
+     - 467.4 to 540.5 ps
+     - 518.0 ps
+     - 203, 507.2 to 533.4 ps, at most 15.4 ps from the mean
+     - 272a7a1, clock report
    * - ``clk_ring``
-     - 614
-     - 364.1 to 368.5 ps
-     - 366.6 ps
-     - 417, 364.1 to 368.5 ps, at most 2.4 ps from the mean
-     - 8938cb5, clock report
+     - 615
+     - 335.3 to 342.2 ps
+     - 338.5 ps
+     - 414, 335.3 to 342.2 ps, at most 3.7 ps from the mean
+     - 272a7a1, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(8938cb5, clock report).
+(272a7a1, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -362,7 +357,7 @@ flip-flop on a chain inverts the bit, and so does every inverter that repair
 put on the chain. The buffers, the lockup latches and the clamps do not. A
 chain with an odd count returns the complement of the bit shifted in. The scan
 shift simulation flushes every chain with zeros and reads the level at which
-each output rests, which gives the three inverting chains below, and it counts
+each output rests, which gives the four inverting chains below, and it counts
 each chain's length.
 
 .. list-table::
@@ -373,28 +368,28 @@ each chain's length.
      - Cluster flip-flops
      - Length
      - Inverts
-   * - 4, 6, 8, 10, 12, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - 0
      - 82
      - 1,318
      - no
-   * - 1, 3, 5, 9, 11, 13, 15
+   * - 1, 5, 7, 9, 15
      - 1
      - 82
      - 1,318
      - no
-   * - 0, 2
+   * - 0
      - 0
      - 83
      - 1,319
      - yes
-   * - 7
+   * - 3, 11, 13
      - 1
      - 83
      - 1,319
      - yes
 
-Source: 8938cb5, scan shift of the release build.
+Source: 272a7a1, scan shift of the project build.
 
 Run the scan test under the conditions below.
 
@@ -508,32 +503,33 @@ link and ring ports, in which ``func`` and ``ev_off`` read the same.
    :header-rows: 1
 
    * - Ports and reading
-     - Release 1.1, slow / fast
-     - Speed grade 1200, slow / fast
+     - Release 1.2, slow / fast
+     - Release 2.0 (speed grade 1200), slow / fast
    * - outputs, derated
-     - -38.53 to -35.34 / -22.57 to -20.15 ps
-     - -29.68 to -20.53 / -20.07 to -11.75 ps
+     - -36.85 to -30.63 / -27.22 to -17.74 ps
+     - -29.54 to -25.41 / -15.31 to -12.40 ps
    * - outputs, derated, plus the credit
-     - -2.19 to +1.00 / -1.54 to +0.88 ps
-     - -0.69 to -0.05 / -0.36 to +0.01 ps
+     - -1.98 to +0.95 / -1.51 to +0.85 ps
+     - -0.64 to -0.04 / -0.35 to +0.01 ps
    * - outputs, as written
-     - -11.49 to -5.91 / -7.17 to -3.50 ps
-     - -9.22 to +11.37 / -8.27 to +5.58 ps
+     - -13.68 to +1.94 / -13.81 to +0.35 ps
+     - -0.59 to +3.42 / +0.26 to +4.86 ps
    * - inputs, either reading
-     - -1.20 to +0.87 / -1.02 to +0.68 ps
-     - -0.06 to +0.02 / -0.03 to +0.01 ps
+     - -1.18 to +0.96 / -1.04 to +0.88 ps
+     - -0.11 to +0.03 / -0.04 to +0.02 ps
 
-Source: 8938cb5, hand-off of the release build, and d18bb16, hand-off of the
-speed grade's build.
+Source: 272a7a1, ``make check-handoff`` on the hand-off of the project build,
+for each release.
 
-Derated, every port of both builds stays at least 1.99 ps inside the
-pessimistic limit, and every output at least 14.91 ps inside the optimistic
-one. Read as written, the outputs of release 1.1 still fall below the layout's
-slack, because their credit is larger than the missing derate. The speed
-grade's link outputs do not. They read up to 11.37 ps (slow) and 5.58 ps
-(fast) optimistic, which the check would fail. Where your timer leaves the
-model's delays as written, take 11.4 ps (slow) and 5.6 ps (fast) off the setup
-and hold slack of every output of the speed grade's views.
+Derated, every port of both releases stays at least 1.89 ps inside the
+pessimistic limit, and every output at least 15.48 ps inside the optimistic
+one. Read as written, the outputs of release 1.2 read at most 1.94 ps (slow)
+and 0.35 ps (fast) more slack than the layout, inside the tolerance. Those of
+release 2.0 read up to 3.42 ps (slow) and 4.86 ps (fast) optimistic, and at
+the fast corner every ring output exceeds the tolerance, by up to 1.30 ps,
+which the check would fail. Where your timer leaves the model's
+delays as written, take 3.5 ps (slow) and 4.9 ps (fast) off the setup and hold
+slack of every output of release 2.0's views.
 
 Shift view
 ~~~~~~~~~~
@@ -575,56 +571,55 @@ group, each figure as slow / fast.
      - Difference, derated
      - Difference, as written
    * - ``link_out_data``, ``link_out_valid``
-     - +6,738.37 / +6,830.25 ps
-     - +74.92 / +12.91 ps
-     - -41.78 / -2.85 ps
-     - -8.79 / +15.61 ps
+     - +6,765.20 / +6,875.59 ps
+     - +108.47 / +50.57 ps
+     - -67.99 / -40.60 ps
+     - -31.06 / -20.53 ps
    * - ``ring_out_data``, ``ring_out_valid``
-     - +6,675.74 / +6,844.96 ps
-     - +88.47 / +69.55 ps
-     - -5.81 / -34.03 ps
-     - +28.30 / -14.95 ps
+     - +6,725.86 / +6,831.92 ps
+     - +42.55 / +23.43 ps
+     - -5.80 / -2.86 ps
+     - +29.76 / +17.36 ps
    * - ``scan_out``
-     - +6,431.97 / +6,637.66 ps
-     - +224.08 / +112.30 ps
-     - -33.92 / -2.87 ps
-     - +13.18 / +24.51 ps
+     - +6,449.60 / +6,672.55 ps
+     - +209.49 / +110.45 ps
+     - -37.18 / -21.93 ps
+     - +13.31 / +6.89 ps
    * - every input
-     - +6,012.03 / +6,411.01 ps
-     - +18.32 / +7.72 ps
-     - +0.05 / +0.03 ps
-     - +0.05 / +0.03 ps
+     - +5,761.77 / +6,344.08 ps
+     - +61.39 / +16.42 ps
+     - +0.15 / +0.03 ps
+     - +0.15 / +0.03 ps
 
-Source: 8938cb5, shift view hand-off of the release build.
+Source: 272a7a1, shift view hand-off of the project build.
 
-Derated, the view is at most 0.05 ps optimistic at any port at either
+Derated, the view is at most 0.15 ps optimistic at any port at either
 corner, which is inside the Liberty tolerance of 0.5 ps. At the outputs it is
 pessimistic by the reconvergence credit that the layout's path takes against
-the reference register of its budget, up to 41.8 ps (link outputs, slow) and
-34.0 ps (ring outputs, fast), because the view has a single clock pin. Which
-outputs take the credit depends on the branch of the tree that their
-registers share with the reference register, the one nearest the mean
-arrival at that corner: ``u_prog_write.staging_q[241]`` at the slow corner,
-whose branch the link and scan outputs share (credit up to 41.8 and 33.9 ps),
-and ``u_ring_node.framing_count_q[7]`` at the fast corner, whose branch the
-ring outputs share (34.0 ps). Read as written, the view puts
-each output's arrival between the layout's early and late arrival, so the
-outputs read up to 28.30 ps (slow, ring outputs) and 24.51 ps (fast, scan
-outputs) optimistic.
+the reference register of its budget, up to 68.4 ps (slow) and 44.8 ps (fast)
+at the link outputs, because the view has a single clock pin. Which outputs
+take the credit depends on the branch of the tree that their registers share
+with the reference register, the one nearest the mean arrival at that corner:
+``tile_rst_q[0]`` at the slow corner and ``u_exchange.link_data2_q[34]`` at
+the fast corner. The link and scan outputs share much of that branch at both
+corners (credit up to 67.9 and 48.8 ps slow, 44.4 and 26.4 ps fast), and the
+ring outputs little of it (5.7 and 2.8 ps). Read as written, the view puts
+each output's arrival between the layout's early and late arrival, so the ring
+outputs read up to 29.76 ps (slow) and 17.36 ps (fast) optimistic, and the
+scan outputs up to 13.31 ps and 6.89 ps.
 
 The 3.0 ns budgets cover that difference in setup, where every port keeps at
-least 6,012 ps of slack. They do not cover it in hold, since the hold side of
-each budget is 0. The link outputs keep 12.91 ps of hold slack at the fast
-corner, less than the 12.97 ps that the view as written adds to it. So time
-the view derated. Where your timer leaves the model's delays as written, take
-28.3 ps (slow) and 24.5 ps (fast) off the setup and hold slack of every
-output.
+least 5,762 ps of slack. The hold side of each budget is 0, so in hold only
+the layout's own slack covers it. The narrowest case is ``ring_out_data[4]``
+at the fast corner, which keeps 23.43 ps of hold slack against the 16.17 ps
+that the view as written adds to it. Time the view derated all the same. Where
+your timer leaves the model's delays as written, take 29.8 ps (slow) and
+17.4 ps (fast) off the setup and hold slack of every output.
 
-The ring inputs' hold rests on the flow's extraction, like every figure of the
-hand-off reports. Sign-off's extraction and timer read the worst of them,
-``ring_in_data[1]``, at +2.9 ps where the shift report gives +7.72 ps at the
-fast corner (*Cluster hold at the fast corner*, section *Against sign-off at
-release 1.0*, for the difference).
+The inputs' hold rests on the flow's extraction, like every figure of the
+hand-off reports. Sign-off's extraction and timer read the worst ring input,
+``ring_in_data[9]``, at +15.9 ps where the shift report gives +16.42 ps at the
+fast corner.
 
 Isolation in the netlist
 ------------------------
@@ -662,13 +657,13 @@ The figures below are estimates or have not been measured.
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
        reconvergence credit on the pessimistic side when the view is derated
-       as the chip's cells; in the speed grade up to 11.37 ps (slow) and
-       5.58 ps (fast) optimistic at the outputs when its delays are taken as
-       written (see *Hand-off views*)
+       as the chip's cells; in release 2.0 up to 3.42 ps (slow) and 4.86 ps
+       (fast) optimistic at the outputs when its delays are taken as written
+       (see *Hand-off views*)
    * - shift timing from the shift view
-     - within 0.05 ps on the optimistic side when the view is derated as the
+     - within 0.15 ps on the optimistic side when the view is derated as the
        chip's cells, and pessimistic at the outputs by the reconvergence
-       credit; up to 28.30 ps (slow) and 24.51 ps (fast) optimistic at the
+       credit; up to 29.76 ps (slow) and 17.36 ps (fast) optimistic at the
        outputs when its delays are taken as written (see *Shift view*)
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
@@ -677,31 +672,37 @@ The figures below are estimates or have not been measured.
 Sources of the figures
 ----------------------
 
+Every run below was made on the project's build, not on a release run from a
+clean clone. The layouts are those of commit 9ef34b5, which 272a7a1 leaves
+unchanged, and the tile's layout is that of release 1.1.
+
 .. list-table::
    :header-rows: 1
 
    * - Commit
      - Run
      - Figures
-   * - 8938cb5
-     - ``make signoff`` from an empty build folder in a clean clone, in which
-       both levels ended SIGNOFF PASS and every own check passed (release
-       1.1), then ``make handoff``, ``make check-handoff`` and ``make
-       check-handoff-faults`` on the same build (*Release 1.1: make
-       signoff*, section *Release run at 8938cb5*)
-     - power and static drop (sign-off ``power`` and ``ir``, and the hand-off
-       drop report), worst slack (sign-off ``slack``), port slack (hand-off
-       timing) in every mode, shift view against the layout, clock insertion
-       delay (clock report), chain lengths and inversions (scan shift)
-   * - 8938cb5
-     - ``make check-handoff`` and ``make check-handoff-faults`` on the
-       hand-off of the same release build, read again with the views timed
-       derated
-     - port slack read from the cluster's views, derated and as written
-   * - d18bb16
-     - ``make handoff GRADE=1200`` on the speed grade's build, for its views
-       and timing reports (not its drop report or off-state log), then ``make
-       check-handoff`` and ``make check-handoff-faults`` with the views timed
-       derated
-     - the speed grade's port slack read from the cluster's views, derated
+   * - 9477cb3
+     - ``make signoff`` of ``bpc_tile``, SIGNOFF PASS (27 checks passed)
+     - the tile's power (VDD_EV) and its static drop (sign-off ``power`` and
+       ``ir``)
+   * - 272a7a1
+     - ``make signoff`` of ``bpc_cluster``, SIGNOFF PASS (30 checks passed)
+     - the cluster's power and static drop (sign-off ``power`` and ``ir``),
+       worst slack (sign-off ``slack``)
+   * - 272a7a1
+     - own checks of the layouts, all passed
+     - clock insertion delay (clock report), chain lengths and inversions
+       (scan shift)
+   * - 272a7a1
+     - ``make handoff``, then ``make check-handoff`` (5 of 5 passed) and
+       ``make check-handoff-faults`` (13 of 13 faults caught) on it
+     - the drop report, port slack (hand-off timing) in every mode, shift view
+       against the layout, port slack read from the cluster's views, derated
        and as written
+   * - 272a7a1
+     - ``make handoff GRADE=1200``, then ``make check-handoff`` (5 of 5
+       passed) and ``make check-handoff-faults`` (13 of 13 faults caught) with
+       ``GRADE=1200``
+     - release 2.0's port slack read from the cluster's views, derated and as
+       written
