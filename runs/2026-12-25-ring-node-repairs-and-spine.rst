@@ -164,9 +164,19 @@ check-handoff-faults`` (13 of 13) passed at both grades.
 
 The 1.0 GHz cluster's setup slack fell from +113.8 ps in release 1.1 to
 +57.6 ps. Its worst path, from ``link_out_ready`` to
-``u_exchange.link_data1_q[1]``, passes three buffers that the routing stage's
-hold repair inserted (about 96 ps at the slow corner); which hold ends they
-serve was not traced.
+``u_exchange.link_data1_q[1]``, passes three buffers that the hold repair
+after the clock tree inserted (about 96 ps at the slow corner). In the final
+layout the ends behind them keep 43 to 60 ps of hold at the fast corner in the
+flow's extraction:
+
+.. code-block:: text
+
+   func hold16272 start link_out_ready end u_exchange.link_data1_q[7]/D slack 43.5
+   func hold16272 start link_out_ready end u_exchange.link_data1_q[2]/D slack 44.7
+   func hold16272 start link_out_ready end u_exchange.link_data1_q[15]/D slack 49.8
+   func hold16275 start u_exchange.link_data2_q[1]/QN end u_exchange.link_data1_q[1]/D slack 51.7
+
+The buffers are left as they are.
 
 Not run: a release run (``make signoff`` in a clean clone with an empty
 build folder) of these layouts had not ended when this record was written.

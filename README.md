@@ -156,10 +156,13 @@ with another build.
   fast corner, and +3.8 ps at the grade, from `link_out_ready` in shift at
   the fast corner.
 - Release 1.2's worst setup path, from `link_out_ready` to
-  `u_exchange.link_data1_q[1]`, passes three buffers of the routing stage's
-  hold repair (about 96 ps at the slow corner), so its setup slack is
-  +57.6 ps against release 1.1's +113.8 ps. Which hold ends those buffers
-  serve is not traced.
+  `u_exchange.link_data1_q[1]`, passes three buffers that the hold repair
+  after the clock tree inserted (about 96 ps at the slow corner), so its
+  setup slack is +57.6 ps against release 1.1's +113.8 ps. In the final
+  layout the hold ends behind them (`link_out_ready` to `link_data1_q[2]`,
+  `[7]` and `[15]`, and `link_data2_q[1]` to `link_data1_q[1]`) keep 43 to
+  60 ps at the fast corner in the flow's extraction, so most of that delay
+  is no longer needed; the buffers are left as they are.
 - Two mutants survive the cluster's mutant check at 1.0 GHz (28 of 30), each
   with the run that settles it in `tb/README.rst`: the reset value of the
   pass limit reaches no output (`make mutant-proofs`), and the released
