@@ -582,9 +582,10 @@ never a partial one.
 
 A core register access or program write is answered ``CORE_RESET`` when
 ``rst_core_n`` is low from 3 ``clk_ring`` cycles before the end of the request.
-The exception is a program write with a word that the core refused, which is
-answered ``BUSY`` if ``rst_core_n`` falls 2 or more ``clk_ring`` cycles after
-that word's last flit. A core reset that begins later may leave the core's own
+The exception is a program write whose first word the core refused, which is
+answered ``BUSY`` if ``rst_core_n`` falls 1 or more ``clk_ring`` cycles after
+that word's last flit, and ``BUSY`` or ``CORE_RESET`` if it falls within that
+cycle. A core reset that begins later may leave the core's own
 answer, and the access then happened completely or not at all. A ring reset
 during a ring-to-core transfer sends no response, and the core completes or
 drops the access as a whole. A program write cut by a core or ring reset keeps
