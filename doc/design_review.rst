@@ -166,9 +166,13 @@ Found while implementing
        rest of that packet were forwarded, its destination would assemble
        program words from the wrong flits and write them.
      - serious
-     - The rest of a packet that a response cuts is dropped whole and counted, so
-       the destination sees a cut packet and answers ``FRAMING``.
+     - The rest of a packet that a response cuts is dropped whole and counted.
+       The response goes out a cycle later where the cut would leave a well
+       framed part of a request, so the destination sees a badly framed packet
+       and answers ``FRAMING``.
      - bench ``ring``, whose last cases time a response among other packets
+       and send badly framed requests for other nodes across each cycle of a
+       response
    * - I4
      - A core reset clears ``TILE_CTRL`` to clocks off, so the tile reset that it
        holds reaches no tile flip-flop, and old bank contents survive a core

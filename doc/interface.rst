@@ -395,18 +395,22 @@ request within 40 cycles of its end.
 The host keeps one request outstanding on the ring at a time: it sends the next
 request only after the response, or after 64 ``clk_ring`` cycles without one. A
 node sends its response as soon as it is ready, with an idle cycle on
-``ring_out`` before its header and after its data flit. Edges here are rising
-edges of ``clk_ring``. A flit at edge n on ``ring_in`` is the one sampled at
-edge n, and on ``ring_out`` the one driven after edge n, so a forwarded flit
-keeps its number. If the response header goes out at edge h, ``ring_out`` is idle
-at edges h-1 and h+2. Flits that arrive at edges h-1 to h+2 are dropped together
-with the rest of the packets they belong to. A packet whose header arrives at
-edge h+3 or later, after an idle cycle on ``ring_in``, is taken or forwarded as
-usual. The destination of a request that was forwarded only in part sees a
-shorter packet and answers it by the framing rules below. A request that reaches
-the node while it still handles an earlier one is dropped whole and gets no
-response. Every dropped flit is counted in ``RING_STATUS``, except flits
-discarded after a reset.
+``ring_out`` before its header and after its data flit. It sends it one cycle
+later when that idle cycle would otherwise cut a request for another node right
+after a well framed part of it (a register write with one data flit, a register
+read with its header alone, or a program write with a whole number of words).
+The flit that would have been cut is then forwarded, and the idle cycle follows
+it. Edges here are rising edges of ``clk_ring``. A flit at edge n on ``ring_in``
+is the one sampled at edge n, and on ``ring_out`` the one driven after edge n,
+so a forwarded flit keeps its number. If the response header goes out at edge h,
+``ring_out`` is idle at edges h-1 and h+2. Flits that arrive at edges h-1 to h+2
+are dropped together with the rest of the packets they belong to. A packet whose
+header arrives at edge h+3 or later, after an idle cycle on ``ring_in``, is
+taken or forwarded as usual. The destination of a request cut by a response sees
+a badly framed packet and answers ``FRAMING``. A request that reaches the node
+while it still handles an earlier one is dropped whole and gets no response.
+Every dropped flit is counted in ``RING_STATUS``, except flits discarded after a
+reset.
 
 Framing and reset:
 

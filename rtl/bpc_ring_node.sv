@@ -60,6 +60,13 @@ module bpc_ring_node
   logic                          take_header;
   logic                          take_data;
   logic                          request_end;
+  logic                          pass_write_q;
+  logic                          pass_read_q;
+  logic                          pass_program_q;
+  logic [2:0]                    pass_flits_q;
+  logic                          pass_words_q;
+  logic                          pass_framed;
+  logic                          extend_lead;
 
   logic                          write_q;
   logic                          read_q;
@@ -125,10 +132,34 @@ module bpc_ring_node
   assign in_for_node = in_request && (ring_in_data[27:22] == 6'd0);
   assign sending = (handler_q == HANDLER_HEADER) || (handler_q == HANDLER_DATA);
 
+  // Track the framing of a passing packet
+  // The count is of data flits already forwarded, so it stands for the part that a cut would leave.
+  always_ff @(posedge clk) begin
+    if (packet_q == PACKET_IDLE) begin
+      pass_write_q <= ring_in_data[31:28] == OPCODE_WRITE;
+      pass_read_q <= ring_in_data[31:28] == OPCODE_READ;
+      pass_program_q <= ring_in_data[31:28] == OPCODE_PROGRAM;
+      pass_flits_q <= '0;
+      pass_words_q <= 1'b0;
+    end else if (ring_in_valid) begin
+      pass_flits_q <= pass_flits_q + 3'd1;
+      pass_words_q <= pass_words_q || (pass_flits_q == LAST_FLIT);
+    end
+  end
+
+  assign pass_framed = (pass_read_q && !pass_words_q && (pass_flits_q == 3'd0))
+                    || (pass_write_q && !pass_words_q && (pass_flits_q == 3'd1))
+                    || (pass_program_q && pass_words_q && (pass_flits_q == 3'd0));
+
+  // Forward one more flit before the lead cycle if the cut would leave a well framed request
+  // Its destination would otherwise carry out a request that was never sent whole. The extra flit
+  // makes the forwarded part badly framed, so this happens at most once a response.
+  assign extend_lead = (handler_q == HANDLER_LEAD) && (packet_q == PACKET_PASS) && ring_in_valid && pass_framed;
+
   // Keep ring_out idle for one cycle on each side of a response
   // Flits that arrive in those cycles are dropped with the rest of their packets, so the response
   // never joins a packet that passes before or after it.
-  assign responding = sending || (handler_q == HANDLER_LEAD) || (handler_q == HANDLER_TRAIL);
+  assign responding = sending || ((handler_q == HANDLER_LEAD) && !extend_lead) || (handler_q == HANDLER_TRAIL);
 
   // Track packet framing
   always_comb begin
@@ -276,7 +307,8 @@ module bpc_ring_node
             handler_q <= HANDLER_LEAD;
         end
         HANDLER_LEAD: begin
-          handler_q <= HANDLER_HEADER;
+          if (!extend_lead)
+            handler_q <= HANDLER_HEADER;
         end
         HANDLER_HEADER: begin
           handler_q <= HANDLER_DATA;
