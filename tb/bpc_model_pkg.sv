@@ -130,38 +130,62 @@ package bpc_model_pkg;
   // One ring cycle of ring_in or ring_out: valid and data
   typedef bit [32:0] ring_slot_t;
 
+  // Check the data flit count of a register write, register read or program write
+  // Any other opcode counts as not well framed, because the hold-back rule below names only these three.
+  function automatic bit well_framed(bit [3:0] opcode, int data_flits);
+    case (opcode)
+      OPCODE_WRITE: return data_flits == 1;
+      OPCODE_READ: return data_flits == 0;
+      OPCODE_PROGRAM: return data_flits != 0 && data_flits % 8 == 0;
+      default: return 0;
+    endcase
+  endfunction
+
   // Ring output around one response of the node, from the idle cycle that ends the request on.
-  // The response header leaves in cycle `header_cycle`, and ring_out is idle in the cycle before it and
-  // in the cycle after its data flit. Flits that arrive in those four cycles are dropped with the rest
-  // of their packets. A packet for this node is dropped while the request is handled and taken from
-  // the third cycle after the data flit on.
+  // The node is ready to send in `ready_cycle`, which is then the idle cycle ahead of the response
+  // header, unless the flit arriving in it would cut a passing request right after a well framed part.
+  // That flit is forwarded and the response moves one cycle later. ring_out is idle in the cycle before
+  // the header and in the cycle after the data flit, and flits that arrive in those four cycles are
+  // dropped with the rest of their packets. A packet for this node is dropped while the request is
+  // handled and taken from the third cycle after the data flit on.
   class bpc_ring_model;
 
     ring_slot_t expected [$];
+    int header_cycle;
+    bit held_back;
     int dropped;
     int taken;
 
-    function automatic void respond(int first, ring_slot_t stream [$], int header_cycle, bit [31:0] response_header,
-                                    bit [31:0] response_data);
-      int last;
+    function automatic void respond(int first, ring_slot_t stream [$], int ready_cycle,
+                                    bit [31:0] response_header, bit [31:0] response_data);
       bit forwarding;
       bit dropping;
       bit taking;
+      bit [3:0] passing_opcode;
+      int passing_data;
       expected.delete();
+      header_cycle = ready_cycle + 1;
+      held_back = 0;
       dropped = 0;
       taken = 0;
       forwarding = 0;
       dropping = 0;
       taking = 0;
-      last = first + stream.size();
-      if (last < header_cycle + 3)
-        last = header_cycle + 3;
+      passing_opcode = 0;
+      passing_data = 0;
 
-      for (int c = first; c < last; c++) begin
+      // Run to the end of the stream and on to the idle cycle after the data flit
+      for (int c = first; c < first + stream.size() || c < header_cycle + 3; c++) begin
         ring_slot_t flit;
         ring_slot_t out;
         bit window;
         flit = (c - first < stream.size()) ? stream[c - first] : '0;
+
+        // Hold the response back by one cycle rather than leave a well framed request behind
+        if (c == ready_cycle && forwarding && flit[32] && well_framed(passing_opcode, passing_data)) begin
+          held_back = 1;
+          header_cycle = ready_cycle + 2;
+        end
         window = c >= header_cycle - 1 && c <= header_cycle + 2;
         out = '0;
 
@@ -180,12 +204,15 @@ package bpc_model_pkg;
             taken++;
           end else begin
             forwarding = 1;
+            passing_opcode = flit[31:28];
+            passing_data = 0;
             out = {1'b1, forwarded_header(flit[31:0])};
           end
         end else if (forwarding && window) begin
           forwarding = 0;
           dropping = 1;
         end else if (forwarding) begin
+          passing_data++;
           out = flit;
         end
         if (flit[32] && dropping)

@@ -38,6 +38,7 @@ package bpc_tb_pkg;
   localparam int STEP_SLACK = 12;
 
   typedef bit [31:0] flit_queue_t [$];
+  typedef int int_queue_t [$];
   typedef slice_t slice_queue_t [$];
 
   typedef struct packed {
@@ -1760,8 +1761,13 @@ package bpc_tb_pkg;
 
     // Response among other traffic: a read for this node, then `traffic` from `offset` cycles after the
     // read's idle cycle. The response header is found on ring_out, and every ring_out cycle from the idle
-    // cycle on is judged against the ring model around it, then the drop count.
+    // cycle on is judged against the ring model around it, then the drop count. With `quiet_latency` the
+    // node is ready one cycle before the response header of a quiet ring, and the model places the
+    // header. Without it the model is ready in the cycle before the header found on ring_out.
     bpc_ring_model ring_model;
+
+    // Flits that the last response case forwarded, as ring_out gave them
+    flit_queue_t passed_flits;
 
     function automatic string slot_name(ring_slot_t slot);
       string name;
@@ -1783,11 +1789,13 @@ package bpc_tb_pkg;
     endfunction
 
     task automatic response_case(string name, bit [7:0] index, int offset, ring_slot_t traffic [$],
-                                 output int first, output int header_cycle);
+                                 output int first, output int header_cycle, input int quiet_latency = 0);
       response_t answer;
       ring_slot_t stream [$];
       bit [31:0] response_header;
       bit [31:0] value;
+      int ready_cycle;
+      string ready_note;
       int last;
       int dropped_total;
 
@@ -1825,21 +1833,27 @@ package bpc_tb_pkg;
                  header_cycle - first <= RING_RESPONSE_CYCLES);
 
       // Judge ring_out from the request's idle cycle on
-      ring_model.respond(first, stream, header_cycle, response_header, answer.data);
+      ready_cycle = (quiet_latency > 0) ? first + quiet_latency - 1 : header_cycle - 1;
+      ring_model.respond(first, stream, ready_cycle, response_header, answer.data);
       last = first + ring_model.expected.size() - 1;
       while (bus.ring_cycle <= last + 3)
         ring_idle(1);
+      if (quiet_latency > 0)
+        ready_note = $sformatf(", ready in %0d", ready_cycle);
+      if (ring_model.held_back)
+        ready_note = {ready_note, " and held back"};
       if (traffic.size() == 0)
         note($sformatf("%s: request idle in %0d, response header out in %0d", name, first, header_cycle));
       else
-        note($sformatf("%s: request idle in %0d, traffic in %0d to %0d, response header out in %0d, %0d dropped",
-                       name, first, first + offset, first + offset + traffic.size() - 1, header_cycle,
+        note($sformatf("%s: request idle in %0d, traffic in %0d to %0d%s, response header out in %0d, %0d dropped",
+                       name, first, first + offset, first + offset + traffic.size() - 1, ready_note, header_cycle,
                        ring_model.dropped));
       while (ring_log.size() != 0 && ring_log[0].cycle < first) begin
         flit_t flit;
         flit = ring_log.pop_front();
         fail($sformatf("%s: ring_out %h in cycle %0d, before the request ended", name, flit.data, flit.cycle));
       end
+      passed_flits.delete();
       foreach (ring_model.expected[i]) begin
         ring_slot_t expected;
         ring_slot_t actual;
@@ -1847,6 +1861,8 @@ package bpc_tb_pkg;
         actual = '0;
         if (ring_log.size() != 0 && ring_log[0].cycle == first + i)
           actual = ring_flit(ring_log.pop_front().data);
+        if (actual[32] && first + i != header_cycle && first + i != header_cycle + 1)
+          passed_flits.push_back(actual[31:0]);
 
         // Bits [21:12] of the response header are not judged
         if (first + i == header_cycle) begin
@@ -1858,6 +1874,8 @@ package bpc_tb_pkg;
           fail($sformatf("%s: ring_out in cycle %0d (response header in %0d): expected %s, actual %s", name,
                          first + i, header_cycle, slot_name(expected), slot_name(actual)));
       end
+      if (quiet_latency > 0)
+        check($sformatf("%s: cycle of the response header", name), header_cycle, ring_model.header_cycle);
       if (ring_model.taken == 0)
         expect_ring_quiet({name, ": after the response"});
 
@@ -2024,6 +2042,117 @@ package bpc_tb_pkg;
       end
       expect_register(REG_LAST_STEP);
       expect_register(REG_TILE_CTRL);
+    endtask
+
+    // Request for another node swept across the response to a read of LAST_STEP. A point's cut counts the
+    // request's flits that arrive before the node is ready. It equals the flit count when the whole request
+    // arrives first, and at -4 the header arrives after the trailing idle cycle. With `loop_back` the
+    // request is sent with hops 1, and the flits that leave on ring_out, now with hops 0, go back in as a
+    // request for this node. The next read of LAST_STEP then shows whether that request changed the register.
+    int cut_serial;
+
+    task automatic cut_sweep(string name, bit [31:0] packet_header, int data_flits, int quiet_latency,
+                             int cuts [$], bit loop_back, output int held);
+      held = 0;
+      foreach (cuts[i]) begin
+        ring_slot_t traffic [$];
+        string point;
+        int offset;
+        int first;
+        int header_cycle;
+
+        // Skip cuts that would need the request to start before the read has ended
+        offset = quiet_latency - 1 - cuts[i];
+        if (offset < 1)
+          continue;
+        cut_serial++;
+        traffic.push_back(ring_flit(packet_header));
+        for (int f = 0; f < data_flits; f++)
+          traffic.push_back(ring_flit(packet_header[31:28] == OPCODE_PROGRAM ? $urandom
+                                      : {8'h55, 8'(f), 8'h00, 8'(cut_serial)}));
+        point = $sformatf("%s, %0d flits before the node is ready", name, cuts[i]);
+        response_case(point, REG_LAST_STEP, offset, traffic, first, header_cycle, quiet_latency);
+        if (ring_model.held_back)
+          held++;
+
+        // Judge what was forwarded by the framing rules
+        if (passed_flits.size() != 0 && passed_flits.size() < traffic.size())
+          check_true($sformatf("%s: the %0d of %0d flits forwarded are badly framed", point, passed_flits.size(),
+                               traffic.size()), !well_framed(passed_flits[0][31:28], passed_flits.size() - 1));
+
+        // Send the forwarded part to this node as its destination would see it
+        if (loop_back && passed_flits.size() != 0) begin
+          response_t expected;
+          reply_t reply;
+          expected = model.register_access(passed_flits[0][31:28], passed_flits[0][7:0], passed_flits.size() - 1,
+                                           passed_flits.size() > 1 ? passed_flits[1] : 32'h0);
+          ring_request(passed_flits, reply);
+          note($sformatf("%s: %0d flits forwarded and sent back, answered %s", point, passed_flits.size(),
+                         answer_name(reply)));
+          check_reply({point, ", sent back"}, reply, expected, RING_RESPONSE_CYCLES);
+          if (passed_flits.size() < traffic.size())
+            check({point, ", sent back: status"}, reply.header[11:8], STATUS_FRAMING);
+        end
+      end
+    endtask
+
+    // Cuts from the whole request down to -4
+    function automatic int_queue_t cut_range(int flits);
+      int_queue_t cuts;
+      for (int cut = flits; cut >= -4; cut--)
+        cuts.push_back(cut);
+      return cuts;
+    endfunction
+
+    task automatic test_cut_request();
+      ring_slot_t none [$];
+      int_queue_t lengths;
+      int first;
+      int header_cycle;
+      int quiet_latency;
+      int held;
+
+      note("requests for other nodes cut by a response");
+      write_register(REG_RING_STATUS, 32'h0);
+      write_register(REG_LAST_STEP, 32'h0000_00a5);
+      cut_serial = 0;
+      response_case("LAST_STEP on a quiet ring", REG_LAST_STEP, 1, none, first, header_cycle);
+      quiet_latency = header_cycle - first;
+      note($sformatf("response header %0d cycles after the request's idle cycle, ready one cycle before",
+                     quiet_latency));
+
+      // Sweep register writes and reads, and send each forwarded part back
+      lengths = '{1, 2, 3, 4};
+      foreach (lengths[i]) begin
+        cut_sweep($sformatf("write of LAST_STEP for a node 1 hop on with %0d data flits", lengths[i]),
+                  register_header(OPCODE_WRITE, REG_LAST_STEP, 6'd1), lengths[i], quiet_latency,
+                  cut_range(lengths[i] + 1), 1, held);
+        check($sformatf("responses held back in the sweep of the write with %0d data flits", lengths[i]), held,
+              lengths[i] > 1);
+      end
+      lengths = '{0, 1, 2, 3};
+      foreach (lengths[i]) begin
+        cut_sweep($sformatf("read of LAST_STEP for a node 1 hop on with %0d data flits", lengths[i]),
+                  register_header(OPCODE_READ, REG_LAST_STEP, 6'd1), lengths[i], quiet_latency,
+                  cut_range(lengths[i] + 1), 1, held);
+        check($sformatf("responses held back in the sweep of the read with %0d data flits", lengths[i]), held,
+              lengths[i] > 0);
+      end
+
+      // Sweep program writes from the earliest start after the read
+      // The node is ready too soon after the read for a whole word to pass ahead of it, so no response
+      // is held back here.
+      lengths = '{8, 9, 12, 16, 17};
+      foreach (lengths[i]) begin
+        cut_sweep($sformatf("program write for a node 2 hops on with %0d data flits", lengths[i]),
+                  program_header(8'h0f, 2'd1, 8'd9, 6'd2), lengths[i], quiet_latency,
+                  '{quiet_latency - 2, 1, 0, -3, -4}, 0, held);
+        check($sformatf("responses held back in the sweep of the program write with %0d data flits", lengths[i]),
+              held, 0);
+      end
+
+      expect_register(REG_LAST_STEP);
+      expect_register(REG_RING_STATUS);
     endtask
 
     // A program write refused by a run, with a core reset that starts `delay_ns` after the ring edge that
@@ -2969,11 +3098,13 @@ package bpc_tb_pkg;
           test_ring();
           test_response_gap();
           test_unknown_index();
+          test_cut_request();
         end
         "run_control": test_run_control();
         "link_held": test_link_held();
         "response_gap": test_response_gap();
         "unknown_index": test_unknown_index();
+        "cut_request": test_cut_request();
         "refused_write_reset": test_refused_write_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
