@@ -65,7 +65,8 @@ export RTL_LIST := $(firstword $(wildcard $(FLOW_DIR)/rtl$(G).f) $(FLOW_DIR)/rtl
 RTL_FILES = $(shell grep -v '^\#' $(RTL_LIST) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/$(LEVEL)_*.sdc) $(wildcard constraints/common_*.sdc)
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
-LAYOUT_COMMON = $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(SDC_FILES) $(wildcard $(PNR_HOOKS)/*.tcl)
+LAYOUT_COMMON = $(FLOW_LIB) $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clock.tcl) $(SDC_FILES) \
+  $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(RTL_FILES) $(RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP) FORCE

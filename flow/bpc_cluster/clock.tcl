@@ -289,3 +289,128 @@ proc repeat_toward_driver {pin buffer spacing} {
     incr count
   }
 }
+
+# First cell above a clock net that is not a buffer: its gate, mux or port
+proc clock_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Remove the buffers above a clock net that no longer drives anything; returns the net where
+# the branch still has loads
+proc prune_clock_branch {net} {
+  while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    puts "clock: [$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  return $net
+}
+
+# Clock latency at a pin in one scene, midway between early and late, in ps
+proc pin_latency {pin clock scene} {
+  set head "($clock ^) r "
+  set text [sta::with_output_to_variable report {report_arrival -scene $scene -digits 6 [get_pins $pin]}]
+  set at [string first $head $report]
+  if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock: no arrival of $clock at $pin in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Move each port register whose clock latency lies further from the mean of all the clock's
+# registers than the given share of sign-off's bound onto a clock net whose latency lies nearer
+# it. Returns the clock nets whose loads changed.
+#
+# Sign-off holds every register on a port path within 5% of the period (at least 30 ps) of the
+# mean latency at each corner, reading each latency midway between early and late, as the
+# constraints' own helper measures it. The tree builder gives a register far from the others a
+# branch of its own, which can land outside that. Such a register moves onto a leaf net nearby,
+# or else up its own branch past its last buffers. Only nets below the same gate or mux are
+# taken, and registers that the settings clock late on purpose stay where they are.
+proc balance_port_registers {clock share radius} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set ports [get_full_name [get_cells -of_objects [$end pin]]] 1
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set ports [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
+  }
+  set kept [expr {[info exists ::link_clock_delay_registers] ? $::link_clock_delay_registers : {}}]
+
+  # Latencies in the functional mode at the slow corner, in ps
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found func_slow]} { error "clock: no latencies of $clock in func_slow" }
+  set mean [::clock_arrival::mean [dict get $found func_slow]]
+  set latency {}
+  dict for {pin value} [dict get $found func_slow] { dict set latency [get_full_name [$pin instance]] $value }
+  set limit [expr {$share * max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+  puts "clock: $clock: [dict size $latency] registers, mean latency [format %.1f $mean] ps in func_slow, port registers held within [format %.1f $limit] ps"
+
+  set touched {}
+  dict for {register value} $latency {
+    if {![dict exists $ports $register]} continue
+    set off [expr {$value - $mean}]
+    if {abs($off) <= $limit} continue
+    set skip 0
+    foreach pattern $kept { if {[string match $pattern $register]} { set skip 1 } }
+    if {$skip} continue
+
+    # Nearest latency to the mean among the leaf nets within reach, below the same source
+    set flop [$block findInst [string map {[ \\[ ] \\]} $register]]
+    set iterm [$flop findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set source [clock_source [$iterm getNet]]
+    set place [inst_centre $flop]
+    set best ""
+    set best_off $off
+    dict for {other other_value} $latency {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $other]]
+      if {$inst eq $flop || [$inst findITerm CLK] eq "NULL"} continue
+      if {[um [distance $place [inst_centre $inst]]] > $radius} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq [$iterm getNet] || [clock_source $net] ne $source} continue
+      set other_off [expr {$other_value - $mean}]
+      if {abs($other_off) < abs($best_off)} {
+        set best $net
+        set best_off $other_off
+      }
+    }
+
+    # Else the net above a buffer of its own branch, where the register's clock would arrive earlier
+    if {$best eq "" || abs($best_off) > $limit} {
+      set net [$iterm getNet]
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set up_off [expr {[pin_latency [$driver getName]/A $clock func_slow] - $mean}]
+        if {abs($up_off) < abs($best_off)} {
+          set best $net
+          set best_off $up_off
+        }
+        if {$up_off < 0} break
+      }
+    }
+    if {$best eq "" || abs($best_off) > $limit} {
+      puts "clock: $register lies [format %+.1f $off] ps from the mean, with no clock net nearer it within reach"
+      continue
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $best
+    puts "clock: $register moved from [format %+.1f $off] to [format %+.1f $best_off] ps off the mean, onto [$best getName]"
+    lappend touched $best [prune_clock_branch $old]
+  }
+  return $touched
+}

@@ -1,6 +1,8 @@
 # Cluster routing
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clock.tcl
 load_cluster_stage 3_cts {slow fast} 1
 run_hook route
 
@@ -61,9 +63,19 @@ extract_parasitics {*}$::extract_options -ext_model_file $::platform/rcx_pattern
 report_stage 4_3_extracted
 set tile_ends [tile_hold_ends $::tile_hold_margin]
 puts "route: [llength $tile_ends] tile input ends under $::tile_hold_margin ps of hold slack"
-if {[sta::worst_slack_cmd min] < 0 || [llength $tile_ends]} {
-  set before [cell_states]
+
+# Bring port registers that the routed tree reaches far from the others back near the mean, to
+# four fifths of sign-off's bound. Placement's estimates did not show the outliers.
+set before [cell_states]
+set clock_nets {}
+foreach clock {clk_core clk_ring} {
+  lappend clock_nets {*}[balance_port_registers $clock 0.8 40]
+}
+if {[sta::worst_slack_cmd min] < 0 || [llength $tile_ends] || [llength $clock_nets]} {
   global_route -start_incremental
+  foreach net $clock_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   repair_timing -hold -hold_margin $::hold_margin
   # One buffer for each thin end and round, until every tile input has the margin, since one
   # buffer (about 16 ps) did not cover the ends with the least slack
