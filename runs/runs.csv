@@ -39,3 +39,8 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-25,bpc_cluster_1200,place,63.3,0.0,15.4,,,,9079,5e772cf
 2026-12-25,bpc_cluster_1200,final,29.3,0.0,6.5,0,0,,13532,5e772cf
 2026-12-25,bpc_cluster_1200,final,29.3,0.0,6.5,0,0,,13536,bafee36
+2026-12-26,bpc_cluster,place,121.3,0.0,15.4,,,,9439,086bad4
+2026-12-26,bpc_cluster,final,79.9,0.0,2.8,0,0,,11749,086bad4
+2026-12-26,bpc_cluster,final,79.9,0.0,2.8,0,0,,11747,8f0f1d9
+2026-12-26,bpc_cluster_1200,place,44.2,0.0,-13.8,,,,8799,086bad4
+2026-12-26,bpc_cluster_1200,final,6.0,0.0,6.6,0,0,,11290,086bad4
