@@ -13,8 +13,11 @@ floorplan in *Boolean processor cluster plan*.
 
 These notes describe release 1.2, which replaces release 1.1 with the same
 outline, bump map and pins, and whose ring node leaves ``ring_out`` idle for
-one cycle on each side of a response (see the interface, section *Ring
-protocol*).
+one cycle on each side of a response. Where the idle cycle before a response
+would cut a passing request for another node right after a well framed part of
+it, the node forwards one more flit and sends its response one ring cycle
+later, so the destination of that request answers ``FRAMING`` (see the
+interface, section *Ring protocol*).
 
 Every measured figure below names the run that produced it by its commit, and
 the runs are listed under *Sources of the figures*. When a later run changes a
@@ -102,42 +105,42 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +44.1 ps
-     - +28.0 ps
-     - 272a7a1, hand-off timing
+     - +86.5 ps
+     - +28.2 ps
+     - 8f0f1d9, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +279.5 ps
-     - +41.0 ps
-     - 272a7a1, hand-off timing
+     - +256.9 ps
+     - +53.0 ps
+     - 8f0f1d9, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,586.6 ps
-     - +42.5 ps
-     - 272a7a1, hand-off timing
+     - +3,945.6 ps
+     - +2.3 ps
+     - 8f0f1d9, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,590.5 ps
-     - +52.1 ps
-     - 272a7a1, hand-off timing
+     - +4,403.0 ps
+     - +102.0 ps
+     - 8f0f1d9, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,535.8 ps
-     - +36.3 ps
-     - 272a7a1, hand-off timing
+     - +6,531.9 ps
+     - +10.5 ps
+     - 8f0f1d9, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,449.6 ps
-     - +110.5 ps
-     - 272a7a1, hand-off timing
+     - +6,409.5 ps
+     - +141.1 ps
+     - 8f0f1d9, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +57.6 ps for setup and
-+2.1 ps for hold (272a7a1, sign-off ``slack``). Sign-off extracts and times
+corner, with a worst slack over all timed paths of +94.2 ps for setup and
++5.4 ps for hold (8f0f1d9, sign-off ``slack``). Sign-off extracts and times
 the layout on its own, and on the same two paths the hand-off reports read
-+44.1 ps (from ``link_out_ready``, slow corner) and +2.65 ps (a scan path
-inside the ring node, fast corner).
++86.5 ps (from ``link_out_ready``, slow corner) and +11.68 ps (a scan path
+inside the program write block, fast corner).
 
 Supplies and bumps
 ------------------
@@ -191,17 +194,17 @@ VDD_AON and VSS figures are estimates.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - 9477cb3, sign-off ``power`` of ``bpc_tile``
+     - 8f0f1d9, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 100.9 mW
-     - 144.2 mA
+     - 101.2 mW
+     - 144.6 mA
      - 4.5 mA
-     - 272a7a1, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - 8f0f1d9, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 159.5 mW
-     - 227.8 mA
+     - 159.8 mW
+     - 228.3 mA
      - 5.7 mA
-     - 272a7a1, sign-off ``power`` of ``bpc_cluster``
+     - 8f0f1d9, sign-off ``power`` of ``bpc_cluster``
 
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
@@ -234,13 +237,13 @@ figures rest on the SRAMs' estimated power, so they are estimates too.
      - 1.81%
    * - VDD_AON
      -
-     - 0.44% (3.1 mV), estimate
-     - 0.44%
+     - 0.76% (5.3 mV), estimate
+     - 0.76%
      - 2.1%
-     - 0.55%
+     - 0.94%
 
-Source: 9477cb3, sign-off ``ir`` of ``bpc_tile``, and 272a7a1, sign-off ``ir``
-of ``bpc_cluster`` and the hand-off drop report (``reports/ir.rpt``).
+Source: 8f0f1d9, sign-off ``ir`` of ``bpc_tile`` and of ``bpc_cluster``, and
+the hand-off drop report (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
 ring and the link port.
@@ -306,20 +309,20 @@ on a path from or to a port.
      - Source
    * - ``clk_core``
      - 725
-     - 467.4 to 540.5 ps
-     - 518.0 ps
-     - 203, 507.2 to 533.4 ps, at most 15.4 ps from the mean
-     - 272a7a1, clock report
+     - 410.5 to 536.8 ps
+     - 466.7 ps
+     - 203, 454.7 to 492.2 ps, at most 25.5 ps from the mean
+     - 8f0f1d9, clock report
    * - ``clk_ring``
-     - 615
-     - 335.3 to 342.2 ps
-     - 338.5 ps
-     - 414, 335.3 to 342.2 ps, at most 3.7 ps from the mean
-     - 272a7a1, clock report
+     - 622
+     - 337.5 to 346.0 ps
+     - 341.0 ps
+     - 421, 337.8 to 346.0 ps, at most 5.0 ps from the mean
+     - 8f0f1d9, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(272a7a1, clock report).
+(8f0f1d9, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -357,7 +360,7 @@ flip-flop on a chain inverts the bit, and so does every inverter that repair
 put on the chain. The buffers, the lockup latches and the clamps do not. A
 chain with an odd count returns the complement of the bit shifted in. The scan
 shift simulation flushes every chain with zeros and reads the level at which
-each output rests, which gives the four inverting chains below, and it counts
+each output rests, which gives the eleven inverting chains below, and it counts
 each chain's length.
 
 .. list-table::
@@ -368,28 +371,28 @@ each chain's length.
      - Cluster flip-flops
      - Length
      - Inverts
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 8, 12
      - 0
      - 82
      - 1,318
      - no
-   * - 1, 5, 7, 9, 15
+   * - 3, 5, 11
      - 1
      - 82
      - 1,318
      - no
-   * - 0
+   * - 0, 2, 4, 6, 10, 14
      - 0
      - 83
      - 1,319
      - yes
-   * - 3, 11, 13
+   * - 1, 7, 9, 13, 15
      - 1
      - 83
      - 1,319
      - yes
 
-Source: 272a7a1, scan shift of the project build.
+Source: 8f0f1d9, scan shift of the project build.
 
 Run the scan test under the conditions below.
 
@@ -506,30 +509,30 @@ link and ring ports, in which ``func`` and ``ev_off`` read the same.
      - Release 1.2, slow / fast
      - Release 2.0 (speed grade 1200), slow / fast
    * - outputs, derated
-     - -36.85 to -30.63 / -27.22 to -17.74 ps
-     - -29.54 to -25.41 / -15.31 to -12.40 ps
+     - -46.99 to -31.29 / -28.02 to -18.86 ps
+     - -31.19 to -21.08 / -21.78 to -11.88 ps
    * - outputs, derated, plus the credit
-     - -1.98 to +0.95 / -1.51 to +0.85 ps
-     - -0.64 to -0.04 / -0.35 to +0.01 ps
+     - -2.36 to +1.36 / -1.93 to +1.24 ps
+     - -0.56 to -0.01 / -0.32 to +0.05 ps
    * - outputs, as written
-     - -13.68 to +1.94 / -13.81 to +0.35 ps
-     - -0.59 to +3.42 / +0.26 to +4.86 ps
+     - -17.83 to +2.23 / -11.79 to +0.03 ps
+     - -9.76 to +11.27 / -9.50 to +5.82 ps
    * - inputs, either reading
-     - -1.18 to +0.96 / -1.04 to +0.88 ps
-     - -0.11 to +0.03 / -0.04 to +0.02 ps
+     - -1.56 to +1.36 / -1.45 to +1.24 ps
+     - -0.06 to +0.05 / -0.08 to +0.06 ps
 
-Source: 272a7a1, ``make check-handoff`` on the hand-off of the project build,
+Source: 8f0f1d9, ``make check-handoff`` on the hand-off of the project build,
 for each release.
 
-Derated, every port of both releases stays at least 1.89 ps inside the
-pessimistic limit, and every output at least 15.48 ps inside the optimistic
-one. Read as written, the outputs of release 1.2 read at most 1.94 ps (slow)
-and 0.35 ps (fast) more slack than the layout, inside the tolerance. Those of
-release 2.0 read up to 3.42 ps (slow) and 4.86 ps (fast) optimistic, and at
-the fast corner every ring output exceeds the tolerance, by up to 1.30 ps,
-which the check would fail. Where your timer leaves the model's
-delays as written, take 3.5 ps (slow) and 4.9 ps (fast) off the setup and hold
-slack of every output of release 2.0's views.
+Derated, every port of both releases stays at least 0.87 ps inside the
+pessimistic limit, and every output at least 15.07 ps inside the optimistic
+one. Read as written, the outputs of release 1.2 read at most 2.23 ps (slow)
+and 0.03 ps (fast) more slack than the layout, inside the tolerance. Those of
+release 2.0 read up to 11.27 ps (slow) and 5.82 ps (fast) optimistic, and at
+both corners every link output exceeds the tolerance, by up to 4.33 ps (slow)
+and 2.16 ps (fast), which the check would fail. Where your timer leaves the
+model's delays as written, take 11.3 ps (slow) and 5.9 ps (fast) off the setup
+and hold slack of every output of release 2.0's views.
 
 Shift view
 ~~~~~~~~~~
@@ -571,55 +574,57 @@ group, each figure as slow / fast.
      - Difference, derated
      - Difference, as written
    * - ``link_out_data``, ``link_out_valid``
-     - +6,765.20 / +6,875.59 ps
-     - +108.47 / +50.57 ps
-     - -67.99 / -40.60 ps
-     - -31.06 / -20.53 ps
+     - +6,665.64 / +6,835.98 ps
+     - +85.49 / +62.14 ps
+     - -5.78 / -26.67 ps
+     - +30.00 / -6.71 ps
    * - ``ring_out_data``, ``ring_out_valid``
-     - +6,725.86 / +6,831.92 ps
-     - +42.55 / +23.43 ps
-     - -5.80 / -2.86 ps
-     - +29.76 / +17.36 ps
+     - +6,607.34 / +6,757.46 ps
+     - +196.75 / +66.47 ps
+     - -59.61 / -2.84 ps
+     - -18.09 / +19.69 ps
    * - ``scan_out``
-     - +6,449.60 / +6,672.55 ps
-     - +209.49 / +110.45 ps
-     - -37.18 / -21.93 ps
-     - +13.31 / +6.89 ps
+     - +6,409.53 / +6,660.55 ps
+     - +224.12 / +141.11 ps
+     - -5.77 / -21.77 ps
+     - +42.51 / +6.21 ps
    * - every input
-     - +5,761.77 / +6,344.08 ps
-     - +61.39 / +16.42 ps
-     - +0.15 / +0.03 ps
-     - +0.15 / +0.03 ps
+     - +6,126.31 / +6,497.26 ps
+     - +5.99 / +0.80 ps
+     - +0.04 / +0.02 ps
+     - +0.04 / +0.02 ps
 
-Source: 272a7a1, shift view hand-off of the project build.
+Source: 8f0f1d9, shift view hand-off of the project build.
 
-Derated, the view is at most 0.15 ps optimistic at any port at either
+Derated, the view is at most 0.04 ps optimistic at any port at either
 corner, which is inside the Liberty tolerance of 0.5 ps. At the outputs it is
 pessimistic by the reconvergence credit that the layout's path takes against
-the reference register of its budget, up to 68.4 ps (slow) and 44.8 ps (fast)
-at the link outputs, because the view has a single clock pin. Which outputs
-take the credit depends on the branch of the tree that their registers share
-with the reference register, the one nearest the mean arrival at that corner:
-``tile_rst_q[0]`` at the slow corner and ``u_exchange.link_data2_q[34]`` at
-the fast corner. The link and scan outputs share much of that branch at both
-corners (credit up to 67.9 and 48.8 ps slow, 44.4 and 26.4 ps fast), and the
-ring outputs little of it (5.7 and 2.8 ps). Read as written, the view puts
-each output's arrival between the layout's early and late arrival, so the ring
-outputs read up to 29.76 ps (slow) and 17.36 ps (fast) optimistic, and the
-scan outputs up to 13.31 ps and 6.89 ps.
+the reference register of its budget, up to 59.7 ps at the ring outputs (slow)
+and 27.0 ps at the scan outputs (fast), because the view has a single clock
+pin. Which outputs take the credit depends on the branch of the tree that their
+registers share with the reference register, the clock pin nearest the mean
+arrival at that corner: ``u_ring_node.collect_q[1]`` at the slow corner and the
+SRAM ``u_imem_t4_s1.u_ram`` at the fast corner. The ring outputs share much of
+that branch at the slow corner (credit up to 59.0 ps) and little of it at the
+fast corner (2.8 ps), and the link and scan outputs the reverse (5.7 ps slow,
+26.6 ps fast). Read as written, the view puts each output's arrival between
+the layout's early and late arrival, so the link and scan outputs read up to
+30.00 ps and 42.51 ps optimistic at the slow corner, and the ring and scan
+outputs up to 19.69 ps and 6.21 ps at the fast corner.
 
 The 3.0 ns budgets cover that difference in setup, where every port keeps at
-least 5,762 ps of slack. The hold side of each budget is 0, so in hold only
-the layout's own slack covers it. The narrowest case is ``ring_out_data[4]``
-at the fast corner, which keeps 23.43 ps of hold slack against the 16.17 ps
+least 6,126 ps of slack. The hold side of each budget is 0, so in hold only
+the layout's own slack covers it. The narrowest case is ``ring_out_data[23]``
+at the fast corner, which keeps 66.47 ps of hold slack against the 16.92 ps
 that the view as written adds to it. Time the view derated all the same. Where
-your timer leaves the model's delays as written, take 29.8 ps (slow) and
-17.4 ps (fast) off the setup and hold slack of every output.
+your timer leaves the model's delays as written, take 42.6 ps (slow) and
+19.7 ps (fast) off the setup and hold slack of every output.
 
 The inputs' hold rests on the flow's extraction, like every figure of the
-hand-off reports. Sign-off's extraction and timer read the worst ring input,
-``ring_in_data[9]``, at +15.9 ps where the shift report gives +16.42 ps at the
-fast corner.
+hand-off reports. The worst input of the shift report at the fast corner is
+``ring_in_data[12]``, at +0.80 ps, which sign-off's extraction and timer read
+at +8.0 ps. Their own worst ring input is ``ring_in_data[1]``, at +6.9 ps,
+where the shift report gives +4.47 ps.
 
 Isolation in the netlist
 ------------------------
@@ -657,13 +662,13 @@ The figures below are estimates or have not been measured.
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
        reconvergence credit on the pessimistic side when the view is derated
-       as the chip's cells; in release 2.0 up to 3.42 ps (slow) and 4.86 ps
+       as the chip's cells; in release 2.0 up to 11.27 ps (slow) and 5.82 ps
        (fast) optimistic at the outputs when its delays are taken as written
        (see *Hand-off views*)
    * - shift timing from the shift view
-     - within 0.15 ps on the optimistic side when the view is derated as the
+     - within 0.04 ps on the optimistic side when the view is derated as the
        chip's cells, and pessimistic at the outputs by the reconvergence
-       credit; up to 29.76 ps (slow) and 17.36 ps (fast) optimistic at the
+       credit; up to 42.51 ps (slow) and 19.69 ps (fast) optimistic at the
        outputs when its delays are taken as written (see *Shift view*)
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
@@ -672,9 +677,13 @@ The figures below are estimates or have not been measured.
 Sources of the figures
 ----------------------
 
-Every run below was made on the project's build, not on a release run from a
-clean clone. The layouts are those of commit 9ef34b5, which 272a7a1 leaves
-unchanged, and the tile's layout is that of release 1.1.
+Every run below was made on the project's build of commit 8f0f1d9, not on a
+release run from a clean clone. All four layouts were built anew there from an
+empty build folder. The tiles' layouts are unchanged from release 1.1 at
+1.0 GHz and from commit a0fc5a7 at the speed grade 1200. Both clusters are laid
+out from the RTL of commit 086bad4, and the 1.0 GHz cluster also has the
+port-skew balancing of 8f0f1d9. The hand-off manifests name the working tree as
+commit 927de5e, which differs from 8f0f1d9 only in run records.
 
 .. list-table::
    :header-rows: 1
@@ -682,25 +691,35 @@ unchanged, and the tile's layout is that of release 1.1.
    * - Commit
      - Run
      - Figures
-   * - 9477cb3
+   * - 8f0f1d9
      - ``make signoff`` of ``bpc_tile``, SIGNOFF PASS (27 checks passed)
      - the tile's power (VDD_EV) and its static drop (sign-off ``power`` and
        ``ir``)
-   * - 272a7a1
+   * - 8f0f1d9
      - ``make signoff`` of ``bpc_cluster``, SIGNOFF PASS (30 checks passed)
      - the cluster's power and static drop (sign-off ``power`` and ``ir``),
-       worst slack (sign-off ``slack``)
-   * - 272a7a1
-     - own checks of the layouts, all passed
+       worst slack (sign-off ``slack``), the ring inputs' hold as sign-off
+       reads it
+   * - 8f0f1d9
+     - ``make signoff`` of ``bpc_tile_1200``, SIGNOFF PASS (27 checks passed)
+     - the tile's views and reports in release 2.0's hand-off
+   * - 8f0f1d9
+     - ``make signoff`` of ``bpc_cluster_1200``, SIGNOFF OPEN (26 checks
+       passed, with bench, coverage, mutants and gatesim open, all from the
+       listed fault of the testbench's ``link_held`` run at the grade's period)
+     - the cluster's views and reports in release 2.0's hand-off
+   * - 8f0f1d9
+     - own checks of the layouts, ``make checks`` (9 of 9 passed) and
+       ``make checks GRADE=1200`` (10 of 10 passed)
      - clock insertion delay (clock report), chain lengths and inversions
        (scan shift)
-   * - 272a7a1
+   * - 8f0f1d9
      - ``make handoff``, then ``make check-handoff`` (5 of 5 passed) and
        ``make check-handoff-faults`` (13 of 13 faults caught) on it
      - the drop report, port slack (hand-off timing) in every mode, shift view
        against the layout, port slack read from the cluster's views, derated
        and as written
-   * - 272a7a1
+   * - 8f0f1d9
      - ``make handoff GRADE=1200``, then ``make check-handoff`` (5 of 5
        passed) and ``make check-handoff-faults`` (13 of 13 faults caught) with
        ``GRADE=1200``

@@ -254,7 +254,7 @@ SRAM is given (its Liberty power plus 1.0 mW).
 | Hold at every corner | slack at least 0 | +11.5 ps | +5.4 ps, a scan path in the program write block at the fast corner | sign-off `slack` |
 | Modes `func`, `ev_off`, `shift` | timed | pass | pass | sign-off `slack`, `sdc` |
 | Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.76%, VDD_EV 0.84%, VSS 1.31% (VDD_AON and VSS estimates) | sign-off `ir` |
-| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.95%, VDD_EV 1.23%, VSS 1.81% | `make handoff` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.94%, VDD_EV 1.23%, VSS 1.81% | `make handoff` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` |
 | Power at the workload (TT) | reported | 7.32 mW | 159.8 mW with tiles (estimate) | sign-off `power` |
 | SLVT share | at most 28% | 0.43% | 3.73% own logic, 0.65% with tiles | `make slvt-share` |
