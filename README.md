@@ -183,7 +183,10 @@ with another build.
   from `u_prog_write.staging_q[144]` to the scan input of `staging_q[176]`
   at the fast corner, and +6.4 ps at the grade, from
   `u_exchange.link_data2_q[30]` to the scan input of `link_data2_q[33]` at
-  the fast corner.
+  the fast corner. The hand-off timing of release 1.2, on the flow's
+  extraction, reads the ring inputs' hold at +2.3 ps at the fast corner, and
+  its shift report +0.80 ps at `ring_in_data[12]`, which sign-off reads at
+  +8.0 ps (see the integration notes, *Port connections* and *Shift view*).
 - The worst setup paths of both clusters start at `link_out_ready` and pass
   hold buffers that the flow's hold repair inserted: five in
   release 1.2 (about 95 ps at the slow corner, to
