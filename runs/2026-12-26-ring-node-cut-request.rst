@@ -58,7 +58,7 @@ framed request; each part forwarded short must be badly framed, and each
 register request that leaves with hops 0 is sent back to the node, which must
 answer a cut one with ``FRAMING`` and change nothing.
 
-The case alone in the project's simulator (``poppy sim``, seed 1) with the
+The case alone in the project's simulator (seed 1) with the
 ring node of ``05fc309``, before the repair:
 
 .. code-block:: text
@@ -210,7 +210,12 @@ against 55.4 ps on the layout of ``086bad4``. The own checks passed 9 of 9
 ``check-handoff`` (5 of 5) and ``check-handoff-faults`` (13 of 13) passed at
 both grades, all on the same build.
 
-Not run: a release run (``make signoff`` in a clean clone) of both grades.
-The first whole sign-off of release 1.2's cluster in this build was stopped
-by the machine running out of memory while a release run started beside it,
-and was run again alone.
+Release 1.2 was then run from a clean clone of ``750202d``, whose design
+files are those of ``8f0f1d9``, with an empty build folder: ``make
+signoff-grade GRADE=`` with 12 sign-off threads a level. Both levels ended
+SIGNOFF PASS with the release bars (27 and 30 checks), every own check and
+the hold reading passed, and the final DEFs of both levels equal the
+project's build byte for byte. The grade had no release run. The first whole
+sign-off of release 1.2's cluster in the project's build was stopped by the
+machine running out of memory while an earlier release run started beside
+it; that release run was stopped, and the sign-off was run again alone.

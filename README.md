@@ -68,8 +68,17 @@ anew there from a clean build folder:
 - `make handoff`, `make check-handoff` (5 of 5) and `make
   check-handoff-faults` (13 of 13) passed at both grades on the same build.
 
-No release run (`make signoff` in a clean clone with an empty build folder)
-of these layouts has ended, so neither release is stated yet.
+Release 1.2 stands at commit `750202d`, whose design files are those of
+`8f0f1d9`. Its half of `make signoff` (`make signoff-grade GRADE=`, with 12
+sign-off threads a level in place of 4 and 7), run in a clean clone of
+`750202d` with an empty build folder, ended with exit code 0. Both levels
+ended SIGNOFF PASS with the release bars (tile 27 checks, cluster 30), and
+the tile's scan shift and floorplan checks, `make checks` (9 of 9) and the
+cluster's hold reading passed (`runs/release-1.2-*.txt`,
+`runs/checks-release-1.2.txt`). Its final DEFs are byte-identical to the
+project's build, and its sign-off figures equal those above. Release 2.0 has
+had no release run, and with the release bars its cluster fails on the
+listed bench fault.
 
 The grade is not signed off, and cannot be while its bench's `link_held` run
 fails at 0.833 ns. The run aims a timed `RUN_STATUS` read two cycles behind a
