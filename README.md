@@ -144,7 +144,7 @@ with another build.
   against the netlist (80 of 80 clamps). `make check-handoff-faults` sees
   each of these checks fail on 13 bad inputs. All three passed at both grades
   on the project's build of `8f0f1d9`.
-- CI passes in 18.5 minutes (1,109 s from a clean clone of `98be2b1`), within
+- CI passes in 17.2 minutes (1,032 s from a clean clone of `e84bd43`), within
   its aim of 20 (see *Running*).
 - Port skew is balanced on the routed tree: after extraction the routing
   stage moves a port register more than four fifths of the port-skew bound
@@ -326,9 +326,9 @@ tile's runs one step lower and the short groups lower still. Each mutant run
 gets 24 threads, so that either can keep the 15 cores busy while the other
 ends. The tile flows keep their four layout threads, so the layouts repeat.
 
-From a clean clone of `98be2b1` with an empty HOME, on the machine with
-nothing else running, CI passed all 21 steps in 18.5 minutes (1,109 s) and
-250 CPU-minutes; the two mutant runs ended last, after 1,041 and 1,106 s. The
+From a clean clone of `e84bd43` with an empty HOME, on the machine with
+nothing else running, CI passed all 21 steps in 17.2 minutes (1,032 s) and
+239 CPU-minutes; the two mutant runs ended last, after 1,002 and 1,029 s. The
 grade cluster's bench step ends OPEN and passes, because `signoff/pending`
 lists its run `link_held` as a fault of the bench at 0.833 ns.
 
