@@ -169,10 +169,12 @@ Found while implementing
      - The rest of a packet that a response cuts is dropped whole and counted.
        The response goes out a cycle later where the cut would leave a well
        framed part of a request, so the destination sees a badly framed packet
-       and answers ``FRAMING``.
+       and answers ``FRAMING``. A ring reset that would cut a passing request
+       in the same place forwards one more flit for the same reason.
      - bench ``ring``, whose last cases time a response among other packets
        and send badly framed requests for other nodes across each cycle of a
-       response
+       response, and bench ``reset_ring``, whose last case drops
+       ``rst_ring_n`` across each flit of a passing request
    * - I4
      - A core reset clears ``TILE_CTRL`` to clocks off, so the tile reset that it
        holds reaches no tile flip-flop, and old bank contents survive a core

@@ -400,14 +400,17 @@ later when that idle cycle would otherwise cut a request for another node right
 after a well framed part of it (a register write with one data flit, a register
 read with its header alone, or a program write with a whole number of words).
 The flit that would have been cut is then forwarded, and the idle cycle follows
-it. Edges here are rising edges of ``clk_ring``. A flit at edge n on ``ring_in``
+it. A ring reset at the node follows the same rule: where its first edge would
+cut a request for another node right after a well framed part of it, the node
+forwards that flit too, and ``ring_out_valid`` falls one edge later. Edges here are rising edges of ``clk_ring``. A flit at edge n on ``ring_in``
 is the one sampled at edge n, and on ``ring_out`` the one driven after edge n,
 so a forwarded flit keeps its number. If the response header goes out at edge h,
 ``ring_out`` is idle at edges h-1 and h+2. Flits that arrive at edges h-1 to h+2
 are dropped together with the rest of the packets they belong to. A packet whose
 header arrives at edge h+3 or later, after an idle cycle on ``ring_in``, is
-taken or forwarded as usual. The destination of a request cut by a response sees
-a badly framed packet and answers ``FRAMING``. A request that reaches the node
+taken or forwarded as usual. The destination of a request cut by a response or
+by a ring reset sees a badly framed packet and answers ``FRAMING``, unless its
+opcode is unknown, which is answered ``BAD_REQUEST``. A request that reaches the node
 while it still handles an earlier one is dropped whole and gets no response.
 Every dropped flit is counted in ``RING_STATUS``, except flits discarded after a
 reset.
@@ -574,7 +577,8 @@ Resets
 
 Each reset acts from the third edge of its own clock after its pin falls, so
 ``link_out_valid`` is 0 from the third ``clk_core`` edge and ``ring_out_valid``
-from the third ``clk_ring`` edge.
+from the third ``clk_ring`` edge, or from the fourth where the node forwards one
+more flit of a passing request (see *Ring protocol*).
 
 ``RING_STATUS[0]`` shows the core reset as the ring node sees it. It falls
 within 3 ``clk_ring`` cycles of ``rst_core_n`` falling and rises within 4

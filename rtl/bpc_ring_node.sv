@@ -67,6 +67,7 @@ module bpc_ring_node
   logic                          pass_words_q;
   logic                          pass_framed;
   logic                          extend_lead;
+  logic                          extend_reset;
 
   logic                          write_q;
   logic                          read_q;
@@ -403,10 +404,15 @@ module bpc_ring_node
       forward_data[27:22] = ring_in_data[27:22] - 6'd1;
   end
 
+  // Forward one more flit at the first reset edge if the cut would leave a well framed request
+  // The reset cuts a passing request as a response does, so the same rule applies. The reset then
+  // sends packet_q to PACKET_DROP, so this happens at most once a reset.
+  assign extend_reset = (packet_q == PACKET_PASS) && ring_in_valid && pass_framed;
+
   // Drive the ring output
   always_ff @(posedge clk) begin
     if (rst)
-      ring_out_valid_q <= 1'b0;
+      ring_out_valid_q <= extend_reset;
     else
       ring_out_valid_q <= sending || (packet_next == PACKET_PASS);
   end
