@@ -153,6 +153,7 @@ package bpc_model_pkg;
     ring_slot_t expected [$];
     int header_cycle;
     bit held_back;
+    bit one_more;
     int dropped;
     int taken;
 
@@ -222,6 +223,46 @@ package bpc_model_pkg;
           out = {1'b1, response_header};
         if (c == header_cycle + 1)
           out = {1'b1, response_data};
+        expected.push_back(out);
+      end
+    endfunction
+
+    // Ring output through a ring reset that acts from `reset_cycle`, for a stream of packets for other nodes
+    // that starts no packet after the reset. The flit that arrives at the reset's first edge is forwarded
+    // only where it would otherwise cut the passing request right after a well framed part, and ring_out
+    // is idle from then on.
+    function automatic void reset_cut(int first, ring_slot_t stream [$], int reset_cycle);
+      bit forwarding;
+      bit [3:0] passing_opcode;
+      int passing_data;
+      expected.delete();
+      one_more = 0;
+      forwarding = 0;
+      passing_opcode = 0;
+      passing_data = 0;
+      foreach (stream[i]) begin
+        ring_slot_t flit;
+        ring_slot_t out;
+        int c;
+        flit = stream[i];
+        out = '0;
+        c = first + i;
+        if (c < reset_cycle) begin
+          if (!flit[32]) begin
+            forwarding = 0;
+          end else if (!forwarding) begin
+            forwarding = 1;
+            passing_opcode = flit[31:28];
+            passing_data = 0;
+            out = {1'b1, forwarded_header(flit[31:0])};
+          end else begin
+            passing_data++;
+            out = flit;
+          end
+        end else if (c == reset_cycle && forwarding && flit[32] && well_framed(passing_opcode, passing_data)) begin
+          one_more = 1;
+          out = flit;
+        end
         expected.push_back(out);
       end
     endfunction

@@ -321,8 +321,16 @@ package bpc_tb_pkg;
     task automatic ring_monitor();
       int reset_age;
       int release_age;
+      int out_run;
+      bit [3:0] out_opcode;
+      bit in_valid;
+      bit [31:0] in_data;
       reset_age = 0;
       release_age = 0;
+      out_run = 0;
+      out_opcode = '0;
+      in_valid = 0;
+      in_data = '0;
       forever begin
         @(posedge bus.clk_ring);
         if (ring_check_on) begin
@@ -330,13 +338,31 @@ package bpc_tb_pkg;
             fail("ring_out_valid is unknown");
           end else if (bus.ring_out_valid) begin
             flit_t flit;
-            if (reset_age >= 3 || bus.rst_ring_n === 1'b1 && release_age < 3)
+            bit one_more;
+
+            // At the reset's first acting edge the node forwards the flit it samples there, if the run
+            // on ring_out so far is a well framed part of a request and that flit continues it
+            one_more = reset_age == 3 && out_run > 0 && well_framed(out_opcode, out_run - 1) && in_valid
+                       && bus.ring_out_data === in_data;
+            if (reset_age >= 3 && !one_more || bus.rst_ring_n === 1'b1 && release_age < 3)
               fail($sformatf("ring_out_valid is 1 while the node is in reset (flit %h)", bus.ring_out_data));
             flit.cycle = bus.ring_cycle - 1;
             flit.data = bus.ring_out_data;
             ring_log.push_back(flit);
           end
         end
+
+        // Track the packet on ring_out and the flit sampled at this edge
+        if (bus.ring_out_valid === 1'b1) begin
+          if (out_run == 0)
+            out_opcode = bus.ring_out_data[31:28];
+          out_run++;
+        end else begin
+          out_run = 0;
+        end
+        in_valid = bus.ring_in_valid === 1'b1;
+        in_data = bus.ring_in_data;
+
         if (bus.rst_ring_n !== 1'b1) begin
           reset_age++;
           release_age = 0;
@@ -2552,6 +2578,165 @@ package bpc_tb_pkg;
       expect_register(REG_PASS_COUNT);
     endtask
 
+    // Request for another node with a ring reset that acts from `offset` cycles after the header arrives.
+    // ring_out is judged in every cycle against the ring model, and `passed` returns the flits that left.
+    // The stream goes on idle until the node has seen an idle cycle after its reset ends.
+    task automatic reset_cut_case(string name, flit_queue_t flits, int offset, output flit_queue_t passed);
+      ring_slot_t stream [$];
+      int lead;
+      int length;
+      int first;
+      int reset_cycle;
+      string extra;
+
+      // Lead in far enough to drop rst_ring_n three edges ahead of the acting edge
+      lead = (offset < 1) ? 2 - offset : 1;
+      length = lead + flits.size() + 1;
+      if (length < lead + offset + 7)
+        length = lead + offset + 7;
+      for (int i = 0; i < length; i++)
+        stream.push_back((i >= lead && i < lead + flits.size()) ? ring_flit(flits[i - lead]) : ring_slot_t'(0));
+
+      // Drive the stream, with rst_ring_n falling 1.7 ns after the third edge before the reset acts
+      expect_ring_quiet({name, ": before the request"});
+      first = 0;
+      reset_cycle = 0;
+      foreach (stream[i]) begin
+        ring_drive(stream[i][32], stream[i][32] ? stream[i][31:0] : 32'($urandom));
+        if (i == 0) begin
+          first = bus.ring_cycle + 1;
+          reset_cycle = first + lead + offset;
+        end
+        if (bus.ring_cycle == reset_cycle - 3)
+          fork
+            begin
+              #1.7;
+              reset_pulse(RESET_RING, RESET_NS);
+            end
+          join_none
+      end
+      ring_idle(3);
+      model.ring_reset();
+
+      // Judge every cycle of the stream
+      ring_model.reset_cut(first, stream, reset_cycle);
+      while (ring_log.size() != 0 && ring_log[0].cycle < first) begin
+        flit_t flit;
+        flit = ring_log.pop_front();
+        fail($sformatf("%s: ring_out %h in cycle %0d, before the request", name, flit.data, flit.cycle));
+      end
+      passed.delete();
+      foreach (ring_model.expected[i]) begin
+        ring_slot_t actual;
+        actual = '0;
+        if (ring_log.size() != 0 && ring_log[0].cycle == first + i)
+          actual = ring_flit(ring_log.pop_front().data);
+        if (actual[32])
+          passed.push_back(actual[31:0]);
+        checks++;
+        if (actual !== ring_model.expected[i])
+          fail($sformatf("%s: ring_out in cycle %0d (header in %0d, reset from %0d): expected %s, actual %s", name,
+                         first + i, first + lead, reset_cycle, slot_name(ring_model.expected[i]),
+                         slot_name(actual)));
+      end
+      expect_ring_quiet({name, ": after the reset"});
+      if (ring_model.one_more)
+        extra = ", one at the reset's first edge";
+      note($sformatf("%s: header in %0d, idle in %0d, rst_ring_n low after %0d, reset from %0d, %0d flits forwarded%s",
+                     name, first + lead, first + lead + flits.size(), reset_cycle - 3, reset_cycle, passed.size(),
+                     extra));
+    endtask
+
+    // Sweep of the reset's first edge from the cycle before the header to the one after the request's idle
+    // cycle. Each request goes out with hops 1, so the part that leaves is a request for this node, and it
+    // is sent back as its destination would see it. Each program write goes to a slice and steps of its
+    // own, so that one run at the end shows every word kept.
+    int reset_serial;
+
+    task automatic reset_cut_sweep(string name, bit [3:0] opcode, int data_flits, output int extended);
+      extended = 0;
+      for (int offset = -1; offset <= data_flits + 2; offset++) begin
+        flit_queue_t flits;
+        flit_queue_t passed;
+        response_t expected;
+        reply_t reply;
+        string point;
+
+        reset_serial++;
+        point = $sformatf("%s, reset from %0d cycles after the header", name, offset);
+        if (opcode == OPCODE_PROGRAM) begin
+          slice_queue_t words;
+          int slice;
+          slice = (offset + 1) % SLICES;
+          for (int j = 0; j < data_flits / 8; j++) begin
+            word_t word;
+            word = random_word(PLAN_MIXED, 24);
+            words.push_back(word[slice * SRAM_BITS +: SRAM_BITS]);
+          end
+          flits = program_flits(8'hff, slice, 2 * ((offset + 1) / SLICES), words, 6'd1);
+        end else begin
+          flits.push_back(register_header(opcode, REG_LAST_STEP, 6'd1));
+          for (int f = 0; f < data_flits; f++)
+            flits.push_back({8'h55, 8'(f), 8'h00, 8'(reset_serial)});
+        end
+        reset_cut_case(point, flits, offset, passed);
+        if (ring_model.one_more)
+          extended++;
+        if (passed.size() != 0 && passed.size() < flits.size())
+          check_true($sformatf("%s: the %0d of %0d flits forwarded are badly framed", point, passed.size(),
+                               flits.size()), !well_framed(passed[0][31:28], passed.size() - 1));
+
+        // Flits discarded after the reset are not counted
+        if (offset < 0)
+          expect_register(REG_RING_STATUS);
+        if (passed.size() == 0)
+          continue;
+
+        // Send the part that left back to this node, with the program words it completes
+        if (opcode == OPCODE_PROGRAM) begin
+          slice_queue_t kept;
+          for (int j = 0; j < (passed.size() - 1) / 8; j++) begin
+            slice_t word;
+            for (int f = 0; f < 8; f++)
+              word[32 * f +: 32] = passed[1 + 8 * j + f];
+            kept.push_back(word);
+          end
+          expected = model.program_access(passed[0][17:10], int'(passed[0][9:8]), int'(passed[0][7:0]), kept,
+                                          passed.size() - 1);
+        end else begin
+          expected = model.register_access(passed[0][31:28], passed[0][7:0], passed.size() - 1,
+                                           passed.size() > 1 ? passed[1] : 32'h0);
+        end
+        ring_request(passed, reply);
+        note($sformatf("%s: %0d flits sent back, answered %s", point, passed.size(), answer_name(reply)));
+        check_reply({point, ", sent back"}, reply, expected, RING_RESPONSE_CYCLES);
+        if (passed.size() < flits.size())
+          check({point, ", sent back: status"}, reply.header[11:8], STATUS_FRAMING);
+        if (opcode == OPCODE_WRITE)
+          expect_register(REG_LAST_STEP);
+      end
+    endtask
+
+    // Requests for other nodes cut by a ring reset, each part that leaves sent back to this node
+    task automatic test_reset_cut();
+      int extended;
+
+      note("requests for other nodes cut by a ring reset");
+      write_register(REG_LAST_STEP, 32'h0000_00a5);
+      reset_serial = 0;
+      reset_cut_sweep("program write for a node 1 hop on with 16 data flits", OPCODE_PROGRAM, 16, extended);
+      check("flits forwarded at the reset's first edge in the sweep of the program write", extended, 1);
+      reset_cut_sweep("write of LAST_STEP for a node 1 hop on with 4 data flits", OPCODE_WRITE, 4, extended);
+      check("flits forwarded at the reset's first edge in the sweep of the write", extended, 1);
+      reset_cut_sweep("read of LAST_STEP for a node 1 hop on with 2 data flits", OPCODE_READ, 2, extended);
+      check("flits forwarded at the reset's first edge in the sweep of the read", extended, 1);
+      expect_register(REG_RING_STATUS);
+
+      note("run over the steps of the program writes sent back");
+      ready_mode = READY_HIGH;
+      run_program(15, 1);
+    endtask
+
     // Resets in each ring cycle of a ring-to-core transfer
     function automatic string reset_name(int kind);
       string name;
@@ -3087,7 +3272,10 @@ package bpc_tb_pkg;
         "backpressure": test_backpressure();
         "reload": test_reload();
         "reset_core": test_reset_core();
-        "reset_ring": test_reset_ring();
+        "reset_ring": begin
+          test_reset_ring();
+          test_reset_cut();
+        end
         "reset_transfer": begin
           test_reset_transfer();
           test_refused_write_reset();
@@ -3106,6 +3294,12 @@ package bpc_tb_pkg;
         "unknown_index": test_unknown_index();
         "cut_request": test_cut_request();
         "refused_write_reset": test_refused_write_reset();
+        "reset_cut": begin
+          plan_program(0, 16, PLAN_MIXED, 24, SHARE_UPPER);
+          load_plan(0, 16);
+          power_up();
+          test_reset_cut();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
