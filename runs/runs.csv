@@ -44,3 +44,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 2026-12-26,bpc_cluster,final,79.9,0.0,2.8,0,0,,11747,8f0f1d9
 2026-12-26,bpc_cluster_1200,place,44.2,0.0,-13.8,,,,8799,086bad4
 2026-12-26,bpc_cluster_1200,final,6.0,0.0,6.6,0,0,,11290,086bad4
+2026-12-26,bpc_cluster,place,101.8,0.0,15.4,,,,9165,8b6417f
+2026-12-26,bpc_cluster,final,41.0,0.0,9.9,0,0,,12685,8b6417f
+2026-12-26,bpc_cluster_1200,place,40.8,0.0,12.0,,,,8979,8b6417f
+2026-12-26,bpc_cluster_1200,final,38.1,0.0,7.2,0,0,,13087,8b6417f
