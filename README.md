@@ -23,7 +23,7 @@ recorded in `runs/`.
 
 Release 1.2 (1.0 GHz) and release 2.0 (the speed grade 1200, a `clk_core`
 period of 0.833 ns) share one RTL and one function. Both clusters are laid
-out from the RTL of `086bad4`, which mends four faults of release 1.1's ring
+out from the RTL of `8b6417f`, which mends five faults of release 1.1's ring
 node and program write block, in a floorplan whose tile rows are 11.808 um
 apart (release 1.1's spine was 12.024 um, over the 12 um limit):
 
@@ -35,6 +35,11 @@ apart (release 1.1's spine was 12.024 um, over the 12 um limit):
   passing request, the node forwards one more flit and sends its response one
   ring cycle later, so the destination answers `FRAMING` and changes nothing
   (`086bad4`, `runs/2026-12-26-ring-node-cut-request.rst`).
+- A ring reset never cuts a request for another node into a well framed one
+  either. Where the reset's first edge would leave a well framed part of a
+  passing request, the node forwards that flit too, and `ring_out_valid`
+  falls one edge later (`8b6417f`,
+  `runs/2026-12-26-ring-node-reset-cut.rst`).
 - A read or write of an index that names no register is answered
   `BAD_REQUEST`, also while the core is in reset.
 - A program write refused during a run is answered `BUSY` or `CORE_RESET`,
@@ -43,10 +48,11 @@ apart (release 1.1's spine was 12.024 um, over the 12 um limit):
 The tiles did not change. `bpc_tile` is release 1.1's tile and `bpc_tile_1200`
 the grade's tile of `a0fc5a7`, rebuilt by the same scripts with the same stage
 figures (`runs/runs.csv`). The testbench checks each fault in the last cases
-of its runs `ring` and `reset_transfer`, since sign-off admits at most 12
-bench runs. Each case was seen to fail on the RTL before its repair
+of its runs `ring`, `reset_ring` and `reset_transfer`, since sign-off admits
+at most 12 bench runs. Each case was seen to fail on the RTL before its repair
 (`runs/2026-12-25-ring-node-repairs-and-spine.rst`,
-`runs/2026-12-26-ring-node-cut-request.rst`). The routing stage moves a port
+`runs/2026-12-26-ring-node-cut-request.rst`,
+`runs/2026-12-26-ring-node-reset-cut.rst`). The routing stage moves a port
 register that the routed tree clocks far from the clock's mean latency onto a
 nearer clock net (`8f0f1d9`), since release 1.2's first layout of `086bad4`
 failed sign-off's port skew by 5.4 ps at one register. The grade's
@@ -55,30 +61,33 @@ closure is recorded in `runs/2026-12-25-grade-1200-implementation.rst`.
 `make ... GRADE=1200` builds the grade in `build/<level>_1200/`.
 
 Where they stand, from the whole sign-off runs with `--record` on the
-project's build of `8f0f1d9` (`runs/signoff-*.txt`), every level laid out
-anew there from a clean build folder:
+project's build of `c0c8224` (`runs/signoff-*.txt`). Both clusters were laid
+out anew there from synthesis on the RTL of `8b6417f`. The tiles' layouts did
+not change, and both tiles were signed off again because their bench, the
+cluster's testbench, changed:
 
-- Release 1.2: both levels end SIGNOFF PASS, the tile with 27 checks and the
-  cluster with 30. The cluster's setup is +94.2 ps and its hold +5.4 ps, at
-  159.8 mW at the workload. `make checks` passed 9 of 9 on the same build.
-- Release 2.0: the tile ends SIGNOFF PASS with 27 checks. The cluster passes
+- At 1.0 GHz both levels end SIGNOFF PASS, the tile with 27 checks and the
+  cluster with 30. The cluster's setup is +52.4 ps and its hold +7.1 ps, at
+  159.6 mW at the workload. `make checks` passed 9 of 9 and `make
+  hold-paths` passed on the same build (`runs/checks-8b6417f.txt`).
+- At the grade the tile ends SIGNOFF PASS with 27 checks. The cluster passes
   26 checks and ends OPEN on the listed bench fault alone (bench, gate-level
-  simulation, coverage and mutants), with setup +4.0 ps, hold +6.4 ps and
-  193.0 mW. `make checks GRADE=1200` passed 10 of 10.
+  simulation, coverage and mutants), with setup +22.6 ps, hold +6.9 ps and
+  192.8 mW. `make checks GRADE=1200` passed 10 of 10.
 - `make handoff`, `make check-handoff` (5 of 5) and `make
   check-handoff-faults` (13 of 13) passed at both grades on the same build.
 
 Release 1.2 stands at commit `750202d`, whose design files are those of
-`8f0f1d9`. Its half of `make signoff` (`make signoff-grade GRADE=`, with 12
-sign-off threads a level in place of 4 and 7), run in a clean clone of
-`750202d` with an empty build folder, ended with exit code 0. Both levels
-ended SIGNOFF PASS with the release bars (tile 27 checks, cluster 30), and
-the tile's scan shift and floorplan checks, `make checks` (9 of 9) and the
-cluster's hold reading passed (`runs/release-1.2-*.txt`,
-`runs/checks-release-1.2.txt`). Its final DEFs are byte-identical to the
-project's build, and its sign-off figures equal those above. Release 2.0 has
-had no release run, and with the release bars its cluster fails on the
-listed bench fault.
+`8f0f1d9`, without the ring-reset repair of `8b6417f`. Its half of `make
+signoff` (`make signoff-grade GRADE=`, with 12 sign-off threads a level in
+place of 4 and 7), run in a clean clone of `750202d` with an empty build
+folder, ended with exit code 0. Both levels ended SIGNOFF PASS with the
+release bars (tile 27 checks, cluster 30), and the tile's scan shift and
+floorplan checks, `make checks` (9 of 9) and the cluster's hold reading passed
+(`runs/release-1.2-*.txt`, `runs/checks-release-1.2.txt`). Its final DEFs were
+byte-identical to the project's build of `8f0f1d9`. The layouts of `8b6417f`
+have had no release run. Release 2.0 has had no release run either, and with
+the release bars its cluster fails on the listed bench fault.
 
 The grade is not signed off, and cannot be while its bench's `link_held` run
 fails at 0.833 ns. The run aims a timed `RUN_STATUS` read two cycles behind a
@@ -143,7 +152,7 @@ with another build.
   with the derates on as an integrator's timer does, and the power intent
   against the netlist (80 of 80 clamps). `make check-handoff-faults` sees
   each of these checks fail on 13 bad inputs. All three passed at both grades
-  on the project's build of `8f0f1d9`.
+  on the project's build of `c0c8224`.
 - CI passes in 17.2 minutes (1,032 s from a clean clone of `e84bd43`), within
   its aim of 20 (see *Running*).
 - Port skew is balanced on the routed tree: after extraction the routing
@@ -158,12 +167,14 @@ with another build.
 
 - The grade cluster's `link_held` run, a fault of the bench at 0.833 ns (see
   above), listed in `signoff/pending`.
-- The ring node's rule for a passing program write cut after whole words is
-  never reached at the specified clock periods, so no test exercises it. A
-  probe of the node on the RTL of `086bad4` (scratch cases, not in the
-  repository) measured 4 to 10 ring cycles from a request's last flit to its
-  response header at 1.0 and 0.833 ns, for every kind of request, also
-  refused ones and ones under a core reset. A passing program write then has
+- The ring node's rule for a passing program write cut after whole words by
+  a response is never reached at the specified clock periods, so no test
+  exercises it there. The bench's `reset_ring` reaches the same rule at a
+  ring reset, which shares the node's framing tracker. A probe of the node on
+  the RTL of `086bad4` (scratch cases, not in the repository) measured 4 to
+  10 ring cycles from a request's last flit to its response header at 1.0
+  and 0.833 ns, for every kind of request, also refused ones and ones under a
+  core reset. A passing program write then has
   at most 6 data flits forwarded before the cut, where the rule needs 8, and
   a latency of 12. With `clk_core` at 4.0 ns, outside the specification, the
   same probe reached the rule, and it failed on a copy of the node without
@@ -171,11 +182,6 @@ with another build.
 - The testbench's `ring_send` returns the number of a request's last flit,
   not of the idle cycle after it as its comment says, so its 40-cycle bound
   on a response is one cycle stricter than the interface's.
-- A ring reset (`rst_ring_n`) at a node cuts a passing request wherever it
-  falls, and the part already forwarded can be well framed, so its
-  destination can carry out a request that was never sent whole. The repair
-  of `086bad4` covers only a cut by a response. This was found by reasoning
-  and is not tested.
 - Release 1.2 keeps the behavioural clock mux wrapper, so the cell at the root
   of each clock tree is synthesis's choice (an SLVT OA222x2). The grade names
   an AO22x2 there.
@@ -188,21 +194,20 @@ with another build.
   corner in shift mode the two differed by about 45 ps, so the grade pads its
   scan inputs to 40 ps of hold in the flow's reading. Other port paths rest
   on the margin that they happen to have.
-- The cluster's worst sign-off hold slack is thin: +5.4 ps in release 1.2,
-  from `u_prog_write.staging_q[144]` to the scan input of `staging_q[176]`
-  at the fast corner, and +6.4 ps at the grade, from
-  `u_exchange.link_data2_q[30]` to the scan input of `link_data2_q[33]` at
-  the fast corner. The hand-off timing of release 1.2, on the flow's
-  extraction, reads the ring inputs' hold at +2.3 ps at the fast corner, and
-  its shift report +0.80 ps at `ring_in_data[12]`, which sign-off reads at
-  +8.0 ps (see the integration notes, *Port connections* and *Shift view*).
+- The cluster's worst sign-off hold slack is thin: +7.1 ps at 1.0 GHz,
+  from `tile_rst_q[6]` to the scan input of `u_core_rst_sync.stage2_q` at
+  the fast corner, and +6.9 ps at the grade, from
+  `u_prog_write.request_seen_q` to the scan input of `prog_ack_q` at the fast
+  corner. On the flow's extraction, the hand-off timing reads the ring
+  inputs' hold at the fast corner at +45.0 ps at 1.0 GHz and +18.6 ps at
+  the grade, and the worst input hold of the shift reports at +29.2 ps
+  (`ring_in_data[4]`) and +12.1 ps (`link_out_ready`).
 - The worst setup paths of both clusters start at `link_out_ready` and pass
-  hold buffers that the flow's hold repair inserted: five in
-  release 1.2 (about 95 ps at the slow corner, to
-  `u_exchange.link_data1_q[30]`, +94.2 ps) and four at the grade (about
-  95 ps, to `u_exchange.link_data0_q[63]`, +4.0 ps). Whether the hold ends
-  behind them still need that delay in the final layouts was not measured,
-  and the buffers are left as they are.
+  two hold buffers that the flow's hold repair inserted: about 64 ps at the
+  slow corner at 1.0 GHz (to `u_exchange.link_data1_q[48]`, +52.4 ps)
+  and about 51 ps at the grade (to `u_exchange.link_data0_q[49]`,
+  +22.6 ps). Whether the hold ends behind them still need that delay in the
+  final layouts was not measured, and the buffers are left as they are.
 - Two mutants survive the cluster's mutant check at 1.0 GHz (28 of 30), each
   with the run that settles it in `tb/README.rst`: the reset value of the
   pass limit reaches no output (`make mutant-proofs`), and the released
@@ -213,80 +218,85 @@ with another build.
   the kit's typical-only view with a 10% derate on delays and checks, and their
   power on their Liberty view plus 1.0 mW each, so every figure that reaches
   an SRAM is an estimate.
-- At the grade the cluster has more hold buffers on the program-write staging
-  register's chains than release 1.x (963 against 608 at `a0fc5a7`); the cause
-  is not traced.
+- Each cluster carries about 1,800 hold buffers (1,812 at 1.0 GHz and 1,818 at
+  the grade, in the final netlists of `c0c8224`), and more than half of them
+  sit on chains into the program-write staging register (1,027 and 1,117,
+  counted by `python3 scripts/hold_chains.py` on each final netlist, which
+  fails on a netlist without hold buffers). The staging register's lanes shift
+  into each other under clock gates of different depths. The cause is not
+  traced further.
 
 ## Targets and results
 
 ### Release 2.0, speed grade 1200
 
 The sign-off figures come from the whole sign-off runs with `--record` on the
-project's build of `8f0f1d9` (`runs/signoff-bpc_tile_1200.txt`,
+project's build of `c0c8224` (`runs/signoff-bpc_tile_1200.txt`,
 `runs/signoff-bpc_cluster_1200.txt`), the own checks' figures from `make
-checks GRADE=1200` on the same build, and the hand-off figures from `make
-handoff GRADE=1200` on it (`runs/handoff_1200.txt`). Corners, uncertainty and
-derates are those of release 1.2.
+checks GRADE=1200` on the same build (`runs/checks-8b6417f.txt`), and the
+hand-off figures from `make handoff GRADE=1200` on it
+(`runs/handoff_1200.txt`). Corners, uncertainty and derates are those of
+release 1.2.
 
 | Target | Specification | Tile | Cluster | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with OCV, 1.2 GHz | slack at least 0 | +48.1 ps | +4.0 ps, at `u_exchange.link_data0_q[63]` from `link_out_ready` | sign-off `slack` |
-| Hold at every corner | slack at least 0 | +14.1 ps | +6.4 ps, a scan path in the link interface at the fast corner | sign-off `slack` |
-| Flat timing with the tile netlists | slack at least 0 | | slow setup +38.1 ps, slow hold +24.6 ps, fast hold +6.4 ps | `make flat-timing GRADE=1200` |
+| Setup at SS with OCV, 1.2 GHz | slack at least 0 | +48.1 ps | +22.6 ps, at `u_exchange.link_data0_q[49]` from `link_out_ready` | sign-off `slack` |
+| Hold at every corner | slack at least 0 | +14.1 ps | +6.9 ps, a scan path in the program write block at the fast corner | sign-off `slack` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +38.1 ps, slow hold +19.8 ps, fast hold +6.9 ps | `make flat-timing GRADE=1200` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` at 0.833 ns |
-| Power at the workload (TT) | reported | 9.06 mW | 193.0 mW with tiles (estimate) | sign-off `power` |
-| Static IR drop at the workload | tile 0.3%, cluster 2.1% | VDD_EV 0.190%, VSS 0.179% | VDD_AON 0.57%, VDD_EV 1.04%, VSS 1.62% | sign-off `ir` |
-| SLVT share | at most 28% | 3.66% | 12.40% own logic, 4.18% with tiles | `make slvt-share` |
+| Power at the workload (TT) | reported | 9.06 mW | 192.8 mW with tiles (estimate) | sign-off `power` |
+| Static IR drop at the workload | tile 0.3%, cluster 2.1% | VDD_EV 0.190%, VSS 0.179% | VDD_AON 0.54%, VDD_EV 1.04%, VSS 1.62% | sign-off `ir` |
+| SLVT share | at most 28% | 3.66% | 4.84% own logic, 3.74% with tiles | `make slvt-share` |
 | Die area | the released outlines | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals`; floorplan |
 | Channels between tiles, spine | at most 12 um | | 11.936 um, spine 11.808 um | `make check-cluster-floorplan` |
-| Standard cells as placed | tile ceiling 42,000; cluster ceiling 22,000 | 22,362 | 11,258 own logic | `make slvt-share` |
+| Standard cells as placed | tile ceiling 42,000; cluster ceiling 22,000 | 22,362 | 13,055 own logic | `make slvt-share` |
 | Full scan | every flop on a chain | 2 chains | 16 chains through the tiles, 1,318 or 1,319 long | `make cluster-scan-shift GRADE=1200` |
 | Off-state simulation | no always-on output unknown | | pass, 59,415 samples with VDD_EV off | `make off-state GRADE=1200` |
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check GRADE=1200` |
-| Clock mux cells | named cell, duty-cycle distortion reported | | AO22x2, at most 2.5 ps | `make clock-mux GRADE=1200` |
-| Clock skew at the slow corner | reported | 11.1 ps, insertion 175.3 to 186.4 ps | core 123.1 ps, 39.5 ps at port registers; ring 13.3 ps | `make clock-report GRADE=1200` |
-| Tile-input hold, view against flat timing | reported | | at most 2.4 ps apart | `make tile-input-hold GRADE=1200` |
-| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.71%, VDD_EV 1.54%, VSS 2.25% | `make handoff GRADE=1200` |
+| Clock mux cells | named cell, duty-cycle distortion reported | | AO22x2, at most 2.8 ps | `make clock-mux GRADE=1200` |
+| Clock skew at the slow corner | reported | 11.1 ps, insertion 175.3 to 186.4 ps | core 76.2 ps, 42.5 ps at port registers; ring 4.3 ps | `make clock-report GRADE=1200` |
+| Tile-input hold, view against flat timing | reported | | at most 2.5 ps apart | `make tile-input-hold GRADE=1200` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.68%, VDD_EV 1.54%, VSS 2.25% | `make handoff GRADE=1200` |
 | Hand-off views read as an integrator would | pass | | `make check-handoff GRADE=1200` 5 of 5 and `check-handoff-faults` 13 of 13 | `make check-handoff` |
 
 ### Release 1.2
 
 The sign-off figures come from the whole sign-off runs with `--record` on the
-project's build of `8f0f1d9` (`runs/signoff-bpc_tile.txt`,
-`runs/signoff-bpc_cluster.txt`), the own checks' figures from `make checks`
-on the same build, and the hand-off figures from `make handoff` on it
-(`runs/handoff.txt`). Setup is at the slow corner (SS, 0.63 V, 100 C) with 5%
-OCV and 30 ps uncertainty, hold at every corner with 8 ps. The figures marked
-as estimates rest on the SRAM's typical-only view or on the power that each
-SRAM is given (its Liberty power plus 1.0 mW).
+project's build of `c0c8224` (`runs/signoff-bpc_tile.txt`,
+`runs/signoff-bpc_cluster.txt`), the own checks' figures from `make checks` on
+the same build (`runs/checks-8b6417f.txt`), and the hand-off figures from
+`make handoff` on it (`runs/handoff.txt`). Setup is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at every corner with 8
+ps. The figures marked as estimates rest on the SRAM's typical-only view or on
+the power that each SRAM is given (its Liberty power plus 1.0 mW).
 
 | Target | Specification | Tile | Cluster | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +94.2 ps, at `u_exchange.link_data1_q[30]` from `link_out_ready` | sign-off `slack` |
-| Hold at every corner | slack at least 0 | +11.5 ps | +5.4 ps, a scan path in the program write block at the fast corner | sign-off `slack` |
+| Setup at SS with OCV, 1.0 GHz | slack at least 0 | +155.9 ps | +52.4 ps, at `u_exchange.link_data1_q[48]` from `link_out_ready` | sign-off `slack` |
+| Hold at every corner | slack at least 0 | +11.5 ps | +7.1 ps, a scan path into the core reset synchronizer at the fast corner | sign-off `slack` |
 | Modes `func`, `ev_off`, `shift` | timed | pass | pass | sign-off `slack`, `sdc` |
-| Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.76%, VDD_EV 0.84%, VSS 1.31% (VDD_AON and VSS estimates) | sign-off `ir` |
-| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.94%, VDD_EV 1.23%, VSS 1.81% | `make handoff` |
+| Static IR drop at the workload | tile 0.3%, cluster 2.1% (2.4% in all) | VDD_EV 0.141%, VSS 0.138% | VDD_AON 0.61%, VDD_EV 0.84%, VSS 1.31% (VDD_AON and VSS estimates) | sign-off `ir` |
+| Static IR drop at 1.25 times the workload, both levels added | at most 3% | | VDD_AON 0.77%, VDD_EV 1.23%, VSS 1.81% | `make handoff` |
 | Throughput | 64 evaluations a cycle | 64 | 64 | bench `workload` |
-| Power at the workload (TT) | reported | 7.32 mW | 159.8 mW with tiles (estimate) | sign-off `power` |
-| SLVT share | at most 28% | 0.43% | 3.73% own logic, 0.65% with tiles | `make slvt-share` |
+| Power at the workload (TT) | reported | 7.32 mW | 159.6 mW with tiles (estimate) | sign-off `power` |
+| SLVT share | at most 28% | 0.43% | 2.88% own logic, 0.60% with tiles | `make slvt-share` |
 | Die area | tile at most 5,300 um2, cluster at most 200,000 um2 | 5,274.7 um2 (88 x 59.94 um) | 200,000 um2 (500 x 400 um) | sign-off `goals` |
 | Tile outline and utilization | near 1.5:1 at 52% | 1.47:1, 54.4% placed | | `make check-floorplan` |
 | Channels between tiles, spine | at most 12 um | | 11.936 um, spine 11.808 um | `make check-cluster-floorplan` |
 | Routing layers | tile M1 to M6, one M6 track in three free; top M1 to M7 | pass | pass | sign-off `routing`, floorplan checks |
-| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 11,715 own logic | `make slvt-share` |
+| Standard cells as placed | tile 21,000; cluster ceiling 22,000 | 21,198 | 12,653 own logic | `make slvt-share` |
 | Full scan | every flop on a chain | 2 chains of 1,236 | 16 chains through the tiles, 1,318 or 1,319 long | `make scan-shift`, `cluster-scan-shift` |
 | Off-state simulation | no always-on output unknown | | pass, 59,415 samples with VDD_EV off | `make off-state` |
 | Isolation as the power intent names it | every tile output clamped | | 80 of 80 clamps, no cell ahead of one | `make check-handoff` |
 | Four-state reset | no control output unknown | | pass, RTL and netlist | `make reset-check` |
 | DRC and LVS | clean | pass | pass (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| Flat timing with the tile netlists | slack at least 0 | | slow setup +137.9 ps, slow hold +23.7 ps, fast hold +5.3 ps | `make flat-timing` |
-| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 126.3 ps, 37.5 ps at port registers; ring 8.5 ps | `make clock-report` |
+| Flat timing with the tile netlists | slack at least 0 | | slow setup +85.9 ps, slow hold +26.8 ps, fast hold +7.0 ps | `make flat-timing` |
+| Clock skew at the slow corner | reported | 13.9 ps, insertion 178.4 to 192.2 ps | core 86.6 ps, 25.0 ps at port registers; ring 9.3 ps | `make clock-report` |
 
 The cluster's cell count is that of its own standard cells, without the 24
-SRAMs and 8 tiles that the flow's stage reports count with them (11,747 in the
-final row of `runs/runs.csv`), and 181,299 with the tiles' cells.
+SRAMs and 8 tiles that the flow's stage reports count with them (12,685 in the
+final row of `runs/runs.csv`), and 182,237 with the tiles' cells.
 
 ## Running
 
