@@ -11,13 +11,19 @@ register ring and scan controller. Its ports and registers are specified in
 *Boolean processor cluster interface*, and its pipeline, clocking and
 floorplan in *Boolean processor cluster plan*.
 
-These notes describe release 1.2, which replaces release 1.1 with the same
-outline, bump map and pins, and whose ring node leaves ``ring_out`` idle for
-one cycle on each side of a response. Where the idle cycle before a response
+These notes describe release 1.2 as the project builds it now, with the
+ring-reset repair of commit 8b6417f that came after the release run. It
+replaces release 1.1 with the same outline, bump map and pins, and its ring
+node leaves ``ring_out`` idle for one cycle on each side of a response. Where the idle cycle before a response
 would cut a passing request for another node right after a well framed part of
 it, the node forwards one more flit and sends its response one ring cycle
-later, so the destination of that request answers ``FRAMING`` (see the
-interface, section *Ring protocol*).
+later. A ring reset is handled alike. Where its first edge would cut a passing
+request for another node right after a well framed part, the node forwards
+that flit too, and ``ring_out_valid`` is 0 from the fourth ``clk_ring`` edge
+after ``rst_ring_n`` falls instead of the third. The destination of a request
+cut either way answers ``FRAMING``, or ``BAD_REQUEST`` if its opcode is
+unknown (see *Boolean processor cluster interface*, sections *Resets* and
+*Ring protocol*).
 
 Every measured figure below names the run that produced it by its commit, and
 the runs are listed under *Sources of the figures*. When a later run changes a
@@ -105,42 +111,42 @@ figures as ``func``. Each row is the worst port of its group.
      - Source
    * - ``link_out_ready``
      - ``func``, ``ev_off``
-     - +86.5 ps
-     - +28.2 ps
-     - 8f0f1d9, hand-off timing
+     - +49.3 ps
+     - +47.9 ps
+     - c0c8224, hand-off timing
    * - ``link_out_data``, ``link_out_valid``
      - ``func``, ``ev_off``
-     - +256.9 ps
-     - +53.0 ps
-     - 8f0f1d9, hand-off timing
+     - +302.8 ps
+     - +22.2 ps
+     - c0c8224, hand-off timing
    * - ``ring_in_data``, ``ring_in_valid``
      - ``func``, ``ev_off``
-     - +3,945.6 ps
-     - +2.3 ps
-     - 8f0f1d9, hand-off timing
+     - +3,577.5 ps
+     - +45.0 ps
+     - c0c8224, hand-off timing
    * - ``ring_out_data``, ``ring_out_valid``
      - ``func``, ``ev_off``
-     - +4,403.0 ps
-     - +102.0 ps
-     - 8f0f1d9, hand-off timing
+     - +4,595.6 ps
+     - +49.8 ps
+     - c0c8224, hand-off timing
    * - ``scan_in``
      - ``shift``
-     - +6,531.9 ps
-     - +10.5 ps
-     - 8f0f1d9, hand-off timing
+     - +6,432.0 ps
+     - +39.6 ps
+     - c0c8224, hand-off timing
    * - ``scan_out``
      - ``shift``
-     - +6,409.5 ps
-     - +141.1 ps
-     - 8f0f1d9, hand-off timing
+     - +6,473.8 ps
+     - +88.4 ps
+     - c0c8224, hand-off timing
 
 The resets reach their synchronizers within their 1 ns bound in every mode.
 Sign-off of the same layout passed its slack check in every mode at every
-corner, with a worst slack over all timed paths of +94.2 ps for setup and
-+5.4 ps for hold (8f0f1d9, sign-off ``slack``). Sign-off extracts and times
+corner, with a worst slack over all timed paths of +52.4 ps for setup and
++7.1 ps for hold (c0c8224, sign-off ``slack``). Sign-off extracts and times
 the layout on its own, and on the same two paths the hand-off reports read
-+86.5 ps (from ``link_out_ready``, slow corner) and +11.68 ps (a scan path
-inside the program write block, fast corner).
++49.3 ps (from ``link_out_ready``, slow corner) and +13.12 ps (a scan path
+from ``tile_rst_q[6]`` into the core reset synchronizer, fast corner).
 
 Supplies and bumps
 ------------------
@@ -194,17 +200,17 @@ VDD_AON and VSS figures are estimates.
      - 58.5 mW (8 x 7.317 mW)
      - 83.6 mA
      - 10.5 mA
-     - 8f0f1d9, sign-off ``power`` of ``bpc_tile``
+     - c0c8224, sign-off ``power`` of ``bpc_tile``
    * - VDD_AON (estimate)
-     - 101.2 mW
-     - 144.6 mA
+     - 101.1 mW
+     - 144.4 mA
      - 4.5 mA
-     - 8f0f1d9, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
+     - c0c8224, sign-off ``power`` of ``bpc_cluster`` less VDD_EV
    * - VSS (estimate)
-     - 159.8 mW
-     - 228.3 mA
+     - 159.6 mW
+     - 228.0 mA
      - 5.7 mA
-     - 8f0f1d9, sign-off ``power`` of ``bpc_cluster``
+     - c0c8224, sign-off ``power`` of ``bpc_cluster``
 
 The static drop at the same power is given below as a share of 0.7 V, with the
 drop at 1.25 times the workload beside it. The cluster's analysis is fed at
@@ -237,12 +243,12 @@ figures rest on the SRAMs' estimated power, so they are estimates too.
      - 1.81%
    * - VDD_AON
      -
-     - 0.76% (5.3 mV), estimate
-     - 0.76%
+     - 0.61% (4.3 mV), estimate
+     - 0.61%
      - 2.1%
-     - 0.94%
+     - 0.77%
 
-Source: 8f0f1d9, sign-off ``ir`` of ``bpc_tile`` and of ``bpc_cluster``, and
+Source: c0c8224, sign-off ``ir`` of ``bpc_tile`` and of ``bpc_cluster``, and
 the hand-off drop report (``reports/ir.rpt``).
 
 VDD_AON must stay on while the chip runs, because it holds the programs, the
@@ -309,20 +315,20 @@ on a path from or to a port.
      - Source
    * - ``clk_core``
      - 725
-     - 410.5 to 536.8 ps
-     - 466.7 ps
-     - 203, 454.7 to 492.2 ps, at most 25.5 ps from the mean
-     - 8f0f1d9, clock report
+     - 406.9 to 493.5 ps
+     - 479.3 ps
+     - 203, 465.1 to 490.1 ps, at most 14.2 ps from the mean
+     - c0c8224, clock report
    * - ``clk_ring``
      - 622
-     - 337.5 to 346.0 ps
-     - 341.0 ps
-     - 421, 337.8 to 346.0 ps, at most 5.0 ps from the mean
-     - 8f0f1d9, clock report
+     - 357.4 to 366.7 ps
+     - 361.2 ps
+     - 421, 357.4 to 366.7 ps, at most 5.6 ps from the mean
+     - c0c8224, clock report
 
 The tiles' registers are not among those counted. Inside each tile the clock
 reaches its 2,472 registers 178.4 to 192.2 ps after the tile's clock pin
-(8f0f1d9, clock report).
+(c0c8224, clock report).
 
 ``rst_core_n`` and ``rst_ring_n`` can be asserted and released at any time,
 because they are synchronized inside. Their minimum length is 40 ns (see the
@@ -371,28 +377,28 @@ each chain's length.
      - Cluster flip-flops
      - Length
      - Inverts
-   * - 8, 12
+   * - 0, 6, 12
      - 0
      - 82
      - 1,318
      - no
-   * - 3, 5, 11
+   * - 3, 13
      - 1
      - 82
      - 1,318
      - no
-   * - 0, 2, 4, 6, 10, 14
+   * - 2, 4, 8, 10, 14
      - 0
      - 83
      - 1,319
      - yes
-   * - 1, 7, 9, 13, 15
+   * - 1, 5, 7, 9, 11, 15
      - 1
      - 83
      - 1,319
      - yes
 
-Source: 8f0f1d9, scan shift of the project build.
+Source: c0c8224, scan shift of the project build.
 
 Run the scan test under the conditions below.
 
@@ -509,30 +515,31 @@ link and ring ports, in which ``func`` and ``ev_off`` read the same.
      - Release 1.2, slow / fast
      - Release 2.0 (speed grade 1200), slow / fast
    * - outputs, derated
-     - -46.99 to -31.29 / -28.02 to -18.86 ps
-     - -31.19 to -21.08 / -21.78 to -11.88 ps
+     - -47.95 to -27.44 / -29.02 to -16.15 ps
+     - -45.57 to -22.66 / -16.79 to -11.40 ps
    * - outputs, derated, plus the credit
-     - -2.36 to +1.36 / -1.93 to +1.24 ps
-     - -0.56 to -0.01 / -0.32 to +0.05 ps
+     - -1.93 to +1.24 / -1.68 to +1.07 ps
+     - -0.58 to -0.02 / -0.34 to +0.03 ps
    * - outputs, as written
-     - -17.83 to +2.23 / -11.79 to +0.03 ps
-     - -9.76 to +11.27 / -9.50 to +5.82 ps
+     - -23.98 to +2.39 / -15.17 to +0.68 ps
+     - -17.50 to -0.57 / -4.73 to +5.16 ps
    * - inputs, either reading
-     - -1.56 to +1.36 / -1.45 to +1.24 ps
-     - -0.06 to +0.05 / -0.08 to +0.06 ps
+     - -1.38 to +1.13 / -1.21 to +1.01 ps
+     - -0.34 to +0.23 / -0.29 to +0.19 ps
 
-Source: 8f0f1d9, ``make check-handoff`` on the hand-off of the project build,
+Source: c0c8224, ``make check-handoff`` on the hand-off of the project build,
 for each release.
 
-Derated, every port of both releases stays at least 0.87 ps inside the
-pessimistic limit, and every output at least 15.07 ps inside the optimistic
-one. Read as written, the outputs of release 1.2 read at most 2.23 ps (slow)
-and 0.03 ps (fast) more slack than the layout, inside the tolerance. Those of
-release 2.0 read up to 11.27 ps (slow) and 5.82 ps (fast) optimistic, and at
-both corners every link output exceeds the tolerance, by up to 4.33 ps (slow)
-and 2.16 ps (fast), which the check would fail. Where your timer leaves the
-model's delays as written, take 11.3 ps (slow) and 5.9 ps (fast) off the setup
-and hold slack of every output of release 2.0's views.
+Derated, every port of both releases stays at least 1.39 ps inside the
+pessimistic limit, and every output at least 14.39 ps inside the optimistic
+one. Read as written, the outputs of release 1.2 read at most 2.39 ps (slow)
+and 0.68 ps (fast) more slack than the layout, inside the tolerance. Those of
+release 2.0 read less slack than the layout at the slow corner, by 0.57 ps or
+more, and up to 5.16 ps more at the fast corner. There every link output
+exceeds the tolerance, in setup and in hold, by up to 1.79 ps, which the check
+would fail. Where your timer leaves the model's delays as written, take 5.2 ps
+off the fast-corner setup and hold slack of every output of release 2.0's
+views.
 
 Shift view
 ~~~~~~~~~~
@@ -574,57 +581,63 @@ group, each figure as slow / fast.
      - Difference, derated
      - Difference, as written
    * - ``link_out_data``, ``link_out_valid``
-     - +6,665.64 / +6,835.98 ps
-     - +85.49 / +62.14 ps
-     - -5.78 / -26.67 ps
-     - +30.00 / -6.71 ps
+     - +6,756.95 / +6,867.71 ps
+     - +60.85 / +19.64 ps
+     - -36.26 / -21.26 ps
+     - -1.70 / -2.01 ps
    * - ``ring_out_data``, ``ring_out_valid``
-     - +6,607.34 / +6,757.46 ps
-     - +196.75 / +66.47 ps
-     - -59.61 / -2.84 ps
-     - -18.09 / +19.69 ps
+     - +6,725.05 / +6,842.51 ps
+     - +46.48 / +16.55 ps
+     - -5.75 / -2.85 ps
+     - +28.66 / +16.56 ps
    * - ``scan_out``
-     - +6,409.53 / +6,660.55 ps
-     - +224.12 / +141.11 ps
-     - -5.77 / -21.77 ps
-     - +42.51 / +6.21 ps
+     - +6,473.83 / +6,684.55 ps
+     - +169.87 / +88.40 ps
+     - -36.35 / -21.27 ps
+     - +8.05 / +3.83 ps
    * - every input
-     - +6,126.31 / +6,497.26 ps
-     - +5.99 / +0.80 ps
-     - +0.04 / +0.02 ps
-     - +0.04 / +0.02 ps
+     - +5,760.26 / +6,331.30 ps
+     - +58.54 / +29.23 ps
+     - +0.14 / +0.08 ps
+     - +0.14 / +0.08 ps
 
-Source: 8f0f1d9, shift view hand-off of the project build.
+Source: c0c8224, shift view hand-off of the project build.
 
-Derated, the view is at most 0.04 ps optimistic at any port at either
+Derated, the view is at most 0.14 ps optimistic at any port at either
 corner, which is inside the Liberty tolerance of 0.5 ps. At the outputs it is
 pessimistic by the reconvergence credit that the layout's path takes against
-the reference register of its budget, up to 59.7 ps at the ring outputs (slow)
-and 27.0 ps at the scan outputs (fast), because the view has a single clock
-pin. Which outputs take the credit depends on the branch of the tree that their
-registers share with the reference register, the clock pin nearest the mean
-arrival at that corner: ``u_ring_node.collect_q[1]`` at the slow corner and the
-SRAM ``u_imem_t4_s1.u_ram`` at the fast corner. The ring outputs share much of
-that branch at the slow corner (credit up to 59.0 ps) and little of it at the
-fast corner (2.8 ps), and the link and scan outputs the reverse (5.7 ps slow,
-26.6 ps fast). Read as written, the view puts each output's arrival between
-the layout's early and late arrival, so the link and scan outputs read up to
-30.00 ps and 42.51 ps optimistic at the slow corner, and the ring and scan
-outputs up to 19.69 ps and 6.21 ps at the fast corner.
+the reference register of its budget, up to 43.2 ps (slow) and 24.9 ps (fast)
+at the scan outputs, because the view has a single clock pin. Which outputs
+take the credit depends on the branch of the tree that their registers share
+with the reference register, the clock pin nearest the mean arrival at that
+corner: ``u_sequencer.step_q[0]`` at the slow corner and
+``u_prog_write.sram_we_q[16]`` at the fast corner. The link and scan outputs
+share much of that branch at both corners (credit 36.3 ps and up to 42.6 ps
+slow, 21.2 ps and up to 24.4 ps fast), and the ring outputs little of it
+(5.7 ps slow, 2.8 ps fast). Read as written, the view puts each output's
+arrival between the layout's early and late arrival, so the ring and scan
+outputs read up to 28.66 ps and 8.05 ps optimistic at the slow corner, and up
+to 16.56 ps and 3.83 ps at the fast corner. The link outputs, whose credit is
+larger than that, read less slack than the layout in either reading.
 
 The 3.0 ns budgets cover that difference in setup, where every port keeps at
-least 6,126 ps of slack. The hold side of each budget is 0, so in hold only
-the layout's own slack covers it. The narrowest case is ``ring_out_data[23]``
-at the fast corner, which keeps 66.47 ps of hold slack against the 16.92 ps
-that the view as written adds to it. Time the view derated all the same. Where
-your timer leaves the model's delays as written, take 42.6 ps (slow) and
-19.7 ps (fast) off the setup and hold slack of every output.
+least 5,760 ps of slack. The hold side of each budget is 0, so in hold only
+the layout's own slack covers it. The narrowest case is ``ring_out_valid`` at
+the fast corner, which keeps 16.55 ps of hold slack against the 15.38 ps that
+the view as written adds to it. Time the view derated all the same. Note that
+at the fast corner the derated view reads the hold of ten link outputs below
+zero, down to -1.91 ps at ``link_out_data[48]``, because it cannot take the
+21.21 ps credit of their paths, while the layout keeps at least +19.64 ps
+there. With each port's credit from the shift report added back, the derated
+view reads at most 0.34 ps less than the layout at those ports. Where your
+timer leaves the model's delays as written, take 28.7 ps (slow) and 16.6 ps
+(fast) off the setup and hold slack of the ring outputs, and 8.1 ps and
+3.9 ps off that of the scan outputs.
 
 The inputs' hold rests on the flow's extraction, like every figure of the
 hand-off reports. The worst input of the shift report at the fast corner is
-``ring_in_data[12]``, at +0.80 ps, which sign-off's extraction and timer read
-at +8.0 ps. Their own worst ring input is ``ring_in_data[1]``, at +6.9 ps,
-where the shift report gives +4.47 ps.
+``ring_in_data[4]``, at +29.23 ps. Sign-off's own extraction and timer find
+their worst ring input at the same port, at +28.0 ps.
 
 Isolation in the netlist
 ------------------------
@@ -662,13 +675,13 @@ The figures below are estimates or have not been measured.
    * - port slack read from the cluster's Liberty view
      - within the Liberty tolerance on the optimistic side and the
        reconvergence credit on the pessimistic side when the view is derated
-       as the chip's cells; in release 2.0 up to 11.27 ps (slow) and 5.82 ps
-       (fast) optimistic at the outputs when its delays are taken as written
-       (see *Hand-off views*)
+       as the chip's cells; in release 2.0 up to 5.16 ps optimistic at the
+       outputs at the fast corner when its delays are taken as written (see
+       *Hand-off views*)
    * - shift timing from the shift view
-     - within 0.04 ps on the optimistic side when the view is derated as the
+     - within 0.14 ps on the optimistic side when the view is derated as the
        chip's cells, and pessimistic at the outputs by the reconvergence
-       credit; up to 42.51 ps (slow) and 19.69 ps (fast) optimistic at the
+       credit; up to 28.66 ps (slow) and 16.56 ps (fast) optimistic at the
        outputs when its delays are taken as written (see *Shift view*)
    * - timing of a capture cycle in scan mode
      - not measured, because no mode of the constraints holds ``scan_en`` at 0
@@ -677,13 +690,17 @@ The figures below are estimates or have not been measured.
 Sources of the figures
 ----------------------
 
-Every run below was made on the project's build of commit 8f0f1d9, not on a
-release run from a clean clone. All four layouts were built anew there from an
-empty build folder. The tiles' layouts are unchanged from release 1.1 at
-1.0 GHz and from commit a0fc5a7 at the speed grade 1200. Both clusters are laid
-out from the RTL of commit 086bad4, and the 1.0 GHz cluster also has the
-port-skew balancing of 8f0f1d9. The hand-off manifests name the working tree as
-commit 927de5e, which differs from 8f0f1d9 only in run records.
+Every run below was made on the project's build of commit c0c8224, not on a
+release run from a clean clone. Both clusters were laid out anew there from
+synthesis on the RTL of commit 8b6417f, and the 1.0 GHz cluster keeps the
+port-skew balancing of 8f0f1d9. The tiles' layouts are unchanged from release
+1.1 at 1.0 GHz and from commit a0fc5a7 at the speed grade 1200. Both tiles
+were signed off again because their bench, the cluster's testbench, changed.
+The sign-off of ``bpc_tile`` ran with the working tree at commit e3ea933,
+which has the same design files as c0c8224. The hand-off manifests name the
+working tree as commit c0c8224, with changes in the README and run records
+only. The release run of release 1.2, at commit 750202d, predates the
+ring-reset change of 8b6417f, and these layouts have had no release run.
 
 .. list-table::
    :header-rows: 1
@@ -691,35 +708,40 @@ commit 927de5e, which differs from 8f0f1d9 only in run records.
    * - Commit
      - Run
      - Figures
-   * - 8f0f1d9
-     - ``make signoff`` of ``bpc_tile``, SIGNOFF PASS (27 checks passed)
+   * - c0c8224
+     - whole sign-off run of ``bpc_tile`` with ``--record``, SIGNOFF
+       PASS (27 checks passed)
      - the tile's power (VDD_EV) and its static drop (sign-off ``power`` and
        ``ir``)
-   * - 8f0f1d9
-     - ``make signoff`` of ``bpc_cluster``, SIGNOFF PASS (30 checks passed)
+   * - c0c8224
+     - whole sign-off run of ``bpc_cluster`` with ``--record``, SIGNOFF
+       PASS (30 checks passed)
      - the cluster's power and static drop (sign-off ``power`` and ``ir``),
        worst slack (sign-off ``slack``), the ring inputs' hold as sign-off
        reads it
-   * - 8f0f1d9
-     - ``make signoff`` of ``bpc_tile_1200``, SIGNOFF PASS (27 checks passed)
+   * - c0c8224
+     - whole sign-off run of ``bpc_tile_1200`` with ``--record``, SIGNOFF
+       PASS (27 checks passed)
      - the tile's views and reports in release 2.0's hand-off
-   * - 8f0f1d9
-     - ``make signoff`` of ``bpc_cluster_1200``, SIGNOFF OPEN (26 checks
-       passed, with bench, coverage, mutants and gatesim open, all from the
-       listed fault of the testbench's ``link_held`` run at the grade's period)
+   * - c0c8224
+     - whole sign-off run of ``bpc_cluster_1200`` with ``--record``, SIGNOFF
+       OPEN (26 checks passed, with bench, coverage, mutants and gatesim
+       open, all from the listed fault of the testbench's ``link_held`` run at
+       the grade's period)
      - the cluster's views and reports in release 2.0's hand-off
-   * - 8f0f1d9
-     - own checks of the layouts, ``make checks`` (9 of 9 passed) and
-       ``make checks GRADE=1200`` (10 of 10 passed)
+   * - c0c8224
+     - own checks of the layouts, ``make checks`` (9 of 9 passed),
+       ``make checks GRADE=1200`` (10 of 10 passed) and ``make hold-paths``
+       (passed)
      - clock insertion delay (clock report), chain lengths and inversions
        (scan shift)
-   * - 8f0f1d9
+   * - c0c8224
      - ``make handoff``, then ``make check-handoff`` (5 of 5 passed) and
        ``make check-handoff-faults`` (13 of 13 faults caught) on it
      - the drop report, port slack (hand-off timing) in every mode, shift view
        against the layout, port slack read from the cluster's views, derated
        and as written
-   * - 8f0f1d9
+   * - c0c8224
      - ``make handoff GRADE=1200``, then ``make check-handoff`` (5 of 5
        passed) and ``make check-handoff-faults`` (13 of 13 faults caught) with
        ``GRADE=1200``
