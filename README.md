@@ -153,7 +153,7 @@ with another build.
   against the netlist (80 of 80 clamps). `make check-handoff-faults` sees
   each of these checks fail on 13 bad inputs. All three passed at both grades
   on the project's build of `c0c8224`.
-- CI passes in 17.2 minutes (1,032 s from a clean clone of `e84bd43`), within
+- CI passes in 16.6 minutes (998 s from a clean clone of `6de78a6`), within
   its aim of 20 (see *Running*).
 - Port skew is balanced on the routed tree: after extraction the routing
   stage moves a port register more than four fifths of the port-skew bound
@@ -208,6 +208,14 @@ with another build.
   and about 51 ps at the grade (to `u_exchange.link_data0_q[49]`,
   +22.6 ps). Whether the hold ends behind them still need that delay in the
   final layouts was not measured, and the buffers are left as they are.
+- Two readings of the cluster's hand-off views differ from the layout beyond
+  what an integrator would expect (integration notes, *Hand-off views*,
+  figures of `c0c8224`). Release 2.0's functional views read
+  as written are up to 5.16 ps optimistic at the fast corner, 1.79 ps over
+  the tolerance at every link output (derated they pass). The shift view
+  read derated puts the fast-corner hold of ten link outputs below zero,
+  down to -1.91 ps, because it cannot take their paths' 21.21 ps
+  reconvergence credit, while the layout keeps at least +19.64 ps there.
 - Two mutants survive the cluster's mutant check at 1.0 GHz (28 of 30), each
   with the run that settles it in `tb/README.rst`: the reset value of the
   pass limit reaches no output (`make mutant-proofs`), and the released
@@ -336,9 +344,9 @@ tile's runs one step lower and the short groups lower still. Each mutant run
 gets 24 threads, so that either can keep the 15 cores busy while the other
 ends. The tile flows keep their four layout threads, so the layouts repeat.
 
-From a clean clone of `e84bd43` with an empty HOME, on the machine with
-nothing else running, CI passed all 21 steps in 17.2 minutes (1,032 s) and
-239 CPU-minutes; the two mutant runs ended last, after 1,002 and 1,029 s. The
+From a clean clone of `6de78a6` with an empty HOME, on the machine with
+nothing else running, CI passed all 21 steps in 16.6 minutes (998 s) and
+233 CPU-minutes; the two mutant runs ended last, after 968 and 995 s. The
 grade cluster's bench step ends OPEN and passes, because `signoff/pending`
 lists its run `link_held` as a fault of the bench at 0.833 ns.
 
